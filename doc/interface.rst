@@ -165,8 +165,9 @@ register: bits 31:24 give the register address and bits 23:0 the value.
      - 4
      - Color cache size of lossless tiles, 2 to the power of the value. 0 to 4 are valid.
 
-A write to any other address, or a ``cache_log2`` value above 4, changes no
-register and sets ``status_error``. Unused value bits are ignored.
+A write to any other address, or a ``cache_log2`` value whose bits 2:0 are
+above 4, changes no register and sets ``status_error``. Unused value bits are
+ignored, and the other writes of the same packet still apply.
 
 A tile takes the configuration in force when the header of its last packet is
 parsed. A configuration packet therefore applies to every tile whose last
@@ -230,7 +231,8 @@ applies
 * ``c = sext(v) << shift`` in a first packet, and
 * ``c = c + (sext(v) << shift)`` in any other packet,
 
-with all results taken modulo 2^16. A first packet never reads the slot, so
+with all results taken modulo 2^16. A refinement header for a queued slot
+waits until the slot is empty, so one without ``first`` is then an error. A first packet never reads the slot, so
 nothing of an earlier tile or of the power-up contents remains.
 
 Payload order
@@ -262,6 +264,11 @@ A dropped packet occupies max(1, (``length`` + 1) / 2) 32-bit words, header
 included, and the next packet starts after them. A host must send an even
 number of link words per packet, so for an odd ``length`` it sends
 ``length`` + 1 link words.
+
+Reserved bits (header bits 15:0 of configuration and lossless packets,
+refinement header bits 3:0, position word bits 31:16) are ignored. When a
+packet breaks several rules, the outcome is the same: the flag is set and the
+packet dropped.
 
 ``status_error`` stays set until either reset.
 
@@ -352,6 +359,9 @@ A bin with context (``s``, ``m``) is decoded as follows, where ``q`` =
    and ``s`` = max(``s`` - 1 - ``s`` / 4, 0). If ``s`` was 0, ``m`` is inverted.
 4. While ``R`` < 256, ``R`` = 2 x ``R`` and ``V`` = 2 x ``V`` + the next payload bit.
 
+A payload that no encoder produces, one that makes ``V`` reach ``R``, gives
+undefined pixels, but the decoder still ends the tile after 256 pixels.
+
 The table is computed with integers. P[0] = 31000, and P[i+1] =
 (P[i] x 62208) >> 16 for i = 0 to 62. Then LPS[i][q] =
 max(6, (P[i] x (288 + 64 q)) >> 16). The table for ``s`` = 63 is computed
@@ -382,7 +392,8 @@ Each pixel starts with a repeat bin. The context numbers are:
      - 80 + 16 c + 2 j + ``b``
 
 ``b`` is the bin decoded just before this one in the tile (0 for the first),
-``x`` is 1 when the previous pixel was a cache hit, j counts from the most
+``x`` is 1 when the previous pixel was a cache hit (a repeat or a literal
+pixel is not), j counts from the most
 significant bit (0), and c is 0 for red, 1 for green and 2 for blue. ``h``,
 ``g`` and ``x`` start at 0 in each tile.
 
@@ -415,8 +426,9 @@ values d[i] = x[2i+1]. The inverse is
 * x[2i] = s[i] - ((d[i-1] + d[i] + 2) >> 2), with d[-1] = d[0], then
 * x[2i+1] = d[i] + ((x[2i] + x[2i+2]) >> 1), with x[16] = x[14].
 
-Shifts are arithmetic, and every result is taken modulo 2^16 as a signed
-16-bit value before it is used again. The row pass runs on all three planes,
+Shifts are arithmetic. The bracketed sums are exact (18 bits hold them), and
+every result x[...] is taken modulo 2^16 as a signed 16-bit value before it is
+used again. The row pass runs on all three planes,
 and the column pass runs on its results.
 
 Each pixel is then converted, with Y, Co and Cg as signed 16-bit values and
@@ -424,7 +436,8 @@ the arithmetic in 18 bits:
 
 * t = Y - (Cg >> 1), G = Cg + t, B = t - (Co >> 1), R = B + Co,
 
-and each of R, G and B is clamped to 0 to 255.
+and each of R, G and B is clamped to 0 to 255. 18 bits hold every
+intermediate value exactly, so nothing wraps.
 
 Framebuffer address
 -------------------

@@ -1,0 +1,148 @@
+Sanetsch-RDD design review
+==========================
+
+The plan was reviewed against the requirements alone, before any design work,
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second review of the plan added cases
+R2-1 to R2-4. Each row gives the failing case, its severity, the fix, and the
+test or run that covers it. Findings 1 to 9 and R2-1 to R2-4 are serious.
+
+The status column says whether the covering test or run exists and passes
+on the current design; where it does not, the finding is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Macro rows of 1,878 um and 1,935 um in a 1,775 um core.
+     - serious
+     - Transpose buffers stacked in the northwest and commit buffers in the
+       northeast, banks in two rows of three; every width and height derived
+       from the LEF sizes in the plan.
+     - floorplan run with all eleven macros legal; the floorplan check in CI
+     - open
+   * - 2
+     - A refinement walking one word every two cycles gives 350 to 830
+       cycles per picture tile instead of 320.
+     - serious
+     - Packets carry one or more bit-planes per coefficient, one
+       read-modify-write per word and packet, all six banks in parallel.
+     - bench run ``throughput`` (``FIGURE picture_tile_cycles``, at most 320);
+       refinement pipeline model
+     - open
+   * - 3
+     - A reused refinement slot keeps the previous tile, and the first tile
+       after power-up adds to unknown SRAM contents.
+     - serious
+     - A first packet writes every coefficient without reading.
+     - bench run ``refinement`` (slot reuse); refinement pipeline model
+     - open
+   * - 4
+     - A configuration packet right behind a tile changes that tile's cache
+       size or framebuffer base.
+     - serious
+     - Every field a tile uses is captured when its last header is parsed.
+     - bench run ``config_order``
+     - open
+   * - 5
+     - An odd-length packet leaves a word in the packer and the tile never
+       finishes.
+     - serious
+     - Even packet lengths required; an odd length is an error and the packet
+       is dropped.
+     - bench run ``errors``
+     - open
+   * - 6
+     - After a link reset the core reads a stale FIFO pointer and parses old
+       words.
+     - serious
+     - The tile datapath, both FIFO pointers included, is reset by either pin
+       and released in each domain only when both pins are high.
+     - bench runs ``reset_core`` and ``reset_link``
+     - open
+   * - 7
+     - A reset of one domain leaves the packet stream out of step.
+     - serious
+     - Packer, parser, slot states, arrival counter, transform, commit unit and
+       pixel port are reset by either pin; the host restarts at a header.
+     - bench runs ``reset_core`` and ``reset_link``; tile ordering model
+     - open
+   * - 8
+     - Self-test of a two-port macro from two domains fails good memories.
+     - serious
+     - The two ports are tested in turn through a request and acknowledge
+       pair; the idle port's enables stay low.
+     - bench run ``mbist``; self-test simulation on the final netlist, and one
+       with a faulty macro model that must fail
+     - open
+   * - 9
+     - The decoder loop budget of 7.3 ns leaves no room for the scan flip-flop
+       and derates.
+     - serious
+     - Budget set to 6.9 ns of logic.
+     - decoder loop synthesized and timed alone; placed slack at the slow
+       corner within 5% of the period
+     - open
+   * - 10
+     - The east half of the north side has 11 slots, not 16.
+     - minor
+     - ``pix_data[31:16]`` takes the 16 eastmost signal slots of the north side.
+     - floorplan check in CI (pad order)
+     - open
+   * - 11
+     - Metal2 and Metal4 run vertically, so the bank channel has only Metal3
+       and Metal5 for its long runs.
+     - minor
+     - Floorplan text corrected; crossings use the gaps between macros.
+     - global routing without overflow before detailed routing
+     - open
+   * - 12
+     - The plan said four rows per bank where the address gives eight.
+     - minor
+     - Text corrected.
+     - bench, against the reference model
+     - open
+   * - R2-1
+     - A lossless tile of 1,024 bins holds the in-order payload FIFO for about
+       960 cycles, so refinement and the transform starve and the peak
+       workload can't run.
+     - serious
+     - A 16-word payload buffer in front of the arithmetic decoder takes a
+       typical lossless packet whole, so the parser moves on.
+     - bench run ``workload``
+     - open
+   * - R2-2
+     - After a short core reset, words still in flight from the host's old
+       packet reach a working receiver and are parsed as a header.
+     - serious
+     - After either reset, ``rx_afull`` stays high and words are discarded until
+       ``rx_valid`` has been low for 64 link cycles; the host restarts after
+       ``rx_afull`` falls.
+     - bench runs ``reset_core`` and ``reset_link`` (a word in the first cycle
+       after reset is discarded)
+     - open
+   * - R2-3
+     - A link reset clears the parser asynchronously while it writes a
+       configuration register, which then keeps a mixture of bits.
+     - serious
+     - The configuration registers are reset by either pin, like the parser
+       that writes them; the host sends the configuration again after any
+       reset.
+     - bench run ``reset_link`` (configuration back at reset values)
+     - open
+   * - R2-4
+     - A scan capture between the core and link domains on the shared clock
+       is never timed, so a skew between the trees fails good chips.
+     - serious
+     - In ``shift`` the scan enable is a timed input and the paths between
+       the domains are timed on the shared clock, with no crossing exception.
+     - sign-off timing of mode ``shift`` (setup and hold at slow and fast)
+     - open

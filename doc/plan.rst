@@ -1,0 +1,373 @@
+Sanetsch-RDD plan
+=================
+
+Sanetsch-RDD decodes remote-display tiles for a zero-client terminal. The host
+network processor sends packets as 16-bit link words on a forwarded 100 MHz
+clock. The chip rebuilds 16x16 tiles of 24-bit pixels, either from an
+arithmetic-coded lossless packet or from bit-plane refinements of a wavelet
+picture, and sends them on a source-synchronous pixel port in the order in
+which they arrived. The core runs at 118 MHz (8.47 ns) in IHP SG13G2, with
+about 31,000 standard cells and eleven SRAM macros inside a pad ring.
+
+The chip is one flat level, ``sanetsch``. Its top module holds the pad cells
+and one instance of ``sanetsch_core``. What the ports and registers do is
+specified in the interface specification; this plan gives the units, memories,
+clocks, floorplan and budgets that implement it.
+
+Units and data flow
+-------------------
+
+Data enters on the west side, is decoded in the middle and leaves on the east
+and north sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``rx_link``
+     - link
+     - Registers the receive pins, packs two link words into one 32-bit word,
+       writes the payload FIFO and drives ``rx_afull``. Discards words after a
+       reset until the link has been idle for 64 cycles.
+   * - ``payload_fifo``
+     - link to core
+     - Two-port 512x32 macro with Gray-coded pointers. Port A writes on the
+       link clock and port B reads on the core clock.
+   * - ``packet_parser``
+     - core
+     - Splits packets by type, writes the configuration registers, keeps the
+       refinement slot states, takes commit slots and computes framebuffer
+       addresses. Drops packets with errors.
+   * - ``config_regs``
+     - core
+     - Frame width, framebuffer base, color cache size and ``status_error``.
+   * - ``arith_decoder``
+     - core
+     - Binary arithmetic decoder, one bin per cycle, 128 contexts in flip-flops,
+       with a 16-word buffer that takes a typical lossless packet whole.
+   * - ``lossless_builder``
+     - core
+     - Chooses each next context from the last bin, keeps the 16-entry color
+       cache and rebuilds lossless tiles in raster order.
+   * - ``refine_unit``
+     - core
+     - Refines the coefficients of eight slots by read-modify-write of six
+       banks in parallel, and gives the transform's reads priority.
+   * - ``transform``
+     - core
+     - Integer 5/3 inverse lifting with L = 2 lanes per plane: a row pass into
+       the transpose buffers, then a column pass out of them.
+   * - ``color_convert``
+     - core
+     - YCoCg-R to RGB with clamping, two pixels per cycle.
+   * - ``commit_unit``
+     - core
+     - Writes finished tiles into four commit slots and marks them ready.
+   * - ``pixel_port``
+     - link
+     - Sends ready slots in arrival order and forwards ``pix_clk``.
+   * - ``mbist_core``, ``mbist_link``
+     - core, link
+     - March C- over every port of the eleven macros, one port at a time.
+   * - ``clock_reset``
+     - both
+     - Test clock mux and reset synchronizers.
+
+SRAMs, clock gates, the clock mux and the synchronizers are instantiated only
+through the wrappers ``sram_1p_512x32``, ``sram_1p_256x48``,
+``sram_2p_512x32``, ``clock_gate``, ``clock_mux`` and ``sync_2ff``. Clock gates
+are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. Every SRAM's
+``*_DLY`` pin is tied to 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Port A
+     - Port B
+   * - ``u_payload_fifo``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - link, write
+     - core, read
+   * - ``u_coef_bank[0..5]``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - core
+     -
+   * - ``u_transpose[0..1]``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - core
+     -
+   * - ``u_commit_buffer[0..1]``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - core, write
+     - link, read
+
+Bank 2p holds the even rows and bank 2p + 1 the odd rows of plane p (Y, Co,
+Cg). A bank word holds two horizontally adjacent coefficients, and its address
+is {slot, row[3:1], column[3:1]}, so each bank holds eight rows of all eight
+slots. Each commit slot spans both commit buffers, with even columns in buffer
+0 and odd columns in buffer 1, at word slot x 128 + row x 8 + column / 2.
+
+Each port's BIST clock is tied to that port's functional clock, and each port
+is driven in self-test by the engine of its own domain, so no BIST data path
+crosses a clock domain. The two ports of a two-port macro are never tested
+together. The macros' views come from the kit's ``sg13g2_sram`` folder, with
+slow, typical and fast Liberty.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - pad ``core_clk``, southwest corner
+     - 8.47 ns
+     - 250 / 50 ps
+   * - ``rx_clk``
+     - pad ``rx_clk``, west side
+     - 10.0 ns
+     - 300 / 50 ps
+   * - ``pix_clk``
+     - generated on port ``pix_clk``
+     - 10.0 ns
+     - 300 / 50 ps
+
+The link domain is clocked by ``clock_mux``, which selects ``rx_clk`` when
+``test_mode`` is 0 and ``core_clk`` when it is 1. ``pix_clk`` is the inverted
+link clock on a branch of its own with about 2 ns of delay, so that the
+receiver's rising edge falls near the middle of the data eye.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 8.47 ns, ``rx_clk`` 10 ns, ``pix_clk`` 10 ns
+   * - ``shift``
+     - 1
+     - timed input
+     - ``core_clk`` 40 ns clocks both domains
+   * - ``mbist``
+     - 0
+     - 0
+     - as ``func``, with ``mbist_start`` high
+
+In ``shift`` the scan enable is left as a timed input, so that both the shift
+cycles and the capture cycle are timed, and paths between the two domains are
+timed on the shared clock with no crossing exception. A capture between a
+core flip-flop and a link flip-flop is then checked for hold against the skew
+between the two trees.
+
+Each domain has an asynchronous, active-low reset pin. Either pin resets the
+whole tile datapath of both domains, configuration registers included, at
+once. Each domain releases it through its own two-flop synchronizer only when
+both pins are high, so the two pointers of a FIFO are never cleared at
+different times. Only ``core_rst_n`` clears the self-test result. In
+``test_mode`` the synchronizers are bypassed, so the tester controls every
+reset directly.
+
+Pins and pad ring
+-----------------
+
+There are 67 signal pads and 20 supply pads: six core VDD, six core VSS, four
+IOVDD and four IOVSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signals
+     - Supplies
+     - Slots
+   * - west
+     - ``rx_clk``, ``rx_valid``, ``rx_data[15:0]``, ``rx_afull`` (19)
+     - VDD, VSS, IOVDD
+     - 22
+   * - east
+     - ``pix_clk`` (north end), ``pix_valid``, ``pix_sot``, ``pix_data[15:0]`` (19)
+     - VDD, VSS, IOVSS
+     - 22
+   * - north
+     - ``pix_data[31:16]`` in the 16 eastmost signal slots
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
+     - 22
+   * - south
+     - ``core_clk`` (westmost, with a VSS pad beside it), resets, ``test_mode``,
+       scan, self-test, ``status_error`` (13)
+     - 2 VDD, 2 VSS, 2 IOVDD, 2 IOVSS
+     - 21
+
+A pad slot is 80 um wide. The ring takes 140 um for the seal ring and bond
+pads and 180 um for the pad cells, and the core sits 45 um inside it. A core
+side of s um therefore gives (s + 90) / 80 pad slots per side, rounded down,
+and the die side is s + 730 um. Below a core side of 1,670 um there are fewer
+than 22 slots and the die would be pad-limited.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                  north pads: supplies, then pix_data[31:16] in the east part
+        +--------------------------------------------------------------+
+        | [T0 256x48, pins down]             [C1 2P 512x32, pins down] |
+        |  column pass, YCoCg to RGB          commit writes, pixel port|  east pads:
+        | [T1 256x48, pins up]               [C0 2P 512x32, pins up]   |  pix_clk (north end),
+        |                                                              |  pix_valid, pix_sot,
+        | [B0 Y even][B2 Co even][B4 Cg even]  pins down               |  pix_data[15:0]
+        |  ====== refinement unit and row-pass lanes ======            |
+        | [B1 Y odd ][B3 Co odd ][B5 Cg odd ]  pins up                 |
+   west |                                                              |
+   pads | rx registers  [P payload 2P, pins up]  parser, arithmetic    |
+        |  and packer                            decoder, lossless     |
+        |  self-test, clock and reset            builder, color cache  |
+        +--------------------------------------------------------------+
+        SW: core_clk        south pads: resets, test, scan, self-test, status
+
+The macros face their pins to the logic that uses them and keep their R0 or
+MX orientation. The six banks sit in two rows of three, facing each other
+across the refinement and row-pass channel. The transpose buffers are stacked
+in the northwest and the commit buffers in the northeast, each pair facing a
+channel of its own. The payload FIFO sits near the west pads. Every macro has a
+halo of at least 40 um, and at least 100 um stays free in front of each pin
+edge.
+
+The bank rows are 3 x 416.64 um plus two 40 um gaps, 1,330 um wide. The north
+band holds the transpose stack (596.48 um wide) and the commit stack
+(685.49 um), with about 400 um between them, 1,442 um with halos. From the
+south, 240 um of logic, the payload FIFO (219.77 um) and its 100 um pin
+channel, two bank rows (2 x 191.34 um) with a 150 um channel, and the commit
+stack (2 x 219.77 um) with its 150 um channel add up to 1,682 um, which fits
+the core side below with about 90 um for halos.
+
+Metal1, Metal3 and Metal5 run horizontally and Metal2 and Metal4 vertically.
+The macros block Metal1 to Metal4, so a signal crosses a macro only from east
+to west on Metal5. The long runs of the bank channel use Metal3 and Metal5.
+North and south crossings, such as the row-pass results going to the transpose
+buffers and the pixel data going to the north pads, use Metal2 and Metal4 in
+the gaps between macros.
+
+Core and die size
+~~~~~~~~~~~~~~~~~
+
+The core is square and sized for 54% utilization, where utilization is the
+standard-cell area of the scan-inserted netlist plus the macro area, over the
+core area. Fill, decap, spares, tree buffers and repair buffers are left out
+of that figure. The macros take 1,071,970 um2. With the planned 0.63 mm2 of
+cells the core is (1.072 + 0.63) / 0.54 = 3.15 mm2, a side of 1,775 um, and the
+die is 2,505 um square, with 23 pad slots per side. The size is provisional
+until RTL freeze, when it is computed once from the frozen netlist and never
+grows.
+
+Power
+~~~~~
+
+The grid has a core ring and straps on TopMetal1 (vertical) and TopMetal2
+(horizontal), tied to the six VDD and six VSS pads, and Metal1 rails on the
+rows. Over each SRAM, Metal5 straps cross the macro's Metal4 supply pins and
+connect to TopMetal1, leaving at least 70% of the Metal5 tracks free for
+signals. Signals use Metal1 to Metal5 only.
+
+Static IR drop is limited to 2% per rail at 1.25 times the peak workload's
+power, fed from the twelve core pads only. That is 1.6% at the workload's
+power, which is the figure that sign-off measures. The peak workload is
+full-rate refinement and transform alongside lossless decode, with the payload
+streaming at line rate and the pixel port saturated.
+
+Spare-cell groups make up 2% of the cell area, on a grid that puts every
+flip-flop within 150 um of a group. Decap fills at least 60% of the row space
+that logic and spares leave free, and is inserted before detailed routing.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock enters at the southwest corner. A trunk of pre-placed buffers
+on Metal4 and Metal5, with a double-width and double-spacing rule, runs from the
+pad to the core centre and feeds an H-tree of 16 taps, below which the tree
+builder clusters at most eight sinks per buffer (the kit's fanout limit).
+
+.. list-table:: Core clock insertion budget, from the pad pin
+   :header-rows: 1
+
+   * - Stage
+     - Delay
+   * - pad
+     - 0.35 ns
+   * - trunk to the core centre
+     - 1.00 ns
+   * - H-tree to 16 taps
+     - 0.90 ns
+   * - leaves and clock gates
+     - 0.90 ns
+   * - total, against the 3.5 ns cap
+     - 3.15 ns
+
+The skew target is 0.3 ns against the 0.6 ns cap. The link tree spans from the
+west pads to the northeast corner and is balanced over all port registers.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Basis
+   * - Decoder loop
+     - about 6.9 ns of logic
+     - 8.47 ns less 0.25 ns uncertainty, 0.45 ns clock-to-output and 0.37 ns
+       setup of ``sg13g2_sdfrbpq_1``, about 0.09 ns of clock derate and 5% on
+       the rest, at the slow corner
+   * - Receive hold
+     - delay cells on each input
+     - the link tree's latency to the input registers is above 1 ns, against
+       data valid from 1.0 ns after ``rx_clk`` at the pin
+   * - Pixel window
+     - clock about 2 ns behind the data
+     - with the inverted clock and no delay, 1.0 ns of setup margin and
+       4.0 ns of hold margin; the 2 ns delay centres the eye
+   * - Tile time
+     - 320 core cycles, 2.71 us
+     - 512 / L + 64 at L = 2; 94 Mpixel/s against 257 beats in 2.57 us at the
+       pixel port
+   * - Bank time
+     - 64 + 192 of 320 cycles per bank and tile
+     - row pass every other cycle for 128 cycles, then a first packet (64
+       writes) and one further packet (64 reads and 64 writes)
+   * - Payload FIFO
+     - 10.2 us of line rate
+     - ``rx_afull`` at 472 words leaves 40 words, 64 link words for the host's
+       allowance and 16 for the pipeline
+   * - IR drop
+     - 1.6% at the workload's power
+     - the 2% limit at 1.25 times that power
+   * - Scan
+     - two chains of about 2,750 flip-flops, 110 us per load at 25 MHz
+     - pad-limited; flip-flops ordered by domain, with a lockup latch where
+       the domain changes
+
+Placed timing at the slow corner, with scan flip-flops, clock gates, on-chip
+variation and uncertainty included, must come within about 5% of the period
+before routing starts.
