@@ -1,0 +1,79 @@
+# Sanetsch-RDD functional constraints
+
+source /opt/signoff/sdc.tcl
+
+set core_period 8.47
+set link_period 10.0
+
+# Core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Link clock, forwarded by the host with the receive data
+create_clock -name rx_clk -period $link_period [get_ports rx_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks rx_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks rx_clk]
+
+# Pixel clock, the inverted link clock forwarded on its own pad
+create_generated_clock -name pix_clk -source [get_ports rx_clk] -divide_by 1 -invert [get_ports pix_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks pix_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks pix_clk]
+
+# Select the functional clocks
+# test_mode is 0 in functional operation, so the link domain runs on rx_clk
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is 0 outside scan test, which also holds every clock gate's test enable low
+set_case_analysis 0 [get_ports scan_en]
+
+# Apply on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Set board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 5.0 [all_outputs]
+
+# Time the receive port against rx_clk at the pins
+set rx_inputs [get_ports {rx_valid rx_data[*]}]
+set_input_delay -clock rx_clk -max 4.5 $rx_inputs
+set_input_delay -clock rx_clk -min 1.0 $rx_inputs
+
+# Time the pixel port against pix_clk at the pin
+set pix_outputs [get_ports {pix_valid pix_sot pix_data[*]}]
+set_output_delay -clock pix_clk -max 4.0 $pix_outputs
+set_output_delay -clock pix_clk -min -1.0 $pix_outputs
+
+# Budget the scan input against the core clock
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min [expr {0.10 * $core_period}] [get_ports {scan_in[*]}]
+
+# Budget the core outputs
+set core_outputs [get_ports {scan_out[*] status_error mbist_done mbist_fail}]
+set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# Budget the receive flow control output
+set link_outside [at_mean_arrival rx_clk]
+set_output_delay {*}$link_outside -max [expr {0.50 * $link_period}] [get_ports rx_afull]
+set_output_delay {*}$link_outside -min 0.0 [get_ports rx_afull]
+
+# Release static status outputs
+# status_error, mbist_done and mbist_fail are levels that change once and are read by software or a tester long after
+set_false_path -to [get_ports {status_error mbist_done mbist_fail}]
+# the host synchronizes rx_afull, and its 64-word allowance covers that delay
+set_false_path -to [get_ports rx_afull]
+
+# Bound the asynchronous inputs
+# both resets and mbist_start reach the logic only through two-flop synchronizers
+set async_inputs [get_ports {core_rst_n link_rst_n mbist_start}]
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# Bound the crossings between the core and link domains
+# Gray pointers, ready flags and the self-test handshake pass through two-flop synchronizers, and held data is qualified by them
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]

@@ -1,0 +1,148 @@
+// Memory self-test, link engine
+
+module mbist_link (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  // core engine
+  input  logic            running,
+  input  logic            request,
+  output logic            acknowledge,
+  output logic            fail,
+
+  // receive flow control
+  output logic            mbist_active,
+
+  // link ports: payload FIFO port A, commit buffers 0 and 1 port B
+  output logic [2:0]      bist_enable,
+  output logic [2:0]      bist_memory_enable,
+  output logic            bist_write,
+  output logic            bist_read,
+  output logic [8:0]      bist_address,
+  output logic            bist_data,
+  input  logic [31:0]     fifo_dout,
+  input  logic [2*32-1:0] commit_dout
+);
+
+  localparam logic [1:0] LAST_PORT = 2'd2;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PORT_START,
+    PORT_WAIT,
+    ACKNOWLEDGE
+  } state_t;
+
+  state_t      state;
+  state_t      state_next;
+  logic [1:0]  port;
+  logic [1:0]  port_next;
+  logic        running_sync;
+  logic        request_sync;
+  logic [47:0] read_data;
+  logic        march_start;
+  logic        march_busy;
+  logic        march_fail;
+  logic        march_access;
+
+  // Synchronize the core engine's state
+  sync_2ff #(
+    .WIDTH (2)
+  ) u_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({request, running}),
+    .q     ({request_sync, running_sync})
+  );
+
+  assign mbist_active = running_sync;
+
+  // Test the link ports in turn on each request
+  always_comb begin
+    state_next = state;
+    port_next = port;
+    case (state)
+      IDLE: begin
+        if (request_sync) begin
+          state_next = PORT_START;
+          port_next = '0;
+        end
+      end
+      PORT_START: begin
+        state_next = PORT_WAIT;
+      end
+      PORT_WAIT: begin
+        if (!march_busy && port == LAST_PORT) begin
+          state_next = ACKNOWLEDGE;
+        end else if (!march_busy) begin
+          state_next = PORT_START;
+          port_next = port + 2'd1;
+        end
+      end
+      default: begin
+        if (!request_sync) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      port <= '0;
+      acknowledge <= 1'b0;
+      bist_enable <= '0;
+    end else begin
+      state <= state_next;
+      port <= port_next;
+      acknowledge <= state_next == ACKNOWLEDGE;
+      bist_enable <= state_next == PORT_START || state_next == PORT_WAIT ? 3'd1 << port_next : 3'd0;
+    end
+  end
+
+  // Hold the result while the acknowledge is high
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (state == IDLE && request_sync) begin
+      fail <= 1'b0;
+    end else if (state == PORT_WAIT && !march_busy && march_fail) begin
+      fail <= 1'b1;
+    end
+  end
+
+  // Select the port under test
+  always_comb begin
+    case (port)
+      2'd0: read_data = {16'h0000, fifo_dout};
+      2'd1: read_data = {16'h0000, commit_dout[31:0]};
+      2'd2: read_data = {16'h0000, commit_dout[63:32]};
+      default: read_data = '0;
+    endcase
+  end
+
+  assign march_start = state == PORT_START;
+
+  mbist_march u_march (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .start        (march_start),
+    .last_address (9'd511),
+    .wide_word    (1'b0),
+    .busy         (march_busy),
+    .fail         (march_fail),
+    .access       (march_access),
+    .write        (bist_write),
+    .read         (bist_read),
+    .address      (bist_address),
+    .data_one     (bist_data),
+    .read_data    (read_data)
+  );
+
+  // Enable only the port under test
+  assign bist_memory_enable = march_access ? bist_enable : 3'd0;
+
+endmodule

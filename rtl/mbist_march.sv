@@ -1,0 +1,124 @@
+// March C- sequencer for one memory port
+
+module mbist_march (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // one port test
+  input  logic        start,
+  input  logic [8:0]  last_address,
+  input  logic        wide_word,
+  output logic        busy,
+  output logic        fail,
+
+  // access towards the port under test
+  output logic        access,
+  output logic        write,
+  output logic        read,
+  output logic [8:0]  address,
+  output logic        data_one,
+  input  logic [47:0] read_data
+);
+
+  logic [2:0]  element;
+  logic        second;
+  logic        running;
+  logic        descending;
+  logic        single;
+  logic        address_done;
+  logic        at_end;
+
+  logic        check_issued;
+  logic        expect_issued;
+  logic        check_captured;
+  logic        expect_captured;
+  logic        capture_clk;
+  logic [47:0] captured;
+  logic [47:0] compare_mask;
+  logic        mismatch;
+
+  // Decode the current operation
+  assign descending = element == 3'd3 || element == 3'd4;
+  assign single = element == 3'd0 || element == 3'd5;
+  assign address_done = single || second;
+  assign at_end = descending ? address == 9'd0 : address == last_address;
+
+  assign access = running;
+  assign write = running && (element == 3'd0 || second);
+  assign read = running && !(element == 3'd0 || second);
+  assign data_one = second ? element == 3'd1 || element == 3'd3 : element == 3'd2 || element == 3'd4;
+
+  // Walk w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      element <= '0;
+      second <= 1'b0;
+      address <= '0;
+    end else if (start) begin
+      running <= 1'b1;
+      element <= '0;
+      second <= 1'b0;
+      address <= '0;
+    end else if (running) begin
+      second <= !single && !second;
+      if (address_done && at_end) begin
+        if (element == 3'd5) begin
+          running <= 1'b0;
+        end
+        element <= element + 3'd1;
+        address <= element == 3'd2 || element == 3'd3 ? last_address : 9'd0;
+      end else if (address_done) begin
+        address <= descending ? address - 9'd1 : address + 9'd1;
+      end
+    end
+  end
+
+  // Capture the read word one cycle after the read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_issued <= 1'b0;
+      expect_issued <= 1'b0;
+      check_captured <= 1'b0;
+      expect_captured <= 1'b0;
+    end else begin
+      check_issued <= read;
+      expect_issued <= data_one;
+      check_captured <= check_issued;
+      expect_captured <= expect_issued;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (check_issued),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured <= '0;
+    end else begin
+      captured <= read_data;
+    end
+  end
+
+  // Compare against the all-zero or all-one word
+  assign compare_mask = wide_word ? {48{1'b1}} : {16'h0000, {32{1'b1}}};
+  assign mismatch = check_captured && ((captured ^ {48{expect_captured}}) & compare_mask) != 48'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (start) begin
+      fail <= 1'b0;
+    end else if (mismatch) begin
+      fail <= 1'b1;
+    end
+  end
+
+  assign busy = running || check_issued || check_captured;
+
+endmodule
