@@ -1,8 +1,6 @@
 // Sanetsch-RDD core
 
-module sanetsch_core #(
-  parameter int L = 2
-) (
+module sanetsch_core (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        link_rst_n,
