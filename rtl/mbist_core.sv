@@ -47,9 +47,10 @@ module mbist_core (
   logic        start_sync;
   logic        acknowledge_sync;
   logic        fail_seen;
-  logic        port_wide;
+  logic        port_transpose;
   logic [8:0]  port_last_address;
-  logic [47:0] read_data;
+  logic [10:0] port_all_zero;
+  logic [10:0] port_has_zero;
   logic        march_start;
   logic        march_busy;
   logic        march_fail;
@@ -139,39 +140,49 @@ module mbist_core (
     end
   end
 
-  // Select the port under test
-  assign port_wide = port == 4'd6 || port == 4'd7;
-  assign port_last_address = port_wide ? 9'd255 : 9'd511;
+  // Size the port under test
+  assign port_transpose = port == 4'd6 || port == 4'd7;
+  assign port_last_address = port_transpose ? 9'd255 : 9'd511;
 
-  always_comb begin
-    case (port)
-      4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5: read_data = {16'h0000, bank_dout[port*32 +: 32]};
-      4'd6: read_data = transpose_dout[47:0];
-      4'd7: read_data = transpose_dout[95:48];
-      4'd8: read_data = {16'h0000, fifo_dout};
-      4'd9: read_data = {16'h0000, commit_dout[31:0]};
-      4'd10: read_data = {16'h0000, commit_dout[63:32]};
-      default: read_data = '0;
-    endcase
+  // Reduce each read word to all zero and any zero
+  for (genvar b = 0; b < 6; b++) begin : g_bank
+    assign port_all_zero[b] = ~|bank_dout[b*32 +: 32];
+    assign port_has_zero[b] = ~&bank_dout[b*32 +: 32];
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_transpose
+    assign port_all_zero[6 + t] = ~|transpose_dout[t*48 +: 48];
+    assign port_has_zero[6 + t] = ~&transpose_dout[t*48 +: 48];
+  end
+
+  assign port_all_zero[8] = ~|fifo_dout;
+  assign port_has_zero[8] = ~&fifo_dout;
+
+  for (genvar c = 0; c < 2; c++) begin : g_commit
+    assign port_all_zero[9 + c] = ~|commit_dout[c*32 +: 32];
+    assign port_has_zero[9 + c] = ~&commit_dout[c*32 +: 32];
   end
 
   assign march_start = state == PORT_START;
 
-  mbist_march u_march (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .start        (march_start),
-    .last_address (port_last_address),
-    .wide_word    (port_wide),
-    .busy         (march_busy),
-    .fail         (march_fail),
-    .access       (march_access),
-    .write        (bist_write),
-    .read         (bist_read),
-    .address      (bist_address),
-    .data_one     (bist_data),
-    .read_data    (read_data)
+  mbist_march #(
+    .PORTS (11)
+  ) u_march (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .start         (march_start),
+    .last_address  (port_last_address),
+    .busy          (march_busy),
+    .fail          (march_fail),
+    .access        (march_access),
+    .write         (bist_write),
+    .read          (bist_read),
+    .address       (bist_address),
+    .data_one      (bist_data),
+    .port_select   (bist_enable),
+    .port_all_zero (port_all_zero),
+    .port_has_zero (port_has_zero)
   );
 
   // Enable only the port under test

@@ -40,7 +40,8 @@ module mbist_link (
   logic [1:0]  port_next;
   logic        running_sync;
   logic        request_sync;
-  logic [47:0] read_data;
+  logic [2:0]  port_all_zero;
+  logic [2:0]  port_has_zero;
   logic        march_start;
   logic        march_busy;
   logic        march_fail;
@@ -113,33 +114,35 @@ module mbist_link (
     end
   end
 
-  // Select the port under test
-  always_comb begin
-    case (port)
-      2'd0: read_data = {16'h0000, fifo_dout};
-      2'd1: read_data = {16'h0000, commit_dout[31:0]};
-      2'd2: read_data = {16'h0000, commit_dout[63:32]};
-      default: read_data = '0;
-    endcase
+  // Reduce each read word to all zero and any zero
+  assign port_all_zero[0] = ~|fifo_dout;
+  assign port_has_zero[0] = ~&fifo_dout;
+
+  for (genvar c = 0; c < 2; c++) begin : g_commit
+    assign port_all_zero[1 + c] = ~|commit_dout[c*32 +: 32];
+    assign port_has_zero[1 + c] = ~&commit_dout[c*32 +: 32];
   end
 
   assign march_start = state == PORT_START;
 
-  mbist_march u_march (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .start        (march_start),
-    .last_address (9'd511),
-    .wide_word    (1'b0),
-    .busy         (march_busy),
-    .fail         (march_fail),
-    .access       (march_access),
-    .write        (bist_write),
-    .read         (bist_read),
-    .address      (bist_address),
-    .data_one     (bist_data),
-    .read_data    (read_data)
+  mbist_march #(
+    .PORTS (3)
+  ) u_march (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .start         (march_start),
+    .last_address  (9'd511),
+    .busy          (march_busy),
+    .fail          (march_fail),
+    .access        (march_access),
+    .write         (bist_write),
+    .read          (bist_read),
+    .address       (bist_address),
+    .data_one      (bist_data),
+    .port_select   (bist_enable),
+    .port_all_zero (port_all_zero),
+    .port_has_zero (port_has_zero)
   );
 
   // Enable only the port under test

@@ -1,24 +1,29 @@
 // March C- sequencer for one memory port
 
-module mbist_march (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module mbist_march #(
+  parameter int PORTS = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
   // one port test
-  input  logic        start,
-  input  logic [8:0]  last_address,
-  input  logic        wide_word,
-  output logic        busy,
-  output logic        fail,
+  input  logic             start,
+  input  logic [8:0]       last_address,
+  output logic             busy,
+  output logic             fail,
 
   // access towards the port under test
-  output logic        access,
-  output logic        write,
-  output logic        read,
-  output logic [8:0]  address,
-  output logic        data_one,
-  input  logic [47:0] read_data
+  output logic             access,
+  output logic             write,
+  output logic             read,
+  output logic [8:0]       address,
+  output logic             data_one,
+
+  // read words of every port, each reduced to two bits
+  input  logic [PORTS-1:0] port_select,
+  input  logic [PORTS-1:0] port_all_zero,
+  input  logic [PORTS-1:0] port_has_zero
 );
 
   logic [2:0]  element;
@@ -29,14 +34,16 @@ module mbist_march (
   logic        address_done;
   logic        at_end;
 
-  logic        check_issued;
-  logic        expect_issued;
-  logic        check_captured;
-  logic        expect_captured;
-  logic        capture_clk;
-  logic [47:0] captured;
-  logic [47:0] compare_mask;
-  logic        mismatch;
+  logic             check_issued;
+  logic             expect_issued;
+  logic             check_captured;
+  logic             expect_captured;
+  logic             capture_clk;
+  logic [PORTS-1:0] captured_all_zero;
+  logic [PORTS-1:0] captured_has_zero;
+  logic             selected_all_zero;
+  logic             selected_has_zero;
+  logic             mismatch;
 
   // Decode the current operation
   assign descending = element == 3'd3 || element == 3'd4;
@@ -75,7 +82,7 @@ module mbist_march (
     end
   end
 
-  // Capture the read word one cycle after the read
+  // Track each read to its capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_issued <= 1'b0;
@@ -97,17 +104,24 @@ module mbist_march (
     .gated_clk   (capture_clk)
   );
 
+  // Capture every port one cycle after the read.
+  // The read data arrives late in the cycle, so no port multiplexer may sit
+  // ahead of these flops. Both reductions are kept inverting (NOR and NAND of
+  // the word), so their trees end in a NOR or NAND gate and not in an OR.
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
-      captured <= '0;
+      captured_all_zero <= '0;
+      captured_has_zero <= '0;
     end else begin
-      captured <= read_data;
+      captured_all_zero <= port_all_zero;
+      captured_has_zero <= port_has_zero;
     end
   end
 
-  // Compare against the all-zero or all-one word
-  assign compare_mask = wide_word ? {48{1'b1}} : {16'h0000, {32{1'b1}}};
-  assign mismatch = check_captured && ((captured ^ {48{expect_captured}}) & compare_mask) != 48'd0;
+  // Compare the port under test against the solid word
+  assign selected_all_zero = |(captured_all_zero & port_select);
+  assign selected_has_zero = |(captured_has_zero & port_select);
+  assign mismatch = check_captured && (expect_captured ? selected_has_zero : !selected_all_zero);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
