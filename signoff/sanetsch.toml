@@ -46,3 +46,5 @@ reason = "scan flip-flops are swapped in and both chains stitched after global p
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
