@@ -28,7 +28,8 @@ check-model:
 
 # Run the Murphi models (outside CI)
 model:
-	$(MAKE) -C model/murphi
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+	$(MAKE) -C model/murphi model
 
 # Run the flow stage by stage
 synth:
