@@ -6,12 +6,12 @@ set core_period 8.47
 set link_period 10.0
 
 # Core clock
-create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name core_clk -period 8.47 [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # Link clock, forwarded by the host with the receive data
-create_clock -name rx_clk -period $link_period [get_ports rx_clk]
+create_clock -name rx_clk -period 10.0 [get_ports rx_clk]
 set_clock_uncertainty -setup 0.30 [get_clocks rx_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks rx_clk]
 
@@ -23,8 +23,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks pix_clk]
 # Select the functional clocks
 # test_mode is 0 in functional operation, so the link domain runs on rx_clk
 set_case_analysis 0 [get_ports test_mode]
-# scan_en is 0 outside scan test, which also holds every clock gate's test enable low
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is 0 outside scan test, which also holds every clock gate's test enable low;
+# the flow leaves it free (SANETSCH_FLOW_SCAN set) so that shift paths get buffered and hold-repaired
+if {![info exists ::env(SANETSCH_FLOW_SCAN)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Apply on-chip variation
 set_timing_derate -early 0.95

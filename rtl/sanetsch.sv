@@ -77,8 +77,8 @@ module sanetsch (
   (* keep *) sg13g2_IOPadVdd pad_south_05_vdd ();
   sg13g2_IOPadIn pad_south_06_test_mode (.pad(test_mode), .p2c(test_mode_p2c));
   sg13g2_IOPadIn pad_south_07_scan_en (.pad(scan_en), .p2c(scan_en_p2c));
-  sg13g2_IOPadIn pad_south_08_scan_in_0 (.pad(scan_in[0]), .p2c(scan_in_p2c[0]));
-  sg13g2_IOPadIn pad_south_09_scan_in_1 (.pad(scan_in[1]), .p2c(scan_in_p2c[1]));
+  (* keep *) sg13g2_IOPadIn pad_south_08_scan_in_0 (.pad(scan_in[0]), .p2c(scan_in_p2c[0]));
+  (* keep *) sg13g2_IOPadIn pad_south_09_scan_in_1 (.pad(scan_in[1]), .p2c(scan_in_p2c[1]));
   (* keep *) sg13g2_IOPadIOVdd pad_south_10_iovdd ();
   (* keep *) sg13g2_IOPadIOVss pad_south_11_iovss ();
   sg13g2_IOPadOut16mA pad_south_12_scan_out_0 (.pad(scan_out[0]), .c2p(scan_out_c2p[0]));

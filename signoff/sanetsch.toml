@@ -37,7 +37,7 @@ sdc = ["constraints/sanetsch_func.sdc", "constraints/sanetsch_mbist.sdc"]
 
 # scan added in layout
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "pad_south_07_scan_en/p2c" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and both chains stitched after global placement"
