@@ -11,7 +11,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sanetsch/base
 SIGNOFF_CONFIG := signoff/sanetsch.toml
 
-.PHONY: ci test cases model check-model synth floorplan place cts route finish gds signoff clean
+.PHONY: ci test cases model check-model synth floorplan global-place place cts route finish gds signoff clean
 
 # Run what CI runs
 ci: test
@@ -37,6 +37,9 @@ synth:
 
 floorplan:
 	$(FLOW) floorplan
+
+global-place:
+	$(FLOW) $(RESULTS)/3_3_place_gp.odb
 
 place:
 	$(FLOW) place

@@ -15,8 +15,14 @@ create_clock -name rx_clk -period 10.0 [get_ports rx_clk]
 set_clock_uncertainty -setup 0.30 [get_clocks rx_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks rx_clk]
 
+# Link clock behind the test clock mux, which passes rx_clk while test_mode is 0
+set link_mux_output [get_pins u_core.u_clock_reset.u_link_clock_mux.u_cell/X]
+create_generated_clock -name link_clk -source [get_ports rx_clk] -master_clock rx_clk -divide_by 1 $link_mux_output
+set_clock_uncertainty -setup 0.30 [get_clocks link_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks link_clk]
+
 # Pixel clock, the inverted link clock forwarded on its own pad
-create_generated_clock -name pix_clk -source [get_ports rx_clk] -divide_by 1 -invert [get_ports pix_clk]
+create_generated_clock -name pix_clk -source $link_mux_output -master_clock link_clk -divide_by 1 -invert [get_ports pix_clk]
 set_clock_uncertainty -setup 0.30 [get_clocks pix_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks pix_clk]
 
@@ -58,7 +64,7 @@ set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_output
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # Budget the receive flow control output
-set link_outside [at_mean_arrival rx_clk]
+set link_outside [at_mean_arrival link_clk]
 set_output_delay {*}$link_outside -max [expr {0.50 * $link_period}] [get_ports rx_afull]
 set_output_delay {*}$link_outside -min 0.0 [get_ports rx_afull]
 
@@ -68,6 +74,10 @@ set_false_path -to [get_ports {status_error mbist_done mbist_fail}]
 # the host synchronizes rx_afull, and its 64-word allowance covers that delay
 set_false_path -to [get_ports rx_afull]
 
+# Budget the self-test start against the core clock, for its synchronizer's first stage
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports mbist_start]
+set_input_delay {*}$core_outside -min [expr {0.10 * $core_period}] [get_ports mbist_start]
+
 # Bound the asynchronous inputs
 # both resets and mbist_start reach the logic only through two-flop synchronizers
 set async_inputs [get_ports {core_rst_n link_rst_n mbist_start}]
@@ -76,7 +86,7 @@ set_false_path -hold -from $async_inputs
 
 # Bound the crossings between the core and link domains
 # Gray pointers, ready flags and the self-test handshake pass through two-flop synchronizers, and held data is qualified by them
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
-set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]

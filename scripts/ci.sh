@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# CI checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+results=build/flow/results/ihp-sg13g2/sanetsch/base
+passed=0
+failed=0
+
+# Record one step's result
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    echo "=== $name: passed in $((SECONDS - start)) s"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+    failed=$((failed + 1))
+  fi
+}
+
+# Check the reference model
+step "reference model" python3 model/test_model.py
+
+# Check the lock, the design files, the bench and its mutants
+step "signoff function" signoff run signoff/sanetsch.toml --only lock,design,bench,mutants -j 8 --out build/ci/function
+
+# Run the flow through global placement
+step "flow to global placement" make --no-print-directory global-place NUM_CORES=8
+
+# Hold the placed design to its constraints, macros and supplies
+step "placed check" env PLACED_DB=$results/3_3_place_gp.odb openroad -exit -no_splash scripts/check_placed.tcl
+
+# Judge the constraints on the placed database
+step "signoff early" signoff run signoff/sanetsch.toml --early $results/3_3_place_gp.odb -j 8 --out build/ci/early
+
+# Hold the floorplan and scan to their targets
+step "floorplan check" env PLACED_DB=$results/3_3_place_gp.odb openroad -exit -no_splash scripts/check_floorplan.tcl
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
