@@ -1,0 +1,70 @@
+# Sanetsch-RDD flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = sanetsch
+export DESIGN_NICKNAME = sanetsch
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 8
+
+# Sources and constraints
+SANETSCH_RTL ?= $(wildcard $(PROJECT_DIR)/rtl/*.sv)
+SANETSCH_SDC ?= $(PROJECT_DIR)/constraints/sanetsch_func.sdc
+export VERILOG_FILES = $(SANETSCH_RTL)
+export SDC_FILE = $(SANETSCH_SDC)
+
+# Leave scan_en free in the flow's timing, so that shift paths are repaired too
+export SANETSCH_FLOW_SCAN = 1
+
+# Corners, slow first so that synthesis maps against sign-off timing
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SRAM views, all three from the PDK
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist \
+        RM_IHPSG13_2P_512x32_c2_bm_bist \
+        RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# Die and core. The core is square and holds the scan netlist's cells and
+# the macros at 54% (1.07 mm2 of macros and 0.52 mm2 of cells give a side of
+# 1,718 um). It sits 365 um inside the die edge (140 um of seal ring and bond
+# pads, 180 um of pad cells and a 45 um gap), so a side of s leaves
+# (s + 90) / 80 pad slots per side, 22 here.
+export DIE_AREA = 0 0 2448 2448
+export CORE_AREA = 365 365 2083 2083
+
+# Floorplan
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export DONT_BUFFER_PORTS = 1
+
+# Placement, with the supplies of new cells tied after each step so that
+# every placed database passes the grid check
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
