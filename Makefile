@@ -11,7 +11,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sanetsch/base
 SIGNOFF_CONFIG := signoff/sanetsch.toml
 
-.PHONY: ci test cases model check-model synth floorplan global-place place cts route finish gds signoff clean
+.PHONY: ci test cases model check-model views synth floorplan global-place place cts route finish gds signoff clean
 
 # Run what CI runs
 ci: test
@@ -31,26 +31,37 @@ model:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	$(MAKE) -C model/murphi model
 
+# Copy the 256x48 SRAM's platform Liberty with its A_DOUT capacitance limit in pF
+TRANSPOSE_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
+TRANSPOSE_VIEWS := $(foreach c,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(BUILD)/views/$(TRANSPOSE_SRAM)_$(c).lib)
+
+views: $(TRANSPOSE_VIEWS)
+
+$(BUILD)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14" ;/max_capacitance  : 0.064 ;/' $< > $@
+	grep -q 'max_capacitance  : 0.064 ;' $@
+
 # Run the flow stage by stage
-synth:
+synth: views
 	$(FLOW) synth
 
-floorplan:
+floorplan: views
 	$(FLOW) floorplan
 
-global-place:
+global-place: views
 	$(FLOW) $(RESULTS)/3_3_place_gp.odb
 
-place:
+place: views
 	$(FLOW) place
 
-cts:
+cts: views
 	$(FLOW) cts
 
-route:
+route: views
 	$(FLOW) route
 
-finish:
+finish: views
 	$(FLOW) finish
 
 gds: finish

@@ -21,16 +21,27 @@ export SANETSCH_FLOW_SCAN = 1
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# SRAM views, all three from the PDK
-SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist \
-        RM_IHPSG13_2P_512x32_c2_bm_bist \
-        RM_IHPSG13_1P_256x48_c2_bm_bist
-export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
-export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
-export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
-export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+# SRAM views. Sign-off takes a kit macro's views from the platform folder
+# first and the PDK's sg13g2_sram folder second, so the flow does the same.
+# The platform's 256x48 Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF,
+# a unit slip for the PDK's 0.064 pF; the flow times with a copy made by
+# make views that restores 0.064, and the pins are listed in signoff.
+PLATFORM_SRAM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+PDK_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+VIEW_DIR = $(PROJECT_DIR)/build/views
+PDK_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist \
+            RM_IHPSG13_2P_512x32_c2_bm_bist
+PLATFORM_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lef/$(m).lef) \
+                         $(PLATFORM_SRAM_DIR)/lef/$(PLATFORM_SRAM).lef
+export ADDITIONAL_GDS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/gds/$(m).gds) \
+                        $(PLATFORM_SRAM_DIR)/gds/$(PLATFORM_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(VIEW_DIR)/$(PLATFORM_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(VIEW_DIR)/$(PLATFORM_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+                             $(VIEW_DIR)/$(PLATFORM_SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Synthesis
@@ -48,7 +59,8 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export DIE_AREA = 0 0 2448 2448
 export CORE_AREA = 365 365 2083 2083
 
-# Floorplan
+# Floorplan, with every flip-flop swapped for its scan twin before the power grid
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -61,7 +73,7 @@ export DONT_BUFFER_PORTS = 1
 # Placement, with the supplies of new cells tied after each step so that
 # every placed database passes the grid check
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 

@@ -30,16 +30,16 @@ step "reference model" python3 model/test_model.py
 step "signoff function" signoff run signoff/sanetsch.toml --only lock,design,bench,mutants -j 8 --out build/ci/function
 
 # Run the flow through global placement
-step "flow to global placement" make --no-print-directory global-place NUM_CORES=8
+step "flow through placement" make --no-print-directory place NUM_CORES=8
 
 # Hold the placed design to its constraints, macros and supplies
-step "placed check" env PLACED_DB=$results/3_3_place_gp.odb openroad -exit -no_splash scripts/check_placed.tcl
+step "placed check" env PLACED_DB=$results/3_place.odb openroad -exit -no_splash scripts/check_placed.tcl
 
 # Judge the constraints on the placed database
-step "signoff early" signoff run signoff/sanetsch.toml --early $results/3_3_place_gp.odb -j 8 --out build/ci/early
+step "signoff early" signoff run signoff/sanetsch.toml --early $results/3_place.odb -j 8 --out build/ci/early
 
 # Hold the floorplan and scan to their targets
-step "floorplan check" env PLACED_DB=$results/3_3_place_gp.odb openroad -exit -no_splash scripts/check_floorplan.tcl
+step "floorplan check" env PLACED_DB=$results/3_place.odb openroad -exit -no_splash scripts/check_floorplan.tcl
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
