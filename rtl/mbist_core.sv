@@ -55,6 +55,9 @@ module mbist_core (
   logic        march_busy;
   logic        march_fail;
   logic        march_access;
+  logic        march_capture;
+  logic [47:0] port_word [11];
+  logic [47:0] previous_word [11];
 
   // Synchronize the start pin and the link acknowledge
   sync_2ff #(
@@ -146,21 +149,36 @@ module mbist_core (
 
   // Reduce each read word to all zero and any zero
   for (genvar b = 0; b < 6; b++) begin : g_bank
+    assign port_word[b] = {16'h0000, bank_dout[b*32 +: 32]};
     assign port_all_zero[b] = ~|bank_dout[b*32 +: 32];
     assign port_has_zero[b] = ~&bank_dout[b*32 +: 32];
   end
 
   for (genvar t = 0; t < 2; t++) begin : g_transpose
+    assign port_word[6 + t] = transpose_dout[t*48 +: 48];
     assign port_all_zero[6 + t] = ~|transpose_dout[t*48 +: 48];
     assign port_has_zero[6 + t] = ~&transpose_dout[t*48 +: 48];
   end
 
+  assign port_word[8] = {16'h0000, fifo_dout};
   assign port_all_zero[8] = ~|fifo_dout;
   assign port_has_zero[8] = ~&fifo_dout;
 
   for (genvar c = 0; c < 2; c++) begin : g_commit
+    assign port_word[9 + c] = {16'h0000, commit_dout[c*32 +: 32]};
     assign port_all_zero[9 + c] = ~|commit_dout[c*32 +: 32];
     assign port_has_zero[9 + c] = ~&commit_dout[c*32 +: 32];
+  end
+
+  // Check that the port under test holds its read word up to the capture edge.
+  // The capture flops are timed as a two-cycle path from the read data.
+  always @(posedge clk) begin
+    for (int p = 0; p < 11; p++) begin
+      if (march_capture && bist_enable[p]) begin
+        assert (port_word[p] == previous_word[p]);
+      end
+      previous_word[p] <= port_word[p];
+    end
   end
 
   assign march_start = state == PORT_START;
@@ -180,6 +198,7 @@ module mbist_core (
     .read          (bist_read),
     .address       (bist_address),
     .data_one      (bist_data),
+    .capture       (march_capture),
     .port_select   (bist_enable),
     .port_all_zero (port_all_zero),
     .port_has_zero (port_has_zero)

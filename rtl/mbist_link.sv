@@ -46,6 +46,9 @@ module mbist_link (
   logic        march_busy;
   logic        march_fail;
   logic        march_access;
+  logic        march_capture;
+  logic [31:0] port_word [3];
+  logic [31:0] previous_word [3];
 
   // Synchronize the core engine's state
   sync_2ff #(
@@ -115,12 +118,25 @@ module mbist_link (
   end
 
   // Reduce each read word to all zero and any zero
+  assign port_word[0] = fifo_dout;
   assign port_all_zero[0] = ~|fifo_dout;
   assign port_has_zero[0] = ~&fifo_dout;
 
   for (genvar c = 0; c < 2; c++) begin : g_commit
+    assign port_word[1 + c] = commit_dout[c*32 +: 32];
     assign port_all_zero[1 + c] = ~|commit_dout[c*32 +: 32];
     assign port_has_zero[1 + c] = ~&commit_dout[c*32 +: 32];
+  end
+
+  // Check that the port under test holds its read word up to the capture edge.
+  // The capture flops are timed as a two-cycle path from the read data.
+  always @(posedge clk) begin
+    for (int p = 0; p < 3; p++) begin
+      if (march_capture && bist_enable[p]) begin
+        assert (port_word[p] == previous_word[p]);
+      end
+      previous_word[p] <= port_word[p];
+    end
   end
 
   assign march_start = state == PORT_START;
@@ -140,6 +156,7 @@ module mbist_link (
     .read          (bist_read),
     .address       (bist_address),
     .data_one      (bist_data),
+    .capture       (march_capture),
     .port_select   (bist_enable),
     .port_all_zero (port_all_zero),
     .port_has_zero (port_has_zero)

@@ -19,6 +19,7 @@ module mbist_march #(
   output logic             read,
   output logic [8:0]       address,
   output logic             data_one,
+  output logic             capture,
 
   // read words of every port, each reduced to two bits
   input  logic [PORTS-1:0] port_select,
@@ -36,6 +37,8 @@ module mbist_march #(
 
   logic             check_issued;
   logic             expect_issued;
+  logic             check_settled;
+  logic             expect_settled;
   logic             check_captured;
   logic             expect_captured;
   logic             capture_clk;
@@ -45,18 +48,21 @@ module mbist_march #(
   logic             selected_has_zero;
   logic             mismatch;
 
-  // Decode the current operation
+  // Decode the current operation.
+  // The final r0 element idles after each read, so that every read word
+  // stays on the port for two cycles, as it does before the write of the
+  // other elements.
   assign descending = element == 3'd3 || element == 3'd4;
-  assign single = element == 3'd0 || element == 3'd5;
+  assign single = element == 3'd0;
   assign address_done = single || second;
   assign at_end = descending ? address == 9'd0 : address == last_address;
 
-  assign access = running;
-  assign write = running && (element == 3'd0 || second);
-  assign read = running && !(element == 3'd0 || second);
+  assign access = running && !(element == 3'd5 && second);
+  assign write = running && (single || second) && element != 3'd5;
+  assign read = running && !single && !second;
   assign data_one = second ? element == 3'd1 || element == 3'd3 : element == 3'd2 || element == 3'd4;
 
-  // Walk w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0
+  // Walk w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -87,27 +93,41 @@ module mbist_march #(
     if (!rst_n) begin
       check_issued <= 1'b0;
       expect_issued <= 1'b0;
+      check_settled <= 1'b0;
+      expect_settled <= 1'b0;
       check_captured <= 1'b0;
       expect_captured <= 1'b0;
     end else begin
       check_issued <= read;
       expect_issued <= data_one;
-      check_captured <= check_issued;
-      expect_captured <= expect_issued;
+      check_settled <= check_issued;
+      expect_settled <= expect_issued;
+      check_captured <= check_settled;
+      expect_captured <= expect_settled;
     end
   end
 
+  // Check that no read directly follows a read
+  always @(posedge clk) begin
+    if (check_issued) begin
+      assert (!read);
+    end
+  end
+
+  assign capture = check_settled;
+
   clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (check_issued),
+    .enable      (capture),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
-  // Capture every port one cycle after the read.
-  // The read data arrives late in the cycle, so no port multiplexer may sit
-  // ahead of these flops. Both reductions are kept inverting (NOR and NAND of
-  // the word), so their trees end in a NOR or NAND gate and not in an OR.
+  // Capture every port on the second edge after the read.
+  // The read data arrives late in the cycle, and no port multiplexer may sit
+  // ahead of these flops, so the constraints give the path from the read
+  // data to them two cycles. Both reductions are kept inverting (NOR and
+  // NAND of the word), so their trees end in a NOR or NAND gate.
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       captured_all_zero <= '0;
@@ -133,6 +153,6 @@ module mbist_march #(
     end
   end
 
-  assign busy = running || check_issued || check_captured;
+  assign busy = running || check_issued || check_settled || check_captured;
 
 endmodule

@@ -35,6 +35,11 @@ module pixel_port (
   logic        data_valid;
   logic        data_header;
   logic        data_buffer;
+  logic [23:0] pixel_even;
+  logic [23:0] pixel_odd;
+  logic        beat_valid;
+  logic        beat_header;
+  logic        beat_buffer;
   logic [23:0] header_address;
   logic [23:0] pixel;
 
@@ -112,9 +117,35 @@ module pixel_port (
     end
   end
 
-  // Register the beat at the port
+  // Register both read words straight from the buffers.
+  // The read data arrives late in the cycle, so no logic may sit ahead of
+  // these flops. An unread buffer holds its output, so both load every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_even <= '0;
+      pixel_odd <= '0;
+    end else begin
+      pixel_even <= buffer_data[23:0];
+      pixel_odd <= buffer_data[47:24];
+    end
+  end
+
+  // Track the registered words one cycle further
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_header <= 1'b0;
+      beat_buffer <= 1'b0;
+    end else begin
+      beat_valid <= data_valid;
+      beat_header <= data_header;
+      beat_buffer <= data_buffer;
+    end
+  end
+
+  // Select the pixel and register the beat at the port
   assign header_address = slot_address[slot*24 +: 24];
-  assign pixel = data_buffer ? buffer_data[47:24] : buffer_data[23:0];
+  assign pixel = beat_buffer ? pixel_odd : pixel_even;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,11 +153,11 @@ module pixel_port (
       pix_sot <= 1'b0;
       pix_data <= '0;
     end else begin
-      pix_valid <= data_valid;
-      pix_sot <= data_valid && data_header;
-      if (!data_valid) begin
+      pix_valid <= beat_valid;
+      pix_sot <= beat_valid && beat_header;
+      if (!beat_valid) begin
         pix_data <= '0;
-      end else if (data_header) begin
+      end else if (beat_header) begin
         pix_data <= {8'h00, header_address};
       end else begin
         pix_data <= {8'h00, pixel};
