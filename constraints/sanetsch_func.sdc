@@ -73,6 +73,8 @@ set_output_delay {*}$link_outside -min 0.0 [get_ports rx_afull]
 set_false_path -to [get_ports {status_error mbist_done mbist_fail}]
 # the host synchronizes rx_afull, and its 64-word allowance covers that delay
 set_false_path -to [get_ports rx_afull]
+# scan_out carries the last chain flip-flop only for scan shift, where the shift constraints time it at 25 MHz
+set_false_path -to [get_ports {scan_out[*]}]
 
 # Budget the self-test start against the core clock, for its synchronizer's first stage
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports mbist_start]

@@ -1,0 +1,38 @@
+Sanetsch-RDD runs
+=================
+
+Each row is one run of the flow. WNS and TNS are setup slack at the slow
+corner (slow_1p08V_125C) for the core clock, with placement parasitics before
+the clock tree and extracted ones after routing. Hold is at the fast corner.
+A dash means the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core / link (ns)
+     - TNS core (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Core area (um2)
+   * - r01-trial-place
+     - 81a3673
+     - detailed placement, no scan
+     - -1.512 / -0.574
+     - -13.10
+     - -
+     - 0 (trial global route)
+     - -
+     - 1,717 x 1,716
+   * - r02-place
+     - 4e1e7cf
+     - detailed placement, scan stitched
+     - -1.896 / -0.206
+     - -32.33
+     - -
+     - -
+     - -
+     - 1,717 x 1,716
