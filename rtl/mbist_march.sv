@@ -124,10 +124,10 @@ module mbist_march #(
   );
 
   // Capture every port on the second edge after the read.
-  // The read data arrives late in the cycle, and no port multiplexer may sit
-  // ahead of these flops, so the constraints give the path from the read
-  // data to them two cycles. Both reductions are kept inverting (NOR and
-  // NAND of the word), so their trees end in a NOR or NAND gate.
+  // The read data arrives late in the cycle and the reductions cannot sit
+  // beside every macro, so the constraints give these flops a two-cycle path.
+  // Both reductions are kept inverting (NOR and NAND of the word), so their
+  // trees end in a NOR or NAND gate.
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       captured_all_zero <= '0;

@@ -28,7 +28,7 @@ A dash means the run did not reach the stage that gives the figure.
      - -
      - 1,717 x 1,716
    * - r02-place
-     - 4e1e7cf
+     - 7c5b7c2
      - detailed placement, scan stitched
      - -1.896 / -0.206
      - -32.33
