@@ -4,6 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 BUILD := build
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 NUM_CORES ?= 8
