@@ -80,6 +80,12 @@ set_false_path -to [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports mbist_start]
 set_input_delay {*}$core_outside -min [expr {0.10 * $core_period}] [get_ports mbist_start]
 
+# Give the self-test read compare two cycles
+# each engine keeps a read word on its port for two cycles and loads its capture flops on the second edge, as assertions in the RTL check
+set_multicycle_path -setup 2 -through [get_nets {u_core.u_mbist_core.port_all_zero[*] u_core.u_mbist_core.port_has_zero[*] u_core.u_mbist_link.port_all_zero[*] u_core.u_mbist_link.port_has_zero[*]}]
+# keep the hold check at the launch edge, where the port's next read word can first reach the capture flops
+set_multicycle_path -hold 1 -through [get_nets {u_core.u_mbist_core.port_all_zero[*] u_core.u_mbist_core.port_has_zero[*] u_core.u_mbist_link.port_all_zero[*] u_core.u_mbist_link.port_has_zero[*]}]
+
 # Bound the asynchronous inputs
 # both resets and mbist_start reach the logic only through two-flop synchronizers
 set async_inputs [get_ports {core_rst_n link_rst_n mbist_start}]

@@ -537,5 +537,5 @@ every port of all eleven memories in turn, each port at its own clock. While
 it runs, the link and the pixel port are idle (``rx_afull`` high,
 ``pix_valid`` low). At the end ``mbist_done`` rises, and ``mbist_fail`` is 1 if
 any read differed. Both hold until ``core_rst_n``. The test takes about
-70,000 core clock cycles. Send no packets while ``mbist_start`` is high; to
+77,000 core clock cycles. Send no packets while ``mbist_start`` is high; to
 return to functional operation, reset both domains.
