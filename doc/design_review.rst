@@ -28,7 +28,8 @@ on the current design; where it does not, the finding is open.
        northeast, banks in two rows of three; every width and height derived
        from the LEF sizes in the plan.
      - floorplan run with all eleven macros legal; the floorplan check in CI
-     - open
+     - passes (r02-place)
+
    * - 2
      - A refinement walking one word every two cycles gives 350 to 830
        cycles per picture tile instead of 320.
@@ -37,21 +38,24 @@ on the current design; where it does not, the finding is open.
        read-modify-write per word and packet, all six banks in parallel.
      - bench run ``throughput`` (``FIGURE picture_tile_cycles``, at most 320);
        refinement pipeline model
-     - open
+     - passes (304.6 cycles)
+
    * - 3
      - A reused refinement slot keeps the previous tile, and the first tile
        after power-up adds to unknown SRAM contents.
      - serious
      - A first packet writes every coefficient without reading.
      - bench run ``refinement`` (slot reuse); refinement pipeline model
-     - open
+     - passes
+
    * - 4
      - A configuration packet right behind a tile changes that tile's cache
        size or framebuffer base.
      - serious
      - Every field a tile uses is captured when its last header is parsed.
      - bench run ``config_order``
-     - open
+     - passes
+
    * - 5
      - An odd-length packet leaves a word in the packer and the tile never
        finishes.
@@ -59,7 +63,8 @@ on the current design; where it does not, the finding is open.
      - Even packet lengths required; an odd length is an error and the packet
        is dropped.
      - bench run ``errors``
-     - open
+     - passes
+
    * - 6
      - After a link reset the core reads a stale FIFO pointer and parses old
        words.
@@ -67,14 +72,16 @@ on the current design; where it does not, the finding is open.
      - The tile datapath, both FIFO pointers included, is reset by either pin
        and released in each domain only when both pins are high.
      - bench runs ``reset_core`` and ``reset_link``
-     - open
+     - passes
+
    * - 7
      - A reset of one domain leaves the packet stream out of step.
      - serious
      - Packer, parser, slot states, arrival counter, transform, commit unit and
        pixel port are reset by either pin; the host restarts at a header.
      - bench runs ``reset_core`` and ``reset_link``; tile ordering model
-     - open
+     - passes
+
    * - 8
      - Self-test of a two-port macro from two domains fails good memories.
      - serious
@@ -82,7 +89,8 @@ on the current design; where it does not, the finding is open.
        pair; the idle port's enables stay low.
      - bench run ``mbist``; self-test simulation on the final netlist, and one
        with a faulty macro model that must fail
-     - open
+     - RTL run passes; netlist runs open
+
    * - 9
      - The decoder loop budget of 7.3 ns leaves no room for the scan flip-flop
        and derates.
@@ -90,26 +98,30 @@ on the current design; where it does not, the finding is open.
      - Budget set to 6.9 ns of logic.
      - decoder loop synthesized and timed alone; placed slack at the slow
        corner within 5% of the period
-     - open
+     - passes (decoder alone +1.09 ns; r02-place within 5%)
+
    * - 10
      - The east half of the north side has 11 slots, not 16.
      - minor
      - ``pix_data[31:16]`` takes the 16 eastmost signal slots of the north side.
      - floorplan check in CI (pad order)
-     - open
+     - passes (r02-place)
+
    * - 11
      - Metal2 and Metal4 run vertically, so the bank channel has only Metal3
        and Metal5 for its long runs.
      - minor
      - Floorplan text corrected; crossings use the gaps between macros.
      - global routing without overflow before detailed routing
-     - open
+     - open until the routed run
+
    * - 12
      - The plan said four rows per bank where the address gives eight.
      - minor
      - Text corrected.
      - bench, against the reference model
-     - open
+     - passes
+
    * - R2-1
      - A lossless tile of 1,024 bins holds the in-order payload FIFO for about
        960 cycles, so refinement and the transform starve and the peak
@@ -118,7 +130,8 @@ on the current design; where it does not, the finding is open.
      - A 16-word payload buffer in front of the arithmetic decoder takes a
        typical lossless packet whole, so the parser moves on.
      - bench run ``workload``
-     - open
+     - passes
+
    * - R2-2
      - After a short core reset, words still in flight from the host's old
        packet reach a working receiver and are parsed as a header.
@@ -128,7 +141,8 @@ on the current design; where it does not, the finding is open.
        ``rx_afull`` falls.
      - bench runs ``reset_core`` and ``reset_link`` (a word in the first cycle
        after reset is discarded)
-     - open
+     - passes
+
    * - R2-3
      - A link reset clears the parser asynchronously while it writes a
        configuration register, which then keeps a mixture of bits.
@@ -137,7 +151,8 @@ on the current design; where it does not, the finding is open.
        that writes them; the host sends the configuration again after any
        reset.
      - bench run ``reset_link`` (configuration back at reset values)
-     - open
+     - passes
+
    * - R2-4
      - A scan capture between the core and link domains on the shared clock
        is never timed, so a skew between the trees fails good chips.
@@ -145,4 +160,37 @@ on the current design; where it does not, the finding is open.
      - In ``shift`` the scan enable is a timed input and the paths between
        the domains are timed on the shared clock, with no crossing exception.
      - sign-off timing of mode ``shift`` (setup and hold at slow and fast)
+     - open until shift-mode sign-off
+
+   * - N-1
+     - The SRAM read takes 6.4 to 7.0 ns at the slow corner, so any gate between
+       a macro's read data and its capturing flip-flop misses the 8.47 ns
+       period once placed (the self-test compare by 1.30 ns, the pixel port's
+       buffer select by 0.57 ns in r02-place).
+     - serious
+     - Every read word is captured by a flip-flop with no logic in front of
+       it; the self-test compare became a two-cycle path by construction, with
+       RTL assertions that the read word holds and that no read follows a read.
+     - placed timing after the fix; bench run ``mbist`` (assertions)
+     - open until the routed run
+
+   * - N-2
+     - Per-slot ready levels from the core to the pixel port send a tile twice
+       when the port comes back to a slot before the core has cleared its flag
+       (tile ordering model).
+     - serious
+     - The pixel port keeps a sent bit per slot and sends a slot only while its
+       ready flag is high and its sent bit clear; the bit clears when the flag
+       is seen low.
+     - tile ordering model; bench runs ``workload`` and ``lossless``
+     - passes
+
+   * - N-3
+     - Three of the 128 contexts (64, 65 and 81) are never selected, because
+       the bin before index bit 0 is always a hit bin of 1 and the bin before
+       red bit 7 always a hit bin of 0.
+     - minor
+     - None: the coding is fixed by the specification, and the 21 flip-flops
+       are a small cost. Listed as a known weakness.
+     - none
      - open
