@@ -253,13 +253,16 @@ channel of its own. The payload FIFO sits near the west pads. Every macro has a
 halo of at least 40 um, and at least 100 um stays free in front of each pin
 edge.
 
-The bank rows are 3 x 416.64 um plus two 40 um gaps, 1,330 um wide. The north
+The bank rows are 3 x 416.64 um plus two 60 um gaps, 1,370 um wide. The gaps
+are wider than the 40 um halo to leave about 250 Metal2 and Metal4 tracks each
+for the north and south crossings. The north
 band holds the transpose stack (596.48 um wide) and the commit stack
 (685.49 um), with about 400 um between them, 1,442 um with halos. From the
 south, 240 um of logic, the payload FIFO (219.77 um) and its 100 um pin
 channel, two bank rows (2 x 191.34 um) with a 150 um channel, and the commit
-stack (2 x 219.77 um) with its 150 um channel add up to 1,682 um, which fits
-the core side below with about 90 um for halos.
+stack (2 x 219.77 um) with its 150 um channel add up to 1,682 um. The
+floorplan script places the stack from the core size and stops if less than
+120 um is left for the south logic.
 
 Metal1, Metal3 and Metal5 run horizontally and Metal2 and Metal4 vertically.
 The macros block Metal1 to Metal4, so a signal crosses a macro only from east
@@ -274,11 +277,16 @@ Core and die size
 The core is square and sized for 54% utilization, where utilization is the
 standard-cell area of the scan-inserted netlist plus the macro area, over the
 core area. Fill, decap, spares, tree buffers and repair buffers are left out
-of that figure. The macros take 1,071,970 um2. With the planned 0.63 mm2 of
-cells the core is (1.072 + 0.63) / 0.54 = 3.15 mm2, a side of 1,775 um, and the
-die is 2,505 um square, with 23 pad slots per side. The size is provisional
-until RTL freeze, when it is computed once from the frozen netlist and never
-grows.
+of that figure. The macros take 1,071,970 um2. The plan's estimate of 0.63 mm2
+of cells gave a core of (1.072 + 0.63) / 0.54 = 3.15 mm2, a side of 1,775 um.
+
+The first synthesis of the full RTL gave 28,729 standard cells, 5,024 of them
+flip-flops, with 0.525 mm2 of cells once every flip-flop has its scan twin.
+The core is therefore (1.072 + 0.525) / 0.54 = 2.96 mm2, 1,717 um square, and
+the die 2,448 um square. That gives (1,717 + 90) / 80 = 22 pad slots per side,
+exactly what the pad allocation uses. The cell count is 7% below the plan's
+31,000 at L = 2, so L stays 2. The size is provisional until RTL freeze, when
+it is computed once from the frozen netlist and never grows.
 
 Power
 ~~~~~
