@@ -75,6 +75,21 @@ and north sides.
      - both
      - Test clock mux and reset synchronizers.
 
+The commit unit tells the pixel port which commit slots are ready with one
+flag per slot, each through a two-flop synchronizer, and the pixel port returns
+a Gray-coded release pointer. A ready level alone would let the pixel port
+send a slot twice if it came back to the slot before the core had cleared the
+flag, which the tile ordering model shows. The pixel port therefore keeps a
+sent bit per slot: it sends a slot only while the flag is high and the bit is
+clear, and clears the bit once it sees the flag low. Writing a tile takes at
+least 128 core cycles, so a flag is never low for less than two link cycles.
+
+Every SRAM's read word goes straight into a flip-flop. The read takes 6.4 to
+7.0 ns at the slow corner, which leaves no room for logic in that cycle. The
+self-test compares each port's word in the second cycle after the read: the
+engine issues no read in the cycle after a read, and assertions in the RTL
+check that the word holds.
+
 SRAMs, clock gates, the clock mux and the synchronizers are instantiated only
 through the wrappers ``sram_1p_512x32``, ``sram_1p_256x48``,
 ``sram_2p_512x32``, ``clock_gate``, ``clock_mux`` and ``sync_2ff``. Clock gates
