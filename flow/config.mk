@@ -77,6 +77,16 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 
+# Clock tree: own trunk and H-tree from the southwest pad, the tree builder
+# below the taps, then the constraints read again for repair at both corners
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CLOCK_TREE_SDC = $(SANETSCH_SDC)
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 250
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

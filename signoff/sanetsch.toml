@@ -4,9 +4,13 @@ include = "signoff/sanetsch.limits.toml"
 design = "design.json"
 patience = 4
 
+# the database to judge; -D stage=3_place judges the placed one while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/sanetsch/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/sanetsch/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/sanetsch/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/sanetsch/base/6_final.gds"
 
 # pad cells at every corner
@@ -48,3 +52,58 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# lockup latch where a scan chain passes from the core to the link domain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latch between the last core flip-flop and the first link flip-flop of scan chain 1"
+
+# crossings in functional operation and self-test
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["func", "mbist"]
+reason = "either pin resets the tile datapath at once and each domain releases it through its own two-flop synchronizer once both pins are high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+to = ["u_core.u_mbist_core.u_sync.stage"]
+reason = "outside pin, taken by a two-flop synchronizer in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_payload_fifo.write_gray", "u_core.u_payload_fifo.read_gray", "u_core.u_pixel_port.release_gray"]
+reason = "Gray-coded FIFO and release pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_commit_unit.slot_ready", "u_core.u_mbist_core.link_request", "u_core.u_mbist_core.running", "u_core.u_mbist_link.acknowledge"]
+reason = "single-bit levels: commit slot ready flags, and the self-test request, running flag and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_commit_unit.g_address[*].address"]
+to = ["u_core.u_pixel_port.pix_data"]
+reason = "a commit slot's framebuffer address holds while the slot's ready flag is high, and the pixel port reads it only after that flag has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist_link.fail"]
+to = ["u_core.u_mbist_core.fail_seen"]
+reason = "the link engine's result holds while its acknowledge is high, and the core engine reads it only after the acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.u_link_tile_sync.q"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "scan_out carries the last flip-flop of a scan chain, which is read only in scan shift, where one clock drives both domains"
+
+# crossings in scan test
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["shift"]
+reason = "in scan test the reset pins bypass both synchronizers and reach the flip-flops directly, and the tester holds them steady around every shift and capture"

@@ -1,0 +1,238 @@
+# Clock balancing and timing repair after the tree
+
+# Move leaf clock buffers next to their registers
+# The tree builder leaves some leaf buffers of the long link tree up to 1 mm
+# from the registers that they drive, which slows the clock edge there past
+# 150 ps. Each buffer more than 100 um from the middle of its loads moves to
+# that middle, and the longer wire is left to its parent.
+set moved 0
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || [info exists leaf_seen($net)] } {
+    continue
+  }
+  set leaf_seen($net) 1
+  set buffer [$driver getInst]
+  if { ![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch] } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "INPUT" } {
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  set middle_x [expr { $sum_x / $loads }]
+  set middle_y [expr { $sum_y / $loads }]
+  lassign [$buffer getLocation] x y
+  if { abs($x - $middle_x) + abs($y - $middle_y) > [ord::microns_to_dbu 100] } {
+    $buffer setLocation $middle_x $middle_y
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+}
+detailed_placement
+puts "Leaf clock buffers moved to their registers: $moved"
+
+# Time the tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Drive slow clock pins from a buffer beside them
+# Some leaf nets still join pins far apart, such as the SRAMs' clock pins
+# and a clock gate. Pins slower than 120 ps at the slow corner, which keeps
+# them under 150 ps at the typical corner, are grouped with the slow pins of
+# their net that lie within 200 um, and each group gets a buf_8 of its own.
+set clock_pins [concat [all_registers -clock_pins] \
+  [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] -filter "name == CLK"]]
+set slow_groups {}
+foreach pin $clock_pins {
+  if { [get_property $pin slew_max_rise] <= 0.120 } {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set index 0
+  foreach group $slow_groups {
+    lassign $group group_net group_x group_y
+    if { $group_net == $net && abs($x - $group_x) + abs($y - $group_y) < [ord::microns_to_dbu 200] } {
+      break
+    }
+    incr index
+  }
+  if { $index == [llength $slow_groups] } {
+    lappend slow_groups [list $net $x $y {}]
+  }
+  lset slow_groups $index 3 end+1 [list $pin $x $y]
+}
+set slow_pins 0
+foreach group $slow_groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach item [lindex $group 3] {
+    lassign $item pin x y
+    lappend pins $pin
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_edge -net_name clock_edge \
+    -location [list [ord::dbu_to_microns [expr { int($sum_x / [llength $pins]) }]] \
+      [ord::dbu_to_microns [expr { int($sum_y / [llength $pins]) }]]]
+  incr slow_pins [llength $pins]
+}
+puts "Slow clock pins given a buffer: $slow_pins in [llength $slow_groups] groups"
+
+# Mean late arrival of a set of clock pins
+proc clock_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# Bring early leaf nets up to within a window of a target arrival
+# Each early group of registers gets a buf_8 in front of it and then delay
+# cells ahead of that buffer, so that the registers keep a sharp clock edge.
+proc balance_leaves { pins target window } {
+  # cells by their delay at the slow corner, longest first
+  set delay_cells {
+    sg13g2_dlygate4sd3_1 0.60
+    sg13g2_dlygate4sd2_1 0.33
+    sg13g2_dlygate4sd1_1 0.24
+    sg13g2_buf_2 0.10
+  }
+  set leaves [dict create]
+  foreach pin $pins {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set balanced 0
+  set cells 0
+  dict for { net loads } $leaves {
+    if { [clock_arrival $loads] >= $target - $window } {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set location [list [ord::dbu_to_microns [expr { int($sum_x / [llength $loads]) }]] \
+      [ord::dbu_to_microns [expr { int($sum_y / [llength $loads]) }]]]
+    set head [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location $location -buffer_name clock_balance -net_name clock_balance]]
+    incr cells
+    for { set step 0 } { $step < 8 } { incr step } {
+      set deficit [expr { $target - [clock_arrival $loads] }]
+      if { $deficit <= $window } {
+        break
+      }
+      set chosen sg13g2_buf_2
+      foreach { cell delay } $delay_cells {
+        if { $delay <= $deficit } {
+          set chosen $cell
+          break
+        }
+      }
+      set head [get_full_name [insert_buffer -buffer_cell $chosen -load_pins [get_pins $head/A] \
+        -location $location -buffer_name clock_delay -net_name clock_delay]]
+      incr cells
+    }
+    incr balanced
+  }
+  return [list $balanced $cells]
+}
+
+# Collect the register clock pins that a clock reaches, leaving out the macros
+proc clock_registers { clock } {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      continue
+    }
+    if { $clock in [get_name [get_property $pin clocks]] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Balance the core clock on its mean
+# The tree builder does not balance gated branches against free ones, so
+# registers behind no gate, or behind a small one, arrive early.
+set core_pins [clock_registers core_clk]
+set core_target [clock_arrival $core_pins]
+lassign [balance_leaves $core_pins $core_target 0.05] nets cells
+puts [format "Core clock balance: %d leaf nets with %d cells, to a late arrival of %.3f ns" $nets $cells $core_target]
+
+# Balance the link clock's port registers on the latest of them
+# The receive registers sit near the tree's root in the west, the pixel
+# registers at its far end in the east and north.
+set port_pins {}
+foreach path [find_timing_paths -from [get_ports {rx_valid rx_data[*]}] -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_pins [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK]
+}
+foreach path [find_timing_paths -to [get_ports {pix_valid pix_sot pix_data[*]}] -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_pins [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path startpoint]]]/CLK]
+}
+set port_pins [lsort -unique [lsearch -all -inline -not -exact $port_pins {}]]
+set latest 0.0
+foreach pin $port_pins {
+  set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
+}
+lassign [balance_leaves $port_pins $latest 0.05] nets cells
+puts [format "Link clock balance: %d port registers, %d leaf nets with %d cells, to a late arrival of %.3f ns" \
+  [llength $port_pins] $nets $cells $latest]
+
+# Time the ports against the built tree
+# SDC_FILE is unset in this stage, so the flow passes the path as CLOCK_TREE_SDC.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# Repair setup and hold at both corners, leaving out the pixel outputs
+# With both corners in one session, the forwarded pix_clk takes latency from
+# both, and its outputs show misses of about 2.7 ns in setup and 2.5 ns in
+# hold that neither corner has alone. The pixel clock's delay cells set their
+# window, which is judged one corner at a time.
+set pixel_outputs [get_ports {pix_valid pix_sot pix_data[*]}]
+set_false_path -to $pixel_outputs
+repair_timing_helper
+unset_path_exceptions -to $pixel_outputs
+
+# Legalize the balance and repair cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the worst slack of each clock
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set source [get_property $clock sources]
+  if { [get_ports -quiet [get_full_name $source]] != {} && [get_property $source direction] == "output" } {
+    puts [format "Post-tree %-8s forwarded, judged one corner at a time" $name]
+    continue
+  }
+  foreach { delay check } { max setup min hold } {
+    set paths [find_timing_paths -path_group $name -path_delay $delay -group_path_count 1]
+    if { $paths == {} } {
+      puts [format "Post-tree %-8s %-5s no paths" $name $check]
+      continue
+    }
+    puts [format "Post-tree %-8s %-5s %7.3f ns" $name $check [get_property [lindex $paths 0] slack]]
+  }
+}
