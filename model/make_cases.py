@@ -49,6 +49,10 @@ def random_packets(rng, slot, x, y, steps):
             for index, (width_log2, shift) in enumerate(steps)]
 
 
+def one_packet(rng, slot, x, y, width_log2=0, shift=0):
+    return host.refinement_packet(slot, True, True, shift, width_log2, x, y, random_values(rng, width_log2))
+
+
 def lossless(x, y, pixels, cache_log2, choose=None, extra_words=()):
     packet, _ = host.lossless_tile_packet(x, y, pixels, cache_log2, choose, extra_words)
     return packet
@@ -119,11 +123,17 @@ def lossless_case():
     extra = [rng.getrandbits(16) for _ in range(12)]
     packets.append(lossless(1, 0, tiles.text_tile(rng), 1, extra_words=extra))
     packets.append(lossless(2, 0, [0x00FF00] * 256, 1, extra_words=[0xFFFF] * 2))
+
+    # Payload running more than 1,024 words past the end of the tile
+    leftover = [rng.getrandbits(16) for _ in range(2100)]
+    packets.append(lossless(3, 0, tiles.palette_tile(rng), 1, extra_words=leftover))
     return flatten(packets)
 
 
 def refinement():
     rng = random.Random(104)
+    # Draw the added sections from a second generator, so that the other tiles keep their values
+    extra = random.Random(204)
     packets = [configuration(16, 0xFFF000, 4)]
 
     # All five widths on one tile, wrapping at 16 bits
@@ -152,13 +162,33 @@ def refinement():
     packets += picture_packets(6, 9, 1, tiles.photo_tile(rng), [(4, 0)], exact=True)
     packets += picture_packets(7, 10, 1, tiles.text_tile(rng), [(3, 5), (2, 2), (1, 0)], exact=True)
     packets += picture_packets(6, 11, 1, tiles.noise_tile(rng), [(3, 6), (2, 3), (1, 1), (1, 0)], exact=True)
+
+    # First packet right behind the slot's one-packet tile
+    packets.append(one_packet(extra, 3, 13, 0))
+    packets += random_packets(extra, 3, 14, 0, [(0, 2), (1, 0)])
+
+    # Restart right behind a further packet whose writes are in flight
+    packets.append(host.refinement_packet(5, True, False, 4, 0, 15, 0, random_values(extra, 0)))
+    packets.append(host.refinement_packet(5, False, False, 2, 0, 15, 0, random_values(extra, 0)))
+    packets += random_packets(extra, 5, 0, 2, [(0, 5), (1, 1)])
+
+    # Back-to-back packets on one slot while other slots' row passes start
+    packets.append(one_packet(extra, 6, 1, 2))
+    packets.append(one_packet(extra, 7, 2, 2, 1, 4))
+    packets.append(one_packet(extra, 0, 4, 2))
+    packets += random_packets(extra, 4, 3, 2, [(0, 8), (0, 1), (0, 12), (1, 0)])
     return flatten(packets)
 
 
 def config_order():
     rng = random.Random(105)
+    extra = random.Random(205)
     packets = [configuration(5, 0x000100, 4)]
     hits = dict(repeat=0.1, hit=0.8)
+
+    # Fill the commit ring with eight repeat tiles behind three picture tiles
+    packets += [one_packet(extra, slot, slot, 6) for slot in range(3)]
+    packets += [lossless(3 + tile, 6, [0] * 256, 4) for tile in range(8)]
 
     # Configuration right behind a lossless tile
     packets.append(lossless(1, 2, tiles.palette_tile(rng, colors=20, reuse=0.5), 4, tiles.random_coding(rng, **hits)))
@@ -183,6 +213,7 @@ def config_order():
 
 def errors():
     rng = random.Random(106)
+    extra = random.Random(206)
     packets = [configuration(10, 0x001000, 2)]
     follower = 0
     cache_log2 = 2
@@ -227,6 +258,10 @@ def errors():
     packets += random_packets(rng, 6, 9, 9, [(1, 2)])
     packets += [host.refinement_packet(6, False, True, 0, 0, 0, 0, zeros), good()]
 
+    # Non-first packet behind the slot's final packet, dropped after the row pass
+    packets += random_packets(extra, 1, 10, 9, [(1, 6), (0, 2)])
+    packets += [host.refinement_packet(1, False, False, 0, 1, 10, 9, random_values(extra, 1)), good()]
+
     # A bad first packet does not restart a filling slot
     held = random_packets(rng, 5, 8, 8, [(1, 4), (1, 0)])
     packets += [held[0], host.header(3, 52, host.refinement_fields(5, 1, 0, 0, 1)) + one_bit[2:], held[1]]
@@ -238,14 +273,22 @@ def errors():
     packets.append(host.config_packet([(CACHE_LOG2, 6), (CACHE_LOG2, 1)]))
     cache_log2 = 1
     packets += [good(), good()]
+
+    # Longest packet, dropped for its odd length, filled with copies of a tile packet
+    copies = lossless(0, 0, [0] * 256, cache_log2) * 682
+    packets += [host.header(2, 4095) + copies + [0, 0], good()]
     return flatten(packets)
 
 
 def flowcontrol():
     rng = random.Random(107)
+    extra = random.Random(207)
     packets = [configuration(4, 0x000000, 4)]
     for tile in range(5):
         packets.append(lossless(tile, 0, tiles.noise_tile(rng), 4))
+
+    # Back-to-back packets on one slot from the full FIFO, transform idle
+    packets += random_packets(extra, 3, 0, 1, [(0, 0), (0, 5), (0, 10), (1, 3)])
     packets += random_packets(rng, 0, 1, 1, [(1, 3), (0, 0)])
     packets.append(lossless(2, 1, tiles.text_tile(rng), 4))
     return flatten(packets)
@@ -267,9 +310,13 @@ def reset_pre():
 
 def reset_post():
     rng = random.Random(109)
+    extra = random.Random(209)
 
     # The cache size is left at its reset value
     packets = [configuration(3, 0x040000)]
+
+    # First picture tile after the reset, in a slot that no case has written
+    packets.append(one_packet(extra, 7, 2, 1, 2, 5))
     packets.append(lossless(0, 0, tiles.palette_tile(rng, reuse=0.5), 4, tiles.random_coding(rng, repeat=0.1, hit=0.8)))
     packets.append(random_packets(rng, 6, 1, 0, [(1, 2), (0, 1)])[1])
     packets += random_packets(rng, 6, 1, 0, [(2, 3)])
