@@ -536,6 +536,7 @@ down; read 1 and write 0 down; read 0) with an all-zero and an all-one word, on
 every port of all eleven memories in turn, each port at its own clock. While
 it runs, the link and the pixel port are idle (``rx_afull`` high,
 ``pix_valid`` low). At the end ``mbist_done`` rises, and ``mbist_fail`` is 1 if
-any read differed. Both hold until ``core_rst_n``. The test takes about
-77,000 core clock cycles. Send no packets while ``mbist_start`` is high; to
+any read differed. Both hold until ``core_rst_n``. The test takes 75,000 to
+78,000 core clock cycles from ``mbist_start`` to ``mbist_done``, depending on
+the phase of the two clocks. Send no packets while ``mbist_start`` is high; to
 return to functional operation, reset both domains.

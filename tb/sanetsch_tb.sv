@@ -338,6 +338,9 @@ module sanetsch_tb;
     $display("bench: mbist_done after %0d core cycles, mbist_fail %b", cycles, mbist_fail);
     if (mbist_fail)
       fail("mbist_fail is 1 with fault-free memories");
+    // Check the test length, which covers every port of every memory
+    if (cycles < 75000 || cycles > 78000)
+      fail($sformatf("mbist_done after %0d core cycles, outside 75,000 to 78,000", cycles));
 
     // Check that only core_rst_n clears the result
     repeat (10) @(posedge core_clk);
