@@ -75,7 +75,9 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+# Spare groups after detailed placement, with their supplies tied, so that
+# the tree builder clocks their flip-flops
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 
 # Clock tree: own trunk and H-tree from the southwest pad, the tree builder
 # below the taps, then the constraints read again for repair at both corners
@@ -86,6 +88,15 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
+
+# Antenna repair after global routing runs in the hook with a ratio margin,
+# so the flow's own pass, which has none, is skipped
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# Decap before detailed routing, and plain fill after it
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export FILL_CELLS = sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
