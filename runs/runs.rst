@@ -36,3 +36,12 @@ A dash means the run did not reach the stage that gives the figure.
      - -
      - -
      - 1,717 x 1,716
+   * - r03-cts
+     - 8a7c24d
+     - clock tree and post-tree repair, no spares
+     - -0.108 / +2.095
+     - -
+     - +0.050 core, +0.043 link (fast)
+     - -
+     - -
+     - 1,717 x 1,716
