@@ -107,3 +107,13 @@ scheme = "other"
 from = ["core_rst_n", "link_rst_n"]
 modes = ["shift"]
 reason = "in scan test the reset pins bypass both synchronizers and reach the flip-flops directly, and the tester holds them steady around every shift and capture"
+
+# board loads on the output pads
+[[timing.macro_pin]]
+name = ["pad_east_*/pad", "pad_north_*/pad", "pad_west_02_rx_afull/pad", "pad_south_12_scan_out_0/pad", "pad_south_13_scan_out_1/pad", "pad_south_16_mbist_done/pad", "pad_south_17_mbist_fail/pad", "pad_south_19_status_error/pad"]
+reason = "the 5 pF board load is above the output pad's Liberty limit of 2.1 pF, though its delay tables reach 15 pF; the specification's load stands"
+
+# the platform view's capacitance limit on the transpose buffers' read data
+[[timing.macro_pin]]
+name = ["u_core.u_transpose*/A_DOUT*"]
+reason = "the platform's 256x48 Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for the 0.064 pF of the same view in the kit's sg13g2_sram folder, which no net can meet"
