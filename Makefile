@@ -12,7 +12,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sanetsch/base
 SIGNOFF_CONFIG := signoff/sanetsch.toml
 
-.PHONY: ci test cases model check-model views synth floorplan global-place place cts route finish gds signoff clean
+.PHONY: ci test cases model check-model views own-checks synth floorplan global-place place cts route finish gds signoff clean
 
 # Run what CI runs
 ci: test
@@ -67,9 +67,13 @@ finish: views
 
 gds: finish
 
-# Rebuild the chip from a clean checkout and sign it off
+# Run the own checks on the final database
+own-checks:
+	bash scripts/own_checks.sh
+
+# Rebuild the chip from a clean checkout, sign it off and run the own checks
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; bash scripts/own_checks.sh && exit $$status
 
 clean:
 	rm -rf $(FLOW_WORK) $(BUILD)/signoff

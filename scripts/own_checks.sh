@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Own checks on the final database
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+results=build/flow/results/ihp-sg13g2/sanetsch/base
+final=${1:-$results/6_final.odb}
+passed=0
+failed=0
+
+# Record one check's result
+check() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    echo "=== $name: passed"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAILED"
+    failed=$((failed + 1))
+  fi
+}
+
+check "utilization" env FINAL_DB=$final openroad -exit -no_splash scripts/utilization.tcl
+check "core clock insertion and skew" env CTS_DB=$final openroad -exit -no_splash scripts/clock_report.tcl
+check "spare groups" env FINAL_DB=$final openroad -exit -no_splash scripts/spare_report.tcl
+check "decap cover" env FINAL_DB=$final openroad -exit -no_splash scripts/decap_report.tcl
+check "scan shift simulation" scripts/scan_shift_sim $final
+check "four-state reset simulation" scripts/xprop_sim $final
+check "self-test on the netlist" scripts/mbist_sim $final
+
+echo "own checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
