@@ -62,8 +62,11 @@ cts: views
 route: views
 	$(FLOW) route
 
+# Finish the layout, then add the seal ring and fill to the merged GDS
 finish: views
 	$(FLOW) finish
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/finish_gds.py \
+	  -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_final.gds
 
 gds: finish
 

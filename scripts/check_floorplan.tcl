@@ -394,7 +394,7 @@ check { $intruders == 0 } macros/keep_out "$intruders cells within $halo um of a
 # area until scan is inserted. The resizer and the tree builder name their
 # own cells with the prefixes below, and those are counted apart.
 puts "Checking utilization"
-set added_pattern {^(place|wire|max_cap|max_length|fanout|load_slew|rebuffer|split|hold|clkbuf|clkload|input|output|delaybuf)[0-9_]}
+set added_pattern {^(place|wire|max_cap|max_length|fanout|load_slew|rebuffer|split|hold|clkbuf|clkload|input|output|delaybuf|spare)[0-9_]}
 set netlist_area 0.0
 set scan_area 0.0
 set added_area 0.0
