@@ -97,7 +97,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 # Decap before detailed routing, and plain fill after it
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export POST_FILLCELL_TCL = $(FLOW_DIR)/unique_names.tcl
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/unique_names.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

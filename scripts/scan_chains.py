@@ -102,7 +102,9 @@ def main():
                     pending.append((pins["Y"], inverted ^ 1))
         return found
 
-    scan_flops = {name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell)}
+    # Leave out the spare groups' flip-flops, which stay off the chains until an ECO uses them
+    scan_flops = {name for name, (cell, _) in cells.items()
+                  if SCAN_FLOP.match(cell) and not name.startswith("spare_")}
     chained = set()
     chains = []
     failed = False
