@@ -45,16 +45,17 @@ set_load 5.0 [all_outputs]
 
 # Time the receive port against rx_clk at the pins
 set rx_inputs [get_ports {rx_valid rx_data[*]}]
-set_input_delay -clock rx_clk -max 4.5 $rx_inputs
-set_input_delay -clock rx_clk -min 1.0 $rx_inputs
+set rx_pin_edge [list -clock rx_clk -reference_pin [get_ports rx_clk]]
+set_input_delay {*}$rx_pin_edge -max 4.5 $rx_inputs
+set_input_delay {*}$rx_pin_edge -min 1.0 $rx_inputs
 
 # Time the pixel port against pix_clk at the pin
 set pix_outputs [get_ports {pix_valid pix_sot pix_data[*]}]
 set_output_delay -clock pix_clk -max 4.0 $pix_outputs
 set_output_delay -clock pix_clk -min -1.0 $pix_outputs
 
-# Budget the scan input against the core clock
-set core_outside [at_mean_arrival core_clk]
+# Budget the other ports against the clock edge at its pin, as the pads take it
+set core_outside [list -clock core_clk -reference_pin [get_ports core_clk]]
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min [expr {0.10 * $core_period}] [get_ports {scan_in[*]}]
 
@@ -64,7 +65,7 @@ set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_output
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # Budget the receive flow control output
-set link_outside [at_mean_arrival link_clk]
+set link_outside $rx_pin_edge
 set_output_delay {*}$link_outside -max [expr {0.50 * $link_period}] [get_ports rx_afull]
 set_output_delay {*}$link_outside -min 0.0 [get_ports rx_afull]
 

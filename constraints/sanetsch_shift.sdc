@@ -29,7 +29,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 5.0 [all_outputs]
 
 # Time the scan ports
-set test_outside [at_mean_arrival core_clk]
+set test_outside [list -clock core_clk -reference_pin [get_ports core_clk]]
 set scan_inputs [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$test_outside -max 20.0 $scan_inputs
 set_input_delay {*}$test_outside -min 4.0 $scan_inputs

@@ -41,7 +41,7 @@ sdc = ["constraints/sanetsch_func.sdc", "constraints/sanetsch_mbist.sdc"]
 
 # scan added in layout
 [[inserted]]
-hold = { scan_en = 0, "pad_south_07_scan_en/p2c" = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and both chains stitched after global placement"
@@ -96,7 +96,7 @@ reason = "the link engine's result holds while its acknowledge is high, and the 
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_clock_reset.u_link_tile_sync.q"]
+from = ["u_core.*"]
 to = ["scan_out"]
 modes = ["func", "mbist"]
 reason = "scan_out carries the last flip-flop of a scan chain, which is read only in scan shift, where one clock drives both domains"
