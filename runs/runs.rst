@@ -45,3 +45,12 @@ A dash means the run did not reach the stage that gives the figure.
      - -
      - -
      - 1,717 x 1,716
+   * - r04-route
+     - c1f3297
+     - routed, GDS with seal ring and fill; full sign-off
+     - -2.269 / met
+     - -122.9
+     - +0.05 func (fast); -0.228 shift
+     - 0
+     - 0 router markers
+     - 1,717 x 1,716
