@@ -26,8 +26,8 @@ step() {
 # Check the reference model
 step "reference model" python3 model/test_model.py
 
-# Check the lock, the design files, the bench and its mutants
-step "signoff function" signoff run signoff/sanetsch.toml --only lock,design,bench,mutants -j 8 --out build/ci/function
+# Check the lock, the design files, the bench, its coverage and its mutants
+step "signoff function" signoff run signoff/sanetsch.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 
 # Run the flow through detailed placement
 step "flow through placement" make --no-print-directory place NUM_CORES=8

@@ -61,7 +61,7 @@ kit in `$PDK_ROOT`. `make model` also installs `rumur` from Debian.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: reference model self-check; `signoff --only lock,design,bench,mutants`; the flow through detailed placement; the placed-design check; `signoff --early` on the placed database; the floorplan and scan check. |
+| `make test` | The CI checks: reference model self-check; `signoff --only lock,design,bench,coverage,mutants`; the flow through detailed placement; the placed-design check; `signoff --early` on the placed database; the floorplan and scan check. |
 | `make own-checks` | The project's own checks on the final database: utilization, clock insertion and skew, spares, decap, scan shift simulation, four-state reset simulation, self-test on the netlist with good and faulty memories. |
 | `make cases` | Regenerates the bench's cases in `tests/cases/` from the reference model. |
 | `make model` | Runs the two Murphi models (outside CI). |
