@@ -89,7 +89,7 @@ on the current design; where it does not, the finding is open.
        pair; the idle port's enables stay low.
      - bench run ``mbist``; self-test simulation on the final netlist, and one
        with a faulty macro model that must fail
-     - RTL run passes; netlist runs open
+     - passes (bench run ``mbist``; scripts/mbist_sim on r04-route, good and three stuck bits)
 
    * - 9
      - The decoder loop budget of 7.3 ns leaves no room for the scan flip-flop
@@ -113,7 +113,7 @@ on the current design; where it does not, the finding is open.
      - minor
      - Floorplan text corrected; crossings use the gaps between macros.
      - global routing without overflow before detailed routing
-     - open until the routed run
+     - passes (r04-route: 0 overflow)
 
    * - 12
      - The plan said four rows per bank where the address gives eight.
@@ -160,7 +160,7 @@ on the current design; where it does not, the finding is open.
      - In ``shift`` the scan enable is a timed input and the paths between
        the domains are timed on the shared clock, with no crossing exception.
      - sign-off timing of mode ``shift`` (setup and hold at slow and fast)
-     - open until shift-mode sign-off
+     - open: sign-off times it and finds -0.228 ns of hold on 14 synchronizer inputs in ``shift`` (r04-route), listed in signoff/pending
 
    * - N-1
      - The SRAM read takes 6.4 to 7.0 ns at the slow corner, so any gate between
@@ -172,7 +172,7 @@ on the current design; where it does not, the finding is open.
        it; the self-test compare became a two-cycle path by construction, with
        RTL assertions that the read word holds and that no read follows a read.
      - placed timing after the fix; bench run ``mbist`` (assertions)
-     - open until the routed run
+     - passes (r04-route: pixel port reads +2.06 ns, self-test compare as a two-cycle path)
 
    * - N-2
      - Per-slot ready levels from the core to the pixel port send a tile twice
