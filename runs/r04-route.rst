@@ -52,3 +52,47 @@ Own checks
    * - self-test on the netlist
      - PASS with good memories (76,341 core cycles); each of three stuck bits
        gives ``mbist_fail``
+
+Sign-off
+--------
+
+The full ``signoff run signoff/sanetsch.toml`` (14 threads) on this database:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, placement, structure, grid, coverage, macros,
+         parasitics, corners, exceptions, constrained, gatesim (20 of 20), mutants,
+         power, ir (0.28% on VDD and VSS), lvs (24 of 24)
+   FAIL  slack        setup/func/slow_1p08V_125C: -2.2686 ns, 141 of 11696 endpoints
+                      setup/shift/slow_1p08V_125C: -11.552 ns, scan_en to clock gate SCE
+                      hold/shift/*: -0.228 ns, link-to-core synchronizer inputs
+                      setup/mbist/slow_1p08V_125C: -2.2686 ns
+   FAIL  electrical   169 slew, 44 capacitance, 1 fanout pins at slow in func
+   FAIL  clocks       one clock pin at 187 ps at typical
+   FAIL  antenna      1 net, ratio 365.84 against 200
+   FAIL  routing      top_layer: 67 ports on TopMetal2 at the bond pads
+   FAIL  drc          27,615 markers of the extra rules on fill shapes
+   ERROR rtl, equiv   an [[inserted]] pin that the final netlist lacks
+   FAIL  crossings    a crossing entry named by a chain end that moved
+   FAIL  sdc          port budgets from the mean register arrival
+
+After the run, the configuration errors were corrected and ``--only rtl,equiv,
+crossings`` and ``--only sdc,constrained,exceptions`` pass on the same
+database. Every remaining failure stands in ``signoff/pending`` with its cause.
+The tiled back-end DRC deck had not finished when this record was written.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - r03-cts (placement parasitics)
+     - r04-route (extracted)
+   * - core_clk setup WNS, slow
+     - -0.108 ns
+     - -2.269 ns
+   * - link_clk setup WNS, slow
+     - +2.095 ns
+     - +2.06 ns
+   * - core clock insertion, skew
+     - 3.052 ns, 0.288 ns
+     - 3.065 ns, 0.302 ns

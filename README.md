@@ -34,6 +34,8 @@ configuration was corrected, and pass.
 | Decap | at least 60% of free row space | 70.0% | r04-route |
 | Global routing overflow | 0 | 0 | r04-route |
 | Router markers | 0 | 0; one net over its antenna ratio | r04-route |
+| LVS on the merged GDS | clean | clean (24 of 24 items) | r04-route |
+| DRC on the merged GDS | clean | 27,615 markers on fill shapes (MxFil.a1 and MxFil.b); front-end, wells and density clean; back-end deck not finished | r04-route |
 | Self-test on the final netlist | passes on all 11 memories, fails on a faulty one | passes (76,341 cycles); three stuck bits each detected | r04-route |
 | Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass | r04-route |
 
@@ -47,7 +49,8 @@ configuration was corrected, and pass.
 - Open, each in `signoff/pending`: core clock setup after routing, the scan
   enable's buffer chain in shift, shift-mode hold between the domains,
   electrical limits on the self-test's reduce nets and a few others, one clock
-  pin's slew, one antenna net, utilization 0.2 points over 54%, and the
+  pin's slew, one antenna net, DRC markers on the own metal fill,
+  utilization 0.2 points over 54%, and the
   routing layer check, which counts the bond-pad ports (a fault of the
   command). RTL freeze is not declared yet.
 
