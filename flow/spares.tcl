@@ -3,10 +3,10 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Size the groups at 3% of the placed cell area. The tree, timing repair
-# and antenna diodes that come later added a fifth to the cell area, and the
-# groups must still make up 2% of it on the routed chip when repair adds more.
-set spare_share 0.03
+# Size the groups at 2.5% of the placed cell area. The tree, timing repair
+# and antenna diodes that come later add up to a fifth to the cell area, and
+# the groups must still make up 2% of it on the routed chip.
+set spare_share 0.025
 set flop_reach 150.0
 set reach_margin 15.0
 set logic_cells {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_buf_4 sg13g2_mux2_1}
