@@ -132,11 +132,12 @@ def thin(boxes, share):
 # area outside the outlines.
 def fill_layer(name, keep_out, outlines, skip, patterns, spacing, target=None, tile=100.0):
     fills = pya.Region()
-    placed_in = {}
     margin = um(max([space for _, space in keep_out + outlines]) + 10)
     tile_size = um(tile)
-    for column, x in enumerate(range(fill_area.left, fill_area.right, tile_size)):
-        for line, y in enumerate(range(fill_area.bottom, fill_area.top, tile_size)):
+    x = fill_area.left
+    while x < fill_area.right:
+        y = fill_area.bottom
+        while y < fill_area.top:
             box = pya.Box(x, y, min(x + tile_size, fill_area.right), min(y + tile_size, fill_area.top))
             near = box.enlarged(margin, margin)
             blocked = pya.Region()
@@ -149,13 +150,6 @@ def fill_layer(name, keep_out, outlines, skip, patterns, spacing, target=None, t
             for outline, space in outlines:
                 covered += outline & pya.Region(near)
                 blocked += (outline & pya.Region(near)).sized(um(space))
-
-            # Keep clear of the fill placed in the tiles before, whose grids
-            # need not line up with this tile's
-            for neighbour in [(column - 1, line - 1), (column - 1, line), (column - 1, line + 1), (column, line - 1)]:
-                if neighbour in placed_in:
-                    blocked += placed_in[neighbour].sized(um(spacing) - 1)
-
             free = (pya.Region(fill_area) & pya.Region(near)) - blocked
             placed = pya.Region()
             for pattern in patterns:
@@ -167,8 +161,9 @@ def fill_layer(name, keep_out, outlines, skip, patterns, spacing, target=None, t
                 open_area = (tile_region - covered).area()
                 needed = target * open_area - (own & tile_region - covered).area()
                 placed = thin(placed, max(0.0, min(1.0, needed / placed.area())))
-            placed_in[(column, line)] = placed
             fills += placed
+            y += tile_size
+        x += tile_size
     log(f"{name} fill: {fills.count()} shapes, {fills.area() * layout.dbu * layout.dbu / 1e6:.3f} mm2, "
         f"{100.0 * fills.area() / die.area():.1f}% of the die")
     return fills
