@@ -35,7 +35,8 @@ configuration was corrected, and pass.
 | Global routing overflow | 0 | 0 | r04-route |
 | Router markers | 0 | 0; one net over its antenna ratio | r04-route |
 | LVS on the merged GDS | clean | clean (24 of 24 items) | r04-route |
-| DRC on the merged GDS | clean | 27,615 markers on fill shapes (MxFil.a1 and MxFil.b); front-end, wells and density clean; back-end deck not finished | r04-route |
+| DRC on the merged GDS | clean | 14 fill rules fail on the own metal fill (MxFil width and spacing); every other rule passes | r04-route |
+| Power, peak workload | (for IR) | 66.4 mW | r04-route |
 | Self-test on the final netlist | passes on all 11 memories, fails on a faulty one | passes (76,341 cycles); three stuck bits each detected | r04-route |
 | Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass | r04-route |
 
