@@ -92,7 +92,7 @@ def shapes_near(box, layers, skip):
 
 
 # Place fill boxes on a grid from the die origin, where they fit in the free
-# region, keeping those whose lower left corner lies in the tile
+# region, and keep those whose lower left corner lies in the tile
 scratch = layout.insert_layer(pya.LayerInfo())
 holder = layout.create_cell("fill_holder")
 units = {}
@@ -107,8 +107,18 @@ def grid_boxes(free, box, width, height, pitch_x, pitch_y, offset_x, offset_y):
     holder.fill_region(free, units[(width, height)], pya.Box(0, 0, width, height),
                        pya.Vector(pitch_x, 0), pya.Vector(0, pitch_y),
                        pya.Point(die.left + offset_x, die.bottom + offset_y), None, pya.Vector(), None)
-    corners = pya.Region(pya.Box(box.left, box.bottom, box.right + width - 1, box.top + height - 1))
-    return pya.Region(holder.begin_shapes_rec(scratch)).select_inside(corners)
+
+    # Copy the boxes out one by one. A region taken straight from the holder
+    # and filtered by select_inside kept boxes from outside the tile, which
+    # then broke the fill rules at the tile edges.
+    boxes = pya.Region()
+    shapes = holder.begin_shapes_rec(scratch)
+    while not shapes.at_end():
+        found = shapes.shape().bbox().transformed(shapes.trans())
+        if box.left <= found.left < box.right and box.bottom <= found.bottom < box.top:
+            boxes.insert(found)
+        shapes.next()
+    return boxes
 
 
 def thin(boxes, share):
@@ -132,12 +142,11 @@ def thin(boxes, share):
 # area outside the outlines.
 def fill_layer(name, keep_out, outlines, skip, patterns, spacing, target=None, tile=100.0):
     fills = pya.Region()
+    placed_in = {}
     margin = um(max([space for _, space in keep_out + outlines]) + 10)
     tile_size = um(tile)
-    x = fill_area.left
-    while x < fill_area.right:
-        y = fill_area.bottom
-        while y < fill_area.top:
+    for column, x in enumerate(range(fill_area.left, fill_area.right, tile_size)):
+        for line, y in enumerate(range(fill_area.bottom, fill_area.top, tile_size)):
             box = pya.Box(x, y, min(x + tile_size, fill_area.right), min(y + tile_size, fill_area.top))
             near = box.enlarged(margin, margin)
             blocked = pya.Region()
@@ -150,6 +159,13 @@ def fill_layer(name, keep_out, outlines, skip, patterns, spacing, target=None, t
             for outline, space in outlines:
                 covered += outline & pya.Region(near)
                 blocked += (outline & pya.Region(near)).sized(um(space))
+
+            # Keep clear of the fill placed in the tiles before, whose grids
+            # need not line up with this tile's
+            for neighbour in [(column - 1, line - 1), (column - 1, line), (column - 1, line + 1), (column, line - 1)]:
+                if neighbour in placed_in:
+                    blocked += placed_in[neighbour].sized(um(spacing) - 1)
+
             free = (pya.Region(fill_area) & pya.Region(near)) - blocked
             placed = pya.Region()
             for pattern in patterns:
@@ -161,9 +177,8 @@ def fill_layer(name, keep_out, outlines, skip, patterns, spacing, target=None, t
                 open_area = (tile_region - covered).area()
                 needed = target * open_area - (own & tile_region - covered).area()
                 placed = thin(placed, max(0.0, min(1.0, needed / placed.area())))
+            placed_in[(column, line)] = placed
             fills += placed
-            y += tile_size
-        x += tile_size
     log(f"{name} fill: {fills.count()} shapes, {fills.area() * layout.dbu * layout.dbu / 1e6:.3f} mm2, "
         f"{100.0 * fills.area() / die.area():.1f}% of the die")
     return fills
