@@ -12,7 +12,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sanetsch/base
 SIGNOFF_CONFIG := signoff/sanetsch.toml
 
-.PHONY: ci test cases model check-model views own-checks synth floorplan global-place place cts route finish gds signoff clean
+.PHONY: ci test cases model check-model views own-checks synth floorplan global-place place cts route finish gds eco signoff clean
 
 # Run what CI runs
 ci: test
@@ -70,12 +70,31 @@ finish: views
 
 gds: finish
 
+# Repair the routed database on sign-off's extraction (flow/eco.tcl), then
+# run the flow's final report and GDS stages on it as the eco variant
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sanetsch/eco
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sanetsch/eco
+ECO_FLOW := $(FLOW) FLOW_VARIANT=eco
+
+eco: finish
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=base --out $(BUILD)/eco_parasitics
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	ECO_IN=$(RESULTS) ECO_OUT=$(ECO_RESULTS) ECO_SPEF=$(BUILD)/eco_parasitics/parasitics ECO_REPORTS=$(ECO_REPORTS) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/finish_gds.py \
+	  -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$(ECO_RESULTS)/6_final.gds
+
 # Run the own checks on the final database
 own-checks:
 	bash scripts/own_checks.sh
 
 # Rebuild the chip from a clean checkout, sign it off and run the own checks
-signoff: finish
+signoff: eco
 	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; bash scripts/own_checks.sh && exit $$status
 
 clean:

@@ -69,6 +69,17 @@ set link_outside $rx_pin_edge
 set_output_delay {*}$link_outside -max [expr {0.50 * $link_period}] [get_ports rx_afull]
 set_output_delay {*}$link_outside -min 0.0 [get_ports rx_afull]
 
+# In the flow only, time scan_en from the core clock pad
+# With scan_en free and untimed, repair buffered its 5,300 loads as a chain
+# of small buffers that took about 15 ns; a budget within the core period
+# makes repair build a tree. The minimum is the shift budget's 4 ns, so that
+# hold repair adds nothing to the tree. Sign-off holds scan_en at 0 here and
+# times it in shift mode.
+if {[info exists ::env(SANETSCH_FLOW_SCAN)]} {
+  set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 4.0 [get_ports scan_en]
+}
+
 # Release static status outputs
 # status_error, mbist_done and mbist_fail are levels that change once and are read by software or a tester long after
 set_false_path -to [get_ports {status_error mbist_done mbist_fail}]
@@ -76,10 +87,6 @@ set_false_path -to [get_ports {status_error mbist_done mbist_fail}]
 set_false_path -to [get_ports rx_afull]
 # scan_out carries the last chain flip-flop only for scan shift, where the shift constraints time it at 25 MHz
 set_false_path -to [get_ports {scan_out[*]}]
-
-# Budget the self-test start against the core clock, for its synchronizer's first stage
-set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports mbist_start]
-set_input_delay {*}$core_outside -min [expr {0.10 * $core_period}] [get_ports mbist_start]
 
 # Give the self-test read compare two cycles
 # each engine keeps a read word on its port for two cycles and loads its capture flops on the second edge, as assertions in the RTL check

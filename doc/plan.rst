@@ -297,11 +297,24 @@ of cells gave a core of (1.072 + 0.63) / 0.54 = 3.15 mm2, a side of 1,775 um.
 
 The first synthesis of the full RTL gave 28,729 standard cells, 5,024 of them
 flip-flops, with 0.525 mm2 of cells once every flip-flop has its scan twin.
-The core is therefore (1.072 + 0.525) / 0.54 = 2.96 mm2, 1,717 um square, and
-the die 2,448 um square. That gives (1,717 + 90) / 80 = 22 pad slots per side,
-exactly what the pad allocation uses. The cell count is 7% below the plan's
-31,000 at L = 2, so L stays 2. The size is provisional until RTL freeze, when
-it is computed once from the frozen netlist and never grows.
+The cell count is 7% below the plan's 31,000 at L = 2, so L stays 2. The first
+core, 1,717 um square, was provisional.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit b274dd5, the last change to ``rtl/``. The
+misses of the first routed run (r04-route) lie in the constraints, in
+buffering and in long routed nets, and are worked in the flow and in a routed
+repair stage, so its reports called for no further RTL change. From here on the die never grows, and an RTL change needs a reason
+from a report, a review or a failing test.
+
+The die was sized once from the frozen netlist: 524,957 um2 of cells with
+every flip-flop at its scan twin and 1,071,970 um2 of macros need
+(1.072 + 0.525) / 0.54 = 2.957 mm2 of core, a side of 1,719.7 um. The core is
+set to 1,722 um (365 um to 2,087 um), which the rows snap to about 1,721 um,
+and the die to 2,452 um square. That gives (1,722 + 90) / 80 = 22 pad slots
+per side, exactly what the pad allocation uses.
 
 Power
 ~~~~~

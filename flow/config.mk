@@ -51,13 +51,14 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS = sg13g2_IOPad*
 
-# Die and core. The core is square and holds the scan netlist's cells and
-# the macros at 54% (1.07 mm2 of macros and 0.52 mm2 of cells give a side of
-# 1,718 um). It sits 365 um inside the die edge (140 um of seal ring and bond
-# pads, 180 um of pad cells and a 45 um gap), so a side of s leaves
-# (s + 90) / 80 pad slots per side, 22 here.
-export DIE_AREA = 0 0 2448 2448
-export CORE_AREA = 365 365 2083 2083
+# Die and core, sized once at RTL freeze. The core is square and holds the
+# frozen scan netlist's cells and the macros at 54%: 1,071,970 um2 of macros
+# and 524,957 um2 of cells need 2,957,272 um2, a side of 1,719.7 um, and the
+# rows snap it to about 1,721 um here. It sits 365 um inside the die edge
+# (140 um of seal ring and bond pads, 180 um of pad cells and a 45 um gap),
+# so a side of s leaves (s + 90) / 80 pad slots per side, 22 here.
+export DIE_AREA = 0 0 2452 2452
+export CORE_AREA = 365 365 2087 2087
 
 # Floorplan, with every flip-flop swapped for its scan twin before the power grid
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
@@ -88,6 +89,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
+# Repair aims above zero, since r04-route lost 0.6 to 2 ns on long nets
+# between the estimates and the extracted routes, and repair_design keeps
+# slew and capacitance 20% inside the limits for the same reason
+export SETUP_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Antenna repair after global routing runs in the hook with a ratio margin,
 # so the flow's own pass, which has none, is skipped

@@ -92,6 +92,60 @@ foreach group $slow_groups {
 }
 puts "Slow clock pins given a buffer: $slow_pins in [llength $slow_groups] groups"
 
+# Split clock nets whose driver has more than eight loads
+# The tree builder left a root buffer of one gated net with 16 loads in
+# r04-route, over the Liberty fanout limit of 8. Each such net's loads are
+# cut along x into groups of at most eight, each behind a buf_8 among them;
+# the balancing below evens out the added level.
+proc split_wide_clock_nets { limit } {
+  set split 0
+  set seen [dict create]
+  foreach pin [concat [all_registers -clock_pins] \
+    [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] -filter "name == CLK"]] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [[$driver getInst] isDoNotTouch] || [$net isDoNotTouch] } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "INPUT" } {
+        lassign [$iterm getAvgXY] found x y
+        if { !$found } {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list [get_pins [$iterm getName]] $x $y]
+      }
+    }
+    if { [llength $loads] <= $limit } {
+      continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr { ([llength $loads] + $limit - 1) / $limit }]
+    set size [expr { ([llength $loads] + $groups - 1) / $groups }]
+    for { set first 0 } { $first < [llength $loads] } { incr first $size } {
+      set group [lrange $loads $first [expr { $first + $size - 1 }]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set sum_x [expr { $sum_x + [lindex $load 1] }]
+        set sum_y [expr { $sum_y + [lindex $load 2] }]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group { lindex $load 0 }] \
+        -buffer_name clock_split -net_name clock_split \
+        -location [list [ord::dbu_to_microns [expr { int($sum_x / [llength $group]) }]] \
+          [ord::dbu_to_microns [expr { int($sum_y / [llength $group]) }]]]
+    }
+    incr split
+  }
+  return $split
+}
+puts "Clock nets split to at most 8 loads: [split_wide_clock_nets 8]"
+
 # Mean late arrival of a set of clock pins
 proc clock_arrival { pins } {
   set total 0.0
@@ -209,10 +263,39 @@ report_clock_skew
 # both, and its outputs show misses of about 2.7 ns in setup and 2.5 ns in
 # hold that neither corner has alone. The pixel clock's delay cells set their
 # window, which is judged one corner at a time.
+# The exception stays in the stage's SDC, so that repair after global
+# routing leaves them out too; sign-off times them from its own constraints.
 set pixel_outputs [get_ports {pix_valid pix_sot pix_data[*]}]
 set_false_path -to $pixel_outputs
+
+# Delay the data into the core domain from the link domain
+# In scan capture both domains take the test clock, and the link tree
+# arrives about 0.8 ns before the core tree, so the paths into the core
+# domain's synchronizers missed hold by up to 0.23 ns in r04-route. Their
+# functional bound is the 8.47 ns set_max_delay, so a delay cell in front of
+# each endpoint costs nothing there.
+set crossing_loads {}
+foreach path [find_timing_paths -from [get_clocks link_clk] -to [get_clocks core_clk] -path_delay max \
+  -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set endpoint [get_property $path endpoint]
+  if { [get_property $endpoint direction] == "input" } {
+    lappend crossing_loads [get_full_name $endpoint]
+  }
+}
+set crossing_loads [lsort -unique $crossing_loads]
+foreach load $crossing_loads {
+  lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] found x y
+  if { !$found } {
+    lassign [[[sta::sta_to_db_pin [get_pins $load]] getInst] getLocation] x y
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $load] \
+    -buffer_name crossing_delay -net_name crossing_delay \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+puts "Link-to-core endpoints given a delay cell: [llength $crossing_loads]"
+estimate_parasitics -placement
+
 repair_timing_helper
-unset_path_exceptions -to $pixel_outputs
 
 # Legalize the balance and repair cells
 detailed_placement

@@ -4,7 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-results=build/flow/results/ihp-sg13g2/sanetsch/base
+# the routed repair's database (make eco), or the one given
+results=build/flow/results/ihp-sg13g2/sanetsch/eco
 final=${1:-$results/6_final.odb}
 passed=0
 failed=0
@@ -23,7 +24,7 @@ check() {
   fi
 }
 
-check "utilization" env FINAL_DB=$final openroad -exit -no_splash scripts/utilization.tcl
+check "utilization" env FINAL_DB=$final SCAN_DB=${SCAN_DB:-build/flow/results/ihp-sg13g2/sanetsch/base/2_1_floorplan.odb} openroad -exit -no_splash scripts/utilization.tcl
 check "core clock insertion and skew" env CTS_DB=$final openroad -exit -no_splash scripts/clock_report.tcl
 check "spare groups" env FINAL_DB=$final openroad -exit -no_splash scripts/spare_report.tcl
 check "decap cover" env FINAL_DB=$final openroad -exit -no_splash scripts/decap_report.tcl

@@ -4,14 +4,16 @@ include = "signoff/sanetsch.limits.toml"
 design = "design.json"
 patience = 4
 
-# the database to judge; -D stage=3_place judges the placed one while working
+# the database to judge; -D stage=3_place judges the placed one while working,
+# and -D variant=base the flow's routed database before the routed repair
 [vars]
 stage = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/sanetsch/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/sanetsch/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/sanetsch/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/sanetsch/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/sanetsch/$variant/6_final.gds"
 
 # pad cells at every corner
 [[corner]]
