@@ -100,6 +100,10 @@ export CAP_MARGIN = 20
 # so the flow's own pass, which has none, is skipped
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+# Each repair after detailed routing reroutes the whole chip (8 to 10
+# minutes); r04-route and r05-freeze left the same single net after five.
+# Two rounds here, and the routed repair stage repairs what is left.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Decap before detailed routing, and plain fill after it
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl

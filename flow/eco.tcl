@@ -58,6 +58,10 @@ set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source [file join $project_dir flow/fastroute.tcl]
 set_routing_layers -clock Metal4-Metal5
+# Estimate every net first, so that the nets that repair makes or changes
+# are estimated again from placement; the extraction then replaces the
+# estimates of all nets that exist now.
+estimate_parasitics -placement
 read_spef -corner slow [file join $spef_dir slow_1p08V_125C.spef]
 read_spef -corner fast [file join $spef_dir fast_1p32V_m40C.spef]
 
@@ -161,12 +165,26 @@ puts "ECO: $changed_cells new, resized or moved cells, [dict size $touched] nets
 global_connect
 global_route -end_incremental
 
+# Repair antennas on the new global routes with the flow's margin, before
+# detailed routing, as after the flow's global routing
+set diode {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master getType] == "CORE_ANTENNACELL" } {
+      set diode [$master getName]
+    }
+  }
+}
+repair_antennas $diode -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
 # Detailed routing as the flow runs it, then antenna repair until clean
 set route_args [list -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
-  repair_antennas
+  repair_antennas $diode
   global_connect
   detailed_route {*}$route_args
   incr rounds
