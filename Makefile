@@ -70,24 +70,12 @@ finish: views
 
 gds: finish
 
-# Repair the routed database on sign-off's extraction (flow/eco.tcl), then
-# run the flow's final report and GDS stages on it as the eco variant
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sanetsch/eco
-ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/sanetsch/eco
-ECO_FLOW := $(FLOW) FLOW_VARIANT=eco
-
+# Repair the routed database on sign-off's extraction (flow/eco.tcl) in two
+# rounds, each followed by the flow's final report and GDS stages: base to
+# eco1, then eco1 to eco, the database that sign-off judges
 eco: finish
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=base --out $(BUILD)/eco_parasitics
-	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	ECO_IN=$(RESULTS) ECO_OUT=$(ECO_RESULTS) ECO_SPEF=$(BUILD)/eco_parasitics/parasitics ECO_REPORTS=$(ECO_REPORTS) \
-	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/finish_gds.py \
-	  -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$(ECO_RESULTS)/6_final.gds
+	bash flow/eco.sh base eco1 $(NUM_CORES)
+	bash flow/eco.sh eco1 eco $(NUM_CORES)
 
 # Run the own checks on the final database
 own-checks:

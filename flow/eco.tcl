@@ -57,24 +57,14 @@ source $platform_dir/setRC.tcl
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source [file join $project_dir flow/fastroute.tcl]
-set_routing_layers -clock Metal4-Metal5
-# Estimate every net first, so that the nets that repair makes or changes
-# are estimated again from placement; the extraction then replaces the
-# estimates of all nets that exist now.
-estimate_parasitics -placement
 read_spef -corner slow [file join $spef_dir slow_1p08V_125C.spef]
 read_spef -corner fast [file join $spef_dir fast_1p32V_m40C.spef]
 
-# Keep repair off the pads and the nets to the bond pads
+# Keep repair off the nets between the pads and the bond pads
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
     $net setDoNotTouch 1
-  }
-}
-foreach inst [$block getInsts] {
-  if { [string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
-    $inst setDoNotTouch 1
   }
 }
 
@@ -105,9 +95,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $fill_cells fill cells taken out"
-global_route -start_incremental
 
 # Repair slew, capacitance and fanout, then setup, then hold
+# The Liberty limit of 2.5 ns lets weak cells drive long or wide nets slowly:
+# on base of r05-freeze, 96 nets on paths within 0.2 ns of failing had an
+# edge slower than 0.6 ns, up to 2.9 ns. Repair here holds every net to
+# 0.8 ns; sign-off keeps to the Liberty limits.
+set_max_transition 0.8 [current_design]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
@@ -134,38 +128,42 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Reroute every net with a pin on a new, resized or moved cell
-set touched [dict create]
+# Count the new, resized and moved cells
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set same 0
   if { [dict exists $before $name] } {
     lassign [dict get $before $name] master location
-    set same [expr { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] }]
-  }
-  if { $same } {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-      dict set touched [$net getName] $net
+    if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
+      continue
     }
   }
+  incr changed_cells
 }
-dict for { name net } $touched {
+puts "ECO: $changed_cells new, resized or moved cells"
+
+# Route the whole chip again on the repaired placement
+# Rerouting only the nets with changed pins stopped with DRT-1231 (a pin
+# without an access point) on cells beside new ones, whose pins other wires
+# now covered; with every signal wire taken off, the router finds access to
+# all pins. The trunk's non-default rule stays on its nets.
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "ECO: $changed_cells new, resized or moved cells, [dict size $touched] nets to reroute"
+puts "ECO: wires of $rerouted nets taken off"
 global_connect
-global_route -end_incremental
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -congestion_report_file $::env(ECO_REPORTS)/congestion.rpt
 
-# Repair antennas on the new global routes with the flow's margin, before
+# Repair antennas on the global routes with the flow's margin, before
 # detailed routing, as after the flow's global routing
 set diode {}
 foreach lib [[ord::get_db] getLibs] {
@@ -183,7 +181,7 @@ global_connect
 set route_args [list -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
-while { [check_antennas] && $rounds < 3 } {
+while { [check_antennas] && $rounds < 2 } {
   repair_antennas $diode
   global_connect
   detailed_route {*}$route_args
