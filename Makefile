@@ -70,19 +70,19 @@ finish: views
 
 gds: finish
 
-# Repair the routed database on sign-off's extraction (flow/eco.tcl) in two
-# rounds, each followed by the flow's final report and GDS stages: base to
-# eco1, then eco1 to eco, the database that sign-off judges
+# Repair the routed database on sign-off's extraction (flow/eco.tcl), then
+# run the flow's final report and GDS stages on it: base to eco. Not yet part
+# of make signoff: its trial round made setup worse (runs/r05-freeze.rst), and
+# sign-off judges base; -D variant=eco judges this stage's database.
 eco: finish
-	bash flow/eco.sh base eco1 $(NUM_CORES)
-	bash flow/eco.sh eco1 eco $(NUM_CORES)
+	bash flow/eco.sh base eco $(NUM_CORES)
 
 # Run the own checks on the final database
 own-checks:
 	bash scripts/own_checks.sh
 
 # Rebuild the chip from a clean checkout, sign it off and run the own checks
-signoff: eco
+signoff: finish
 	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; bash scripts/own_checks.sh && exit $$status
 
 clean:

@@ -54,3 +54,13 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers
      - 1,717 x 1,716
+   * - r05-freeze
+     - 8578616 (base), e485d82 (eco1 trial)
+     - frozen netlist on the final die, routed, GDS with seal ring and fill;
+       full sign-off of base; one routed repair trial (eco1)
+     - -1.634 / met (base); -2.221 / met (eco1)
+     - -71.9 (base); -148.8 (eco1)
+     - -0.372 func (fast), -1.747 func (slow), -0.023 shift (base)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720

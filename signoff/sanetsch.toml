@@ -5,10 +5,10 @@ design = "design.json"
 patience = 4
 
 # the database to judge; -D stage=3_place judges the placed one while working,
-# and -D variant=base the flow's routed database before the routed repair
+# and -D variant=eco the database of the routed repair stage (make eco)
 [vars]
 stage = "6_final"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/sanetsch/base/1_2_yosys.v"
