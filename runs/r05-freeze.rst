@@ -109,3 +109,38 @@ also gave every other net a new route. Estimating every net before reading the e
 ``EST-0104`` (inconsistent parasitics state). The next repair round needs
 wire estimates for new nets, for example repair on global-route parasitics
 of the new placement with the 0.8 ns slew limit, and then detailed routing.
+
+Sign-off of ``base``
+--------------------
+
+The full ``signoff run signoff/sanetsch.toml`` (variant ``base``) on the
+committed configuration of this record:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, placement, structure, grid, parasitics, corners,
+         equiv, crossings, macros, coverage, constrained, exceptions, sdc, gatesim,
+         mutants, power (66.9 mW), ir (0.37% VDD, 0.25% VSS), rtl, lvs (23 of 23),
+         drc (863 KLayout rules with density, 4,134 s), goals
+   OPEN  slack        setup func/mbist slow -1.634 ns (124 endpoints, TNS -71.9 ns);
+                      hold func/mbist -1.747 / -0.872 / -0.372 ns slow/typ/fast (18 endpoints);
+                      shift output setup -0.254 / -0.131 / -0.077 ns (pix_data[6]);
+                      shift hold -0.023 ns at fast (8 endpoints)
+   OPEN  electrical   59 slew, 34 capacitance, 2 fanout pins at slow
+   OPEN  clocks       one clock pin at 170 ps at typical
+   OPEN  antenna      u_core.u_transform.row_word[71], ratio 240.9 against 200
+   OPEN  routing      top_layer: the bond-pad ports on TopMetal2 (tool)
+   OPEN  record       no runs/signoff.csv
+   SIGNOFF OPEN sanetsch (not signed off): 24 passed
+
+Setup slack by mode and corner: func and mbist -1.634 ns slow, +0.863 ns
+typical, +0.920 ns fast; shift (its output budget) -0.254, -0.131 and
+-0.077 ns. Hold: func and mbist -1.747, -0.872 and -0.372 ns; shift +0.028,
++0.003 and -0.023 ns. Sign-off's clock_skew_ns figure is 1.346 ns and its
+clock latency 2.99 ns; the project's own measure from the pad over the
+register clock pins gives an insertion of 3.060 ns and a skew of 0.295 ns.
+
+Own checks (``scripts/own_checks.sh`` on ``base``): 7 passed, 0 failed
+(utilization 53.9%, insertion 3.060 ns, skew 0.295 ns, spares 2.09% and
+125.7 um, decap 70.0%, scan shift of both chains, four-state reset, self-test
+on the netlist in 76,341 cycles with three stuck bits each detected).

@@ -52,15 +52,28 @@ foreach pattern {core_clk rx_clk pix_clk} {
 report [expr { $unmatched == 0 ? "PASS" : "FAIL" }] "constraints match" "$unmatched names match nothing"
 
 # Count unconstrained endpoints
-# Leave out the forwarded clock's own port, which carries a clock and no data
+# Leave out the forwarded clock's own port, which carries a clock and no data,
+# and endpoints whose paths a set_max_delay bounds, such as the first stage of
+# the mbist_start synchronizer: check_setup lists an endpoint that no clocked
+# path reaches, although the bound times it
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock
 set setup_log [string trim [sta::redirect_string_end]]
 set unconstrained {}
+set bounded 0
 foreach line [split $setup_log "\n"] {
   set name [string trim $line]
   if { $name == "" || [string match "Warning:*" $name] || $name == "pix_clk" } {
     continue
+  }
+  set pins [get_pins -quiet $name]
+  if { $pins != {} } {
+    set paths [find_timing_paths -to $pins -path_delay max]
+    if { $paths != {} && [get_property [lindex $paths 0] slack] < 1e20 } {
+      incr bounded
+      puts "  $name: bounded by a set_max_delay"
+      continue
+    }
   }
   lappend unconstrained $name
   if { [llength $unconstrained] <= 20 } {
@@ -68,7 +81,7 @@ foreach line [split $setup_log "\n"] {
   }
 }
 report [expr { [llength $unconstrained] == 0 ? "PASS" : "FAIL" }] "endpoints constrained" \
-  "[llength $unconstrained] unconstrained endpoints"
+  "[llength $unconstrained] unconstrained endpoints, $bounded bounded by set_max_delay alone"
 
 # Check that every macro is placed inside the core and overlaps no other
 set block [ord::get_db_block]
