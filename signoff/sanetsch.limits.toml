@@ -116,3 +116,8 @@ load_ff = 5000
 [[goal]]
 figure = "bench_picture_tile_cycles"
 max = 320
+
+# square die sized once at RTL freeze from 54% core utilization (2,452 um side); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 6012304
