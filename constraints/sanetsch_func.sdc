@@ -80,6 +80,29 @@ if {[info exists ::env(SANETSCH_FLOW_SCAN)]} {
   set_input_delay {*}$core_outside -min 4.0 [get_ports scan_en]
 }
 
+# In the flow only, hold data nets to a tighter slew and the kit's fanout
+# Single small gates drove 250 to 300 fF over 400 to 800 um in r05-freeze
+# and cost up to 3.6 ns at the slow corner, within the Liberty limit of
+# 2.5 ns. Sign-off keeps the Liberty limits and the fanout of 8.
+if {[info exists ::env(SANETSCH_FLOW_SCAN)]} {
+  set_max_transition 1.0 [current_design]
+  set_max_fanout 8 [current_design]
+}
+
+# In the flow only, time the inputs from their clock port without -reference_pin
+# The flow writes the constraints out after each stage, and the timer drops
+# every path from an input whose delay it reads back with both -add_delay and
+# -reference_pin, so repair never saw the scan_in and receive hold misses of
+# r05-freeze. The reference is the clock's own source port, whose arrival is
+# zero, so the budgets are unchanged.
+if {[info exists ::env(SANETSCH_FLOW_SCAN)]} {
+  set_input_delay -clock rx_clk -max 4.5 $rx_inputs
+  set_input_delay -clock rx_clk -min 1.0 $rx_inputs
+  set_input_delay -clock core_clk -max [expr {0.50 * $core_period}] [get_ports {scan_in[*] scan_en}]
+  set_input_delay -clock core_clk -min [expr {0.10 * $core_period}] [get_ports {scan_in[*]}]
+  set_input_delay -clock core_clk -min 4.0 [get_ports scan_en]
+}
+
 # Release static status outputs
 # status_error, mbist_done and mbist_fail are levels that change once and are read by software or a tester long after
 set_false_path -to [get_ports {status_error mbist_done mbist_fail}]

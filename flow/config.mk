@@ -60,6 +60,9 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export DIE_AREA = 0 0 2452 2452
 export CORE_AREA = 365 365 2087 2087
 
+# Wire and via parasitics fitted to sign-off's extraction, per corner
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Floorplan, with every flip-flop swapped for its scan twin before the power grid
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
@@ -93,6 +96,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # between the estimates and the extracted routes, and repair_design keeps
 # slew and capacitance 20% inside the limits for the same reason
 export SETUP_SLACK_MARGIN = 0.2
+# Gate cloning copied clock gates after the tree in r05-freeze, and the
+# copies drove 16 registers with no tree below them
+export SKIP_GATE_CLONING = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

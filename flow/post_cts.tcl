@@ -94,15 +94,24 @@ puts "Slow clock pins given a buffer: $slow_pins in [llength $slow_groups] group
 
 # Split clock nets whose driver has more than eight loads
 # The tree builder left a root buffer of one gated net with 16 loads in
-# r04-route, over the Liberty fanout limit of 8. Each such net's loads are
-# cut along x into groups of at most eight, each behind a buf_8 among them;
-# the balancing below evens out the added level.
+# r04-route, and one inner buffer of a register tree in r05-freeze, over the
+# Liberty fanout limit of 8. Each such net's loads are cut along x into
+# groups of at most eight, each behind a buf_8 among them; the balancing
+# below evens out the added level.
 proc split_wide_clock_nets { limit } {
   set split 0
   set seen [dict create]
+  set clock_nets {}
   foreach pin [concat [all_registers -clock_pins] \
     [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] -filter "name == CLK"]] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    lappend clock_nets [[sta::sta_to_db_pin $pin] getNet]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] == "CLOCK" } {
+      lappend clock_nets $net
+    }
+  }
+  foreach net $clock_nets {
     if { [dict exists $seen [$net getName]] } {
       continue
     }
@@ -230,6 +239,29 @@ set core_pins [clock_registers core_clk]
 set core_target [clock_arrival $core_pins]
 lassign [balance_leaves $core_pins $core_target 0.05] nets cells
 puts [format "Core clock balance: %d leaf nets with %d cells, to a late arrival of %.3f ns" $nets $cells $core_target]
+
+# Bring the SRAM clock pins up to 0.2 ns before the registers' mean
+# The macros hang on the leaves of the register tree and arrived 0.5 to
+# 0.9 ns before the latest register in r05-freeze, where their read paths
+# had 0.5 ns and more to spare and the coefficient banks' inputs missed by up
+# to 0.3 ns. A delay to the registers' mean less 0.2 ns keeps every sink
+# within 0.6 ns and moves slack from the read side to the write side.
+# Each port's BIST clock pin shares its functional clock's net and moves with it.
+set macro_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_pins $pin
+    set port [string index [[[sta::sta_to_db_pin $pin] getMTerm] getName] 0]
+    set bist_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == ${port}_BIST_CLK"]
+    if { $bist_pin != {} } {
+      lappend macro_pins $bist_pin
+    }
+  }
+}
+lassign [balance_leaves $macro_pins [expr { $core_target - 0.2 }] 0.05] nets cells
+puts [format "Macro clock balance: %d clock pins, %d leaf nets with %d cells, to a late arrival of %.3f ns" \
+  [llength $macro_pins] $nets $cells [expr { $core_target - 0.2 }]]
 
 # Balance the link clock's port registers on the latest of them
 # The receive registers sit near the tree's root in the west, the pixel
