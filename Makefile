@@ -12,7 +12,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sanetsch/base
 SIGNOFF_CONFIG := signoff/sanetsch.toml
 
-.PHONY: ci test cases model check-model views own-checks synth floorplan global-place place cts route finish gds eco signoff clean
+.PHONY: ci test cases model check-model views own-checks handoff synth floorplan global-place place cts route finish gds eco signoff clean
 
 # Run what CI runs
 ci: test
@@ -81,9 +81,14 @@ eco: finish
 own-checks:
 	bash scripts/own_checks.sh
 
-# Rebuild the chip from a clean checkout, sign it off and run the own checks
+# Write the hand-off views of the final database into build/handoff
+handoff: views
+	bash scripts/handoff.sh
+
+# Rebuild the chip from a clean checkout, sign it off, run the own checks and
+# write the hand-off views
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; bash scripts/own_checks.sh && exit $$status
+	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; bash scripts/own_checks.sh || status=1 ; bash scripts/handoff.sh || status=1 ; exit $$status
 
 clean:
 	rm -rf $(FLOW_WORK) $(BUILD)/signoff

@@ -3,6 +3,7 @@
 # Usage, from the project root:
 #   PLACED_DB=build/flow/results/ihp-sg13g2/sanetsch/base/3_place.odb \
 #     openroad -exit -no_splash scripts/check_floorplan.tcl
+# PINOUT names the pinout table that the pads must match (doc/pinout.rst).
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set placed_db [file join $project_dir build/flow/results/ihp-sg13g2/sanetsch/base/3_place.odb]
@@ -195,6 +196,66 @@ foreach side {west east north south} {
     lappend counts [llength [lsearch -all -exact [dict get $placed_kinds $side] $supply]]
   }
   check { $counts == [dict get $supply_plan $side] } pads/supplies/$side "VDD VSS IOVDD IOVSS: $counts"
+}
+
+# Read the pinout's pad table
+set pinout_file [file join $project_dir doc/pinout.rst]
+if { [info exists ::env(PINOUT)] } {
+  set pinout_file [file normalize $::env(PINOUT)]
+}
+puts "Reading $pinout_file"
+set listed_pads {}
+set differences {}
+if { [catch { open $pinout_file } pinout] } {
+  report FAIL pads/pinout "no pinout at $pinout_file"
+} else {
+  foreach line [split [read $pinout] "\n"] {
+    if { [regexp {^(west|east|north|south)\s+(\d+)\s+([A-Za-z]\S*)\s+(\S+)\s+([a-z]+)\s+(\S+)\s+(\S+)\s*$} $line -> \
+            side slot cell signal direction x y] } {
+      if { [dict exists $listed_pads $side,$slot] } {
+        lappend differences "$side slot $slot is listed twice in the pinout"
+      }
+      dict set listed_pads $side,$slot [list $cell $signal $direction $x $y]
+    }
+  }
+  close $pinout
+}
+
+# Compare every pad with its row. The bond pads are placed with the pad
+# ring, so their centres are compared whenever the database holds them.
+source [file join $project_dir scripts/pad_table.tcl]
+set placed_pads [pad_table $block]
+set bonded 0
+foreach row $placed_pads {
+  if { [llength $row] == 7 } {
+    incr bonded
+  }
+}
+if { $bonded == 0 } {
+  puts "NOTE  pads/bond_pads               no bond pads in $placed_db, centres not compared"
+}
+set unlisted $listed_pads
+foreach row $placed_pads {
+  lassign $row side slot cell signal direction x y
+  if { ![dict exists $listed_pads $side,$slot] } {
+    lappend differences "$side slot $slot ($signal) is not in the pinout"
+    continue
+  }
+  dict unset unlisted $side,$slot
+  lassign [dict get $listed_pads $side,$slot] listed_cell listed_signal listed_direction listed_x listed_y
+  if { $cell != $listed_cell || $signal != $listed_signal || $direction != $listed_direction } {
+    lappend differences "$side slot $slot holds $cell $signal $direction, the pinout $listed_cell $listed_signal $listed_direction"
+  } elseif { $bonded > 0 && ($x == {} || abs($x - $listed_x) > 0.005 || abs($y - $listed_y) > 0.005) } {
+    lappend differences "$side slot $slot ($signal) has its bond pad at ($x, $y) um, the pinout at ($listed_x, $listed_y)"
+  }
+}
+foreach key [dict keys $unlisted] {
+  lappend differences "[join [split $key ,] " slot "] ([lindex [dict get $unlisted $key] 1]) is in the pinout only"
+}
+check { [llength $differences] == 0 && [dict size $listed_pads] > 0 } pads/pinout \
+  "[llength $placed_pads] pads, [dict size $listed_pads] rows in the pinout, $bonded bond pads, [llength $differences] differences"
+foreach difference [lrange $differences 0 9] {
+  puts "      $difference"
 }
 
 # Find the macros by kind, in index order

@@ -3,7 +3,8 @@
 # Usage, from the project root:
 #   CTS_DB=build/flow/results/ihp-sg13g2/sanetsch/base/4_cts.odb \
 #     openroad -exit -no_splash scripts/clock_report.tcl
-# SPEF reads extracted parasitics in place of placement estimates.
+# SPEF reads extracted parasitics in place of placement estimates, for example
+# sign-off's build/signoff/sanetsch/parasitics/slow_1p08V_125C.spef.
 # MAX_INSERTION_NS and MAX_SKEW_NS may only tighten the limits.
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
@@ -44,10 +45,14 @@ if { ![file exists $database] } {
 }
 puts "Reading $database"
 read_db $database
+# The database escapes the brackets in instance names, and the timer's name
+# patterns take brackets literally, so the escapes are dropped.
+set macro_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
     set macros([$master getName]) 1
+    lappend macro_cells [string map {\\ {}} [$inst getName]]
   }
 }
 foreach name [array names macros] {
@@ -131,23 +136,79 @@ proc arrival { pin } {
 }
 set pad_arrival [arrival $pad_pin]
 puts [format "Core clock at the pad pin: %.3f ns after the board's edge" $pad_arrival]
-set latencies {}
-foreach pin $pins {
-  lappend latencies [list [expr { [arrival $pin] - $pad_arrival }] [get_full_name $pin]]
+
+# Sort a set of clock pins by insertion delay from the pad pin
+proc latencies { pins } {
+  set found {}
+  foreach pin $pins {
+    lappend found [list [expr { [arrival $pin] - $::pad_arrival }] [get_full_name $pin]]
+  }
+  return [lsort -real -index 0 $found]
 }
-set latencies [lsort -real -index 0 $latencies]
-lassign [lindex $latencies 0] minimum first_pin
-lassign [lindex $latencies end] maximum last_pin
-set total 0.0
-foreach item $latencies {
-  set total [expr { $total + [lindex $item 0] }]
+
+proc spread { latencies } {
+  lassign [lindex $latencies 0] minimum first_pin
+  lassign [lindex $latencies end] maximum last_pin
+  set total 0.0
+  foreach item $latencies {
+    set total [expr { $total + [lindex $item 0] }]
+  }
+  return [list $minimum [expr { $total / [llength $latencies] }] $maximum $first_pin $last_pin]
 }
-set mean [expr { $total / [llength $latencies] }]
+
+lassign [spread [latencies $pins]] minimum mean maximum first_pin last_pin
 set skew [expr { $maximum - $minimum }]
 
 puts [format "Insertion delay from the pad pin: min %.3f ns, mean %.3f ns, max %.3f ns" $minimum $mean $maximum]
 puts "  earliest $first_pin"
 puts "  latest   $last_pin"
+
+# Collect the clock gates' and the macros' core clock pins
+proc core_clock_pins { cells } {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $cells -filter "direction == input"] {
+    set clocks [get_property $pin clocks]
+    if { $clocks != {} && "core_clk" in [get_name $clocks] } {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+set gate_pins [core_clock_pins [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *]]
+set macro_pins {}
+if { $macro_cells != {} } {
+  set macro_pins [core_clock_pins [get_cells $macro_cells]]
+}
+array set reached_macros {}
+foreach pin $macro_pins {
+  set reached_macros([[[sta::sta_to_db_pin $pin] getInst] getName]) 1
+}
+puts "Clock gates: [llength $gate_pins] clock pins"
+puts "Macros: [llength $macro_pins] clock pins on [array size reached_macros] of [llength $macro_cells] macros"
+
+# Report the sinks with the clock gates and macros
+# These figures are not judged. The limits below hold on the register clock
+# pins alone, and a note is printed for every macro pin that lies further
+# than the skew limit ahead of the latest register.
+foreach { label set_pins } [list \
+  "registers and macros" [concat $pins $macro_pins] \
+  "registers and clock gates" [concat $pins $gate_pins] \
+  "every sink" [concat $pins $gate_pins $macro_pins]] {
+  lassign [spread [latencies $set_pins]] low average high early_pin late_pin
+  puts [format "Insertion over %s (%d pins): min %.3f ns, mean %.3f ns, max %.3f ns, skew %.3f ns" \
+    $label [llength $set_pins] $low $average $high [expr { $high - $low }]]
+  puts "  earliest $early_pin"
+  puts "  latest   $late_pin"
+}
+if { $macro_pins != {} } {
+  puts "Macro clock pins: insertion from the pad pin, and spread to the latest register"
+  foreach item [latencies $macro_pins] {
+    lassign $item latency name
+    set spread [expr { $maximum - $latency }]
+    set note [expr { $spread > $max_skew ? [format "NOTE  %.3f ns over the skew limit" [expr { $spread - $max_skew }]] : "" }]
+    puts [format "  %-48s %.3f ns  %.3f ns  %s" $name $latency $spread $note]
+  }
+}
 
 # Judge against the limits
 set failures 0
