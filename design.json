@@ -71,6 +71,7 @@
       "+test=errors",
       "+test=flowcontrol",
       "+test=reset_core",
+      "+test=reset_core +reset_word=750",
       "+test=reset_link",
       "+test=mbist"
     ]

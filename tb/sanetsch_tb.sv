@@ -13,6 +13,11 @@ module sanetsch_tb;
   localparam int IdleCycles = 64;
   localparam int DiscardWords = 8;
   localparam int MbistLimit = 250000;
+  localparam int TileCycles = 320;
+  localparam int FirstPacketCycles = 64;
+  localparam int FurtherPacketCycles = 128;
+  localparam int TypeLossless = 2;
+  localparam int TypeRefine = 3;
 
   real period_ns = 8.47;
   string test = "";
@@ -44,6 +49,8 @@ module sanetsch_tb;
 
   bit busy = 0;
   realtime sending_done = 0.0;
+  int sending_beats = 0;
+  int words_at_first_beat = -1;
   bit error_expected = 0;
   bit error_known = 0;
   logic [31:0] flags [0:1];
@@ -199,6 +206,7 @@ module sanetsch_tb;
     u_host.start();
     u_host.finish_sending();
     sending_done = $realtime;
+    sending_beats = u_receiver.beats;
     $display("bench: %0d link words sent in %.1f us, %0d stalled cycles, rx_afull rose %0d times, at most %0d words after a rise",
              u_host.count, ($realtime - started) / 1000.0, u_host.stalls, u_host.rises, u_host.most_used);
     while (!u_receiver.complete())
@@ -226,6 +234,74 @@ module sanetsch_tb;
     $display("FIGURE picture_tile_cycles %.1f", interval / period_ns);
   endtask
 
+  // Note how far the host has sent when the first pixel beat arrives
+  always @(posedge pix_clk)
+    if (busy && words_at_first_beat < 0 && u_receiver.beats > 0)
+      words_at_first_beat = u_host.sent;
+
+  // Measure each rate inside the power window, from the first pixel beat to the last link word.
+  // Full rate is one picture tile and one first and one further refinement packet per tile time.
+  task automatic report_workload();
+    realtime span;
+    real link_cycles;
+    real tile_times;
+    bit picture [$];
+    int refine_cycles;
+    int position;
+    int pictures;
+    int lossless;
+
+    if (words_at_first_beat < 0)
+      fail("no pixel beat arrived while the host was sending");
+
+    // Walk the packets for the tile order and the refinement sent in the window
+    refine_cycles = 0;
+    position = 0;
+    while (position + 1 < u_host.count) begin
+      logic [15:0] fields;
+      logic [15:0] kind;
+
+      fields = u_host.words[position + 1][15:0];
+      kind = u_host.words[position + 2][15:0];
+      if (kind[15:12] == TypeLossless)
+        picture.push_back(0);
+      if (kind[15:12] == TypeRefine && fields[14])
+        picture.push_back(1);
+      if (kind[15:12] == TypeRefine && position >= words_at_first_beat)
+        refine_cycles += fields[15] ? FirstPacketCycles : FurtherPacketCycles;
+      if (kind[11:0] == 0)
+        fail($sformatf("the packet at link word %0d has length 0", position));
+      position += int'(kind[11:0]);
+    end
+    if (picture.size() != u_receiver.tiles)
+      fail($sformatf("%0d tiles found in the packets, %0d received", picture.size(), u_receiver.tiles));
+
+    // Count the tiles that left the pixel port inside the window
+    pictures = 0;
+    lossless = 0;
+    for (int tile = 0; tile < u_receiver.tiles; tile++)
+      if (u_receiver.done_time[tile] <= sending_done) begin
+        if (picture[tile])
+          pictures++;
+        else
+          lossless++;
+      end
+
+    span = sending_done - u_receiver.first_beat_time;
+    link_cycles = span / LinkPeriod;
+    tile_times = span / (period_ns * TileCycles);
+    $display("bench: window of %.1f us, %.0f link cycles, %.0f core cycles, %0d picture and %0d lossless tiles out",
+             span / 1000.0, link_cycles, span / period_ns, pictures, lossless);
+    $display("bench: link %0d words, pixel port %0d beats, transform %0d of %.1f tile times, refinement %0d of %.0f bank cycles",
+             u_host.count - words_at_first_beat, sending_beats, pictures, tile_times, refine_cycles,
+             tile_times * (FirstPacketCycles + FurtherPacketCycles));
+    $display("FIGURE workload_link_pct %.1f", 100.0 * (u_host.count - words_at_first_beat) / link_cycles);
+    $display("FIGURE workload_pixel_pct %.1f", 100.0 * sending_beats / link_cycles);
+    $display("FIGURE workload_transform_pct %.1f", 100.0 * pictures / tile_times);
+    $display("FIGURE workload_refine_pct %.1f", 100.0 * refine_cycles / (tile_times * (FirstPacketCycles + FurtherPacketCycles)));
+    $display("FIGURE workload_lossless_tiles %0d", lossless);
+  endtask
+
   // Pulse one reset in mid-traffic and check the stream on both sides of it
   task automatic run_reset(input bit core);
     string pin;
@@ -236,9 +312,17 @@ module sanetsch_tb;
     u_receiver.load(file_of("reset_pre", "pix"));
     busy = 1;
     u_host.start();
-    trigger = TileBeats + TileBeats / 2;
-    while (u_receiver.beats < trigger && u_host.sent < u_host.count - 8)
-      @(posedge rx_clk);
+
+    // Wait for the middle of the second tile at the pixel port, or for a given link word.
+    // Link word 750 of reset_pre falls while the first picture tile passes the color converter.
+    if ($value$plusargs("reset_word=%d", trigger))
+      while (u_host.sent < trigger && u_host.sent < u_host.count - 8)
+        @(posedge rx_clk);
+    else begin
+      trigger = TileBeats + TileBeats / 2;
+      while (u_receiver.beats < trigger && u_host.sent < u_host.count - 8)
+        @(posedge rx_clk);
+    end
 
     // Assert the reset with the link busy, and keep words on the link through it
     @(posedge rx_clk);
@@ -409,6 +493,7 @@ module sanetsch_tb;
         if (test == "workload") begin
           $display("FIGURE workload_from_ns %.0f", u_receiver.first_beat_time);
           $display("FIGURE workload_to_ns %.0f", sending_done);
+          report_workload();
         end
         if (test == "flowcontrol" && u_host.rises == 0)
           fail("rx_afull never rose, so flow control went untested");

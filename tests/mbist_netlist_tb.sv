@@ -7,12 +7,17 @@ module mbist_netlist_tb;
   parameter int CYCLE_LIMIT = 150000;
   parameter int REPORT_CYCLES = 10000;
 
+  // Test length from mbist_start to mbist_done, for any phase of the two clocks
+  localparam int SHORTEST = 75000;
+  localparam int LONGEST = 78000;
+
   localparam real CORE_PERIOD = 8.47;
   localparam real LINK_PERIOD = 10.0;
   localparam real LINK_PHASE = 3.37;
   localparam real RESET_PULSE = 100.0;
   localparam int START_DELAY = 16;
   localparam int HOLD_CYCLES = 200;
+  localparam int PORTS = 14;
 
   logic        core_clk = 1'b0;
   logic        rx_clk = 1'b0;
@@ -67,6 +72,7 @@ module mbist_netlist_tb;
   int cycles = 0;
   int errors = 0;
   logic result;
+  string stuck_memory = "";
 
   task automatic fail(input string message);
     errors++;
@@ -103,9 +109,69 @@ module mbist_netlist_tb;
     end
   end
 
+  // Name the port that each engine was testing when its compare failed
+  task automatic flag(input string engine);
+    int port;
+
+    port = mbist_watch::active;
+    if (!running)
+      return;
+    if (port < 0) begin
+      fail($sformatf("the %s engine flagged a fault before any port was tested", engine));
+      return;
+    end
+    mbist_watch::flagged[port]++;
+    $display("mbist_netlist: the %s engine flagged %s at cycle %0d", engine, mbist_watch::name[port], cycles);
+  endtask
+
+  always @(posedge dut.\u_core.u_mbist_core.march_fail ) flag("core");
+  always @(posedge dut.\u_core.u_mbist_link.march_fail ) flag("link");
+
+  // Check that every port ran the whole March C- and that only the faulty memory was flagged
+  task automatic judge_ports();
+    int tested;
+    int named;
+
+    tested = 0;
+    named = 0;
+    $display("mbist_netlist: %-46s %7s %7s %6s %8s", "port", "writes", "reads", "wrong", "flagged");
+    for (int port = 0; port < mbist_watch::name.size(); port++) begin
+      bit faulty;
+
+      faulty = expect_fail && mbist_watch::contains(mbist_watch::name[port], stuck_memory);
+      $display("mbist_netlist: %-46s %7d %7d %6d %8s", mbist_watch::name[port], mbist_watch::writes[port],
+               mbist_watch::reads[port], mbist_watch::wrong[port], mbist_watch::flagged[port] != 0 ? "yes" : "no");
+      if (mbist_watch::writes[port] != 5 * mbist_watch::depth[port] ||
+          mbist_watch::reads[port] != 5 * mbist_watch::depth[port])
+        fail($sformatf("%s took %0d writes and %0d reads, not %0d of each", mbist_watch::name[port],
+                       mbist_watch::writes[port], mbist_watch::reads[port], 5 * mbist_watch::depth[port]));
+      else
+        tested++;
+      if (faulty && mbist_watch::wrong[port] == 0)
+        fail($sformatf("%s holds the fault but never read a wrong word", mbist_watch::name[port]));
+      if (!faulty && mbist_watch::wrong[port] != 0)
+        fail($sformatf("%s read %0d wrong words without a fault", mbist_watch::name[port], mbist_watch::wrong[port]));
+      if (mbist_watch::flagged[port] != 0 && !faulty)
+        fail($sformatf("the self-test flagged %s, which holds no fault", mbist_watch::name[port]));
+      if (mbist_watch::flagged[port] == 0 && faulty)
+        fail($sformatf("the self-test did not flag %s, which holds the fault", mbist_watch::name[port]));
+      if (mbist_watch::flagged[port] != 0)
+        named++;
+    end
+    if (mbist_watch::name.size() != PORTS)
+      fail($sformatf("%0d macro ports found, not %0d", mbist_watch::name.size(), PORTS));
+    $display("mbist_netlist: %0d of %0d ports ran March C- in full, %0d flagged", tested, mbist_watch::name.size(), named);
+  endtask
+
   initial begin
     if ($test$plusargs("expect_fail"))
       expect_fail = 1'b1;
+    void'($value$plusargs("stuck_memory=%s", stuck_memory));
+    if (expect_fail && stuck_memory.len() == 0) begin
+      $display("mbist_netlist: +expect_fail needs +stuck_memory");
+      $display("MBIST FAIL");
+      $fatal(1);
+    end
     $display("mbist_netlist: core clock %0.2f ns, link clock %0.2f ns, test_mode 0, mbist_fail %0d expected",
              CORE_PERIOD, LINK_PERIOD, expect_fail);
 
@@ -141,6 +207,8 @@ module mbist_netlist_tb;
     result = mbist_fail;
     $display("FIGURE mbist_cycles %0d", cycles);
     $display("mbist_netlist: mbist_done after %0d core cycles, %0.1f ns, mbist_fail %b", cycles, $realtime, mbist_fail);
+    if (cycles < SHORTEST || cycles > LONGEST)
+      fail($sformatf("the test took %0d core cycles, outside %0d to %0d", cycles, SHORTEST, LONGEST));
 
     // Check that the result holds with mbist_start still high
     for (int cycle = 0; cycle < HOLD_CYCLES; cycle++) begin
@@ -153,6 +221,7 @@ module mbist_netlist_tb;
 
     if (mbist_fail !== expect_fail)
       fail($sformatf("mbist_fail %b, expected %b", mbist_fail, expect_fail));
+    judge_ports();
     $display("mbist_netlist: rx_afull low at %0d and pix_valid not low at %0d link edges during the test",
              afull_low, pixel_beats);
     if (errors != 0) begin
