@@ -11,8 +11,9 @@ about 31,000 standard cells and eleven SRAM macros inside a pad ring.
 
 The chip is one flat level, ``sanetsch``. Its top module holds the pad cells
 and one instance of ``sanetsch_core``. What the ports and registers do is
-specified in the interface specification; this plan gives the units, memories,
-clocks, floorplan and budgets that implement it.
+specified in the interface specification, and how the die is supplied,
+clocked, reset and tested is given in the integration notes. This plan gives
+the units, memories, clocks, floorplan and budgets that implement them.
 
 Units and data flow
 -------------------
@@ -137,8 +138,9 @@ slots. Each commit slot spans both commit buffers, with even columns in buffer
 Each port's BIST clock is tied to that port's functional clock, and each port
 is driven in self-test by the engine of its own domain, so no BIST data path
 crosses a clock domain. The two ports of a two-port macro are never tested
-together. The macros' views come from the kit's ``sg13g2_sram`` folder, with
-slow, typical and fast Liberty.
+together. The 512x32 macros' views come from the kit's ``sg13g2_sram``
+folder and the 256x48 macro's from the flow platform's folder, in the order
+in which sign-off looks for them, each with slow, typical and fast Liberty.
 
 Clocks, resets and modes
 ------------------------
@@ -326,10 +328,26 @@ connect to TopMetal1, leaving at least 70% of the Metal5 tracks free for
 signals. Signals use Metal1 to Metal5 only.
 
 Static IR drop is limited to 2% per rail at 1.25 times the peak workload's
-power, fed from the twelve core pads only. That is 1.6% at the workload's
-power, which is the figure that sign-off measures. The peak workload is
-full-rate refinement and transform alongside lossless decode, with the payload
-streaming at line rate and the pixel port saturated.
+power, fed from the twelve core pads only (VDD from west 12, east 10, north 1
+and 5, south 5 and 18; VSS from west 14, east 11, north 2 and 6, south 2 and
+15, as the pinout gives them). Static drop is the grid's resistance times the
+current, and the current scales with the power at a fixed supply, so a drop
+of d at the workload's power is 1.25 d at 1.25 times that power. A limit of
+1.6% at the workload's power, the figure that sign-off measures, therefore
+holds 2% at 1.25 times it.
+
+The peak workload is full-rate refinement and transform alongside lossless
+decode, with the payload streaming at line rate and the pixel port
+saturated. The bench's workload run does not reach it. Its power window
+(6,588 to 147,503 ns) carries the link at 75.7% of its words, the pixel port
+at 73.2% of its beats, the transform at 57.7% of its tile rate and the
+refinement at 65.4% of its bank budget, with 10 lossless tiles; the link
+cannot carry a full-rate picture tile of four and two bit planes (296 words,
+2.96 us against a tile time of 2.71 us), and lossless tiles hold the pixel
+port back because tiles leave in arrival order. Sign-off's power figure
+therefore stands for this workload, not for the peak. Scaled by the lowest of
+these rates (57.7%), as if all power followed the transform, the 0.34% on
+VDD of run r07-release would be 0.59%, against the 1.6% limit.
 
 Spare-cell groups make up 2% of the cell area, on a grid that puts every
 flip-flop within 150 um of a group. Decap fills at least 60% of the row space
@@ -400,7 +418,8 @@ Budgets
      - 1.6% at the workload's power
      - the 2% limit at 1.25 times that power
    * - Scan
-     - two chains of about 2,750 flip-flops, 110 us per load at 25 MHz
+     - two chains of 2,540 and 2,539 flip-flops in run r05-freeze, 101.6 us per
+       load at 25 MHz
      - pad-limited; flip-flops ordered by domain, with a lockup latch where
        the domain changes
 

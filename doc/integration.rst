@@ -1,0 +1,460 @@
+Sanetsch-RDD integration notes
+==============================
+
+Sanetsch-RDD is a 2,452 um square die in IHP SG13G2 with 87 pads, 67 for
+signals and 20 for supplies. Packets from the host network processor enter on
+the west side on a 16-bit link with a forwarded 100 MHz clock. Decoded 16x16
+tiles leave on the east and north sides on a source-synchronous pixel port.
+The core clock, reset, test and status pins are on the south side. You
+find the function of every port in the Sanetsch-RDD interface specification
+and the position of every bond pad in the Sanetsch-RDD pinout.
+
+The die is not signed off. The figures below were measured on the release
+run r07-release, and each one names its run. The items that sign-off still
+fails are listed under Open items at the end.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Sign-off voltages (slow, typical, fast)
+     - Pads (side and slot)
+     - Feeds
+   * - VDD
+     - 1.08, 1.20, 1.32 V
+     - west 12, east 10, north 1 and 5, south 5 and 18
+     - core logic, the eleven SRAMs and the ``vdd`` pin of every pad cell
+   * - VSS
+     - 0 V
+     - west 14, east 11, north 2 and 6, south 2 and 15
+     - the same
+   * - IOVDD
+     - 3.0, 3.3, 3.6 V
+     - west 1, north 3, south 10 and 20
+     - the ``iovdd`` pin of every pad cell
+   * - IOVSS
+     - 0 V
+     - east 1, north 4, south 11 and 21
+     - the ``iovss`` pin of every pad cell
+
+The pad, filler and corner cells abut into four rails that run round the
+whole die, so all pads of one supply are a single net and each feeds its rail
+at its own slot. The layout has one port per rail (``VDD``, ``VSS``,
+``IOVDD``, ``IOVSS``) with a pin on TopMetal2 at each of its bond pads. Bond
+every supply pad, because the IR-drop figures assume all twelve core pads.
+
+Inside the pad ring, a core ring of 10 um on TopMetal1 and TopMetal2 is joined
+to the VDD and VSS rails. It feeds straps on TopMetal1 (vertical, 2.2 um) and
+TopMetal2 (horizontal, 5.0 um), both at a 75.6 um pitch, Metal1 rails on the
+rows and Metal5 straps over the SRAMs.
+
+Static IR drop at the power of the bench's workload (see Power), with the
+pads' own current left out, is 0.34% (4.05 mV) on VDD and 0.26% (3.12 mV) on
+VSS, against a limit of 1.6% (r07-release). The limit holds the specification's
+2% at 1.25 times that power (Sanetsch-RDD plan, section Power). IOVDD and
+IOVSS were not analysed.
+
+Board drivers and loads
+-----------------------
+
+The constraints of every mode take each input as driven by an
+``sg13g2_buf_4`` and each output as loaded with 5 pF. Inputs use
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. With 5 pF, an output
+pad takes 3.1 to 3.7 ns from its core pin to the bond pad at the slow corner
+(r07-release), and most of the output timing below is that delay. A load
+above 5 pF delays ``pix_clk`` and the pixel outputs alike, but a different
+load on ``pix_clk`` than on the data moves the clock inside the data window.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - Rate
+     - Source
+     - Clocks
+   * - ``core_clk``
+     - south 1 (westmost, with a VSS pad beside it)
+     - 118 MHz (8.47 ns), 25 MHz in scan shift
+     - the board
+     - all core logic and the core ports of the eleven SRAMs, and the link
+       domain while ``test_mode`` is 1
+   * - ``rx_clk``
+     - west 13, between a VDD and a VSS pad
+     - 100 MHz
+     - the host network processor, forwarded with the receive data
+     - the link domain while ``test_mode`` is 0
+   * - ``pix_clk``
+     - east 22 (north end), output
+     - 100 MHz
+     - the link clock, inverted
+     - the pixel receiver
+
+The link domain is clocked by a multiplexer (``sg13g2_mux2_2``) that passes
+``rx_clk`` when ``test_mode`` is 0 and ``core_clk`` when it is 1. It is not a
+glitch-free multiplexer, so you change ``test_mode`` only while both reset
+pins are low. While ``test_mode`` is 1, ``rx_clk`` is not used.
+
+A domain leaves reset only while its clock runs, so both clocks must run
+before you release the resets. The self-test also needs both clocks at their
+functional rates, because each memory port is tested on its own clock.
+
+``pix_clk`` is the inverted link clock, delayed by three delay cells and a
+buffer beside its pad. It rises at its pin 8.2 ns (slow), 5.1 ns (typical)
+or 3.5 ns (fast) after the falling edge of ``rx_clk`` at its pin
+(r07-release), and the pixel outputs move with it because they come from the
+same clock tree and the same pad type. The constraints take both input clocks
+with a 50% duty cycle. Because ``pix_clk`` comes from the falling edge of
+``rx_clk``, any duty-cycle error on ``rx_clk`` moves ``pix_clk`` against the
+pixel data by the same amount.
+
+.. list-table:: Clock tree figures (r07-release, slow corner)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``core_clk`` insertion delay from the pad pin to the latest register
+       clock pin
+     - 3.121 ns (limit 3.5 ns)
+   * - ``core_clk`` skew over the register clock pins
+     - 0.645 ns (limit 0.6 ns)
+   * - ``core_clk`` insertion delay over the register and SRAM clock pins
+     - 2.342 to 3.121 ns
+   * - ``core_clk`` skew over the register and SRAM clock pins
+     - 0.779 ns
+   * - link clock arrival, mean over its register clock pins
+     - 2.245 ns
+   * - largest distance of one of the 43 link port registers from that mean
+     - 0.262 ns, at the receive register of ``rx_valid``
+
+The ``core_clk`` figures were measured by ``scripts/clock_report.tcl`` on the
+final database with sign-off's extraction. The skew over the register clock
+pins is 45 ps over the specification's 0.6 ns. The latest register clock
+pins belong to the refine unit's ``dout_word`` registers, on the leaf net
+whose clock slew is an open item, and the earliest SRAM clock pins
+(coefficient bank 4 and transpose buffer 0, at 2.342 ns) lie 0.779 ns ahead of
+them. On the flow's placement estimates the same script gives an insertion
+delay of 3.143 ns and a skew of 0.386 ns. The link clock figures are
+sign-off's.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each one resets the whole
+tile datapath of both domains, from the receive registers to the pixel port,
+together with the configuration registers and ``status_error``. Only
+``core_rst_n`` resets the self-test engine of the core domain and with it
+``mbist_done`` and ``mbist_fail``.
+
+Assertion takes effect at once and needs no clock. Release goes through a
+two-flop synchronizer in each domain, which starts only when both pins are
+high. The core side therefore leaves reset on the second rising edge of
+``core_clk`` after the later pin rises, and the link side on the second
+rising edge of the link clock. The order in which the two pins rise is free.
+While ``test_mode`` is 1 the synchronizers are bypassed and the pins reach
+every flip-flop directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins low
+     - What is reset
+     - What you do afterwards
+   * - both, at power-up
+     - everything, self-test result included
+     - Hold both pins low with ``test_mode`` at its value, ``mbist_start``
+       low and both clocks running. Release them in any order, keep
+       ``rx_valid`` low, and wait for ``rx_afull`` to fall. Send the
+       configuration packet first.
+   * - ``core_rst_n`` alone
+     - the tile datapath of both domains, the configuration registers,
+       ``status_error`` and the self-test result
+     - The same as at power-up.
+   * - ``link_rst_n`` alone
+     - the same, except the self-test result
+     - The same as at power-up. ``mbist_done`` and ``mbist_fail`` keep their
+       values.
+
+After either reset ``rx_afull`` stays high until ``rx_valid`` has been low
+for 64 consecutive link clock cycles. With the link idle, it falls 67 link
+cycles after the later pin rises (two synchronizer edges, 64 idle cycles and
+one output register). Any packet that was on the link when the reset began
+is lost and must be sent again from its header, and every tile in flight is
+dropped. The interface specification gives the outcome at each port
+(Sanetsch-RDD interface, section Resets).
+
+Receive port and flow control
+-----------------------------
+
+The host drives ``rx_valid`` and ``rx_data[15:0]`` inside the window that the
+interface specification gives against the rising edge of ``rx_clk`` at the
+pins (Sanetsch-RDD interface, section Ports). The setup slack at the pins is
+2.986 ns at the slow corner, 3.888 ns at typical and 4.375 ns at fast, and
+the hold slack is 1.016 ns, 0.892 ns and 0.849 ns (r07-release, func mode).
+The worst input is ``rx_data[0]`` for setup and ``rx_data[12]`` for hold at
+every corner.
+
+``rx_afull`` rises when the payload FIFO holds 472 or more of its 512 32-bit
+words, which leaves 40 words or 80 link words of room. Of those, 64 link
+words are the host's allowance and 16 cover the chip's own pipeline.
+``rx_afull`` is not timed to its pin, so the host must synchronize it, and it
+must send at most 64 link words after the rise that it sees at the pin. A
+word that finds the FIFO full is dropped without any flag, and the packet
+stream stays out of step until a reset.
+
+Pixel port timing
+-----------------
+
+The receiver samples ``pix_valid``, ``pix_sot`` and ``pix_data`` on the
+rising edge of ``pix_clk`` at its pins, with the setup and hold that the
+interface specification gives (Sanetsch-RDD interface, section Ports). The
+constraints check this against ``pix_clk`` at the die's pin with 300 ps of
+setup and 50 ps of hold uncertainty and 5% on-chip variation. Route
+``pix_clk`` and the pixel lines with equal length and load, because any skew
+between them on the board comes out of the slack below.
+
+.. list-table:: Pixel output slack at the pins (r07-release, func mode)
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack
+     - Worst setup output
+     - Hold slack
+     - Worst hold output
+   * - slow
+     - 1.826 ns
+     - ``pix_data[0]``
+     - 1.190 ns
+     - ``pix_data[15]``
+   * - typical
+     - 1.433 ns
+     - ``pix_data[19]``
+     - 2.013 ns
+     - ``pix_data[6]``
+   * - fast
+     - 1.184 ns
+     - ``pix_data[19]``
+     - 2.503 ns
+     - ``pix_data[6]``
+
+``pix_data[31:24]`` are tied low in the netlist and carry no timing.
+
+Scan test
+---------
+
+Every flip-flop of the logic is a scan flip-flop on one of two chains. The
+spare flip-flops and the SRAMs are not on the chains, and the self-test
+covers the SRAMs.
+
+To enter scan test, hold both reset pins low, set ``test_mode`` to 1 and
+release both pins. The reset pins then reach every flip-flop directly, so you
+keep them high while you shift. ``core_clk`` clocks both domains through the
+link clock multiplexer at 25 MHz (40 ns). ``scan_en`` at 1 shifts the chains
+and also enables every clock gate, and ``scan_en`` at 0 gives a capture cycle.
+Shift and capture are both timed at 40 ns only, so capture at the functional
+rate is not covered by the constraints.
+
+.. list-table:: Tester timing against the rising edge of ``core_clk`` at its pin
+   :header-rows: 1
+
+   * - Pins
+     - Timing
+   * - ``scan_in[1:0]``, ``scan_en``
+     - apply from 4 ns to 20 ns after the edge
+   * - ``scan_out[1:0]``
+     - valid from 20 ns after the edge until the next rising edge
+
+.. list-table:: Scan chains (r07-release)
+   :header-rows: 1
+
+   * - Chain
+     - Input pad
+     - Output pad
+     - Flip-flops
+     - Contents
+   * - 0
+     - ``scan_in[0]``, south 8
+     - ``scan_out[0]``, south 12
+     - 2,540
+     - core domain only
+   * - 1
+     - ``scan_in[1]``, south 9
+     - ``scan_out[1]``, south 13
+     - 2,539
+     - 2,263 of the core domain, one lockup latch, then 276 of the link
+       domain, ending on bit 7 of the payload FIFO's Gray write pointer
+
+Both chains are non-inverting. A load takes 2,540 shift cycles, 101.6 us at
+25 MHz. The core part of each chain runs from south to north in horizontal
+stripes and the link part from north to south, and the first stage of each
+synchronizer sits just ahead of its second stage. The flow writes the full
+order of both chains to ``scan_chains.txt`` beside the final database.
+
+The lockup latch (``scan_lockup_1``, an ``sg13g2_dllrq_1``) sits between the
+last core flip-flop and the first link flip-flop of chain 1. It is open while
+the clock of that core flip-flop is low, so it holds the bit for half a cycle
+to cover the skew between the two clock trees, and it adds no shift cycle.
+
+Outside scan test each ``scan_out`` follows the last flip-flop of its chain,
+which is 0 in reset. On chain 1 that flip-flop is
+``u_core.u_payload_fifo.write_gray[7]``, so ``scan_out[1]`` changes while
+packets arrive. You can leave both outputs unconnected in the system.
+
+Self-test
+---------
+
+The self-test runs March C- on every port of the eleven SRAMs in turn, first
+the eleven core-domain ports on ``core_clk`` and then the three link-domain
+ports on the link clock.
+
+#. Reset both domains with ``test_mode`` at 0 and both clocks running at
+   their functional rates, and send no packets.
+#. Raise ``mbist_start`` and hold it high until ``mbist_done`` rises. The
+   pin goes through a two-flop synchronizer.
+#. Wait for ``mbist_done``. While the test runs, ``rx_afull`` is high and
+   the link drops every word.
+#. Read ``mbist_fail``. It is 1 if any read on any port differed from the
+   written word. Both outputs change on the same core clock edge but are not
+   timed to their pins, so you sample ``mbist_fail`` at least one
+   ``core_clk`` cycle after you see ``mbist_done`` high.
+#. Reset both domains before you send packets. The SRAMs then hold test
+   patterns, and the configuration must be sent again.
+
+The core ports take 5,120 words at 11 cycles each (56,320 core cycles) and
+the link ports 1,536 words at 11 cycles each (16,896 link cycles). The
+allowed range is in the interface specification (Sanetsch-RDD interface,
+section Memory self-test).
+
+On the final netlist the self-test was run by ``scripts/mbist_sim``, a
+zero-delay simulation with the kit's functional SRAM models and no SDF. With
+an 8.47 ns core clock and a 10 ns link clock the test took 76,341 core
+cycles, or 647 us, from ``mbist_start`` to ``mbist_done``, and
+``mbist_fail`` stayed 0 (r07-release). In three further runs a stuck bit was
+placed in coefficient bank 4, transpose buffer 1 and commit buffer 0 in turn,
+and each raised ``mbist_fail`` after the same number of cycles.
+
+``mbist_done`` and ``mbist_fail`` hold until ``core_rst_n``, and a
+``link_rst_n`` alone leaves them. The test runs once per ``core_rst_n``, so
+you pulse ``core_rst_n`` to run it again. The result does not name the
+failing memory.
+
+Power
+-----
+
+Sign-off puts the power at the bench's workload at 68.1 mW (r07-release). The
+workload is the bench's sustained run, with refinement and transform
+alongside lossless decode, the payload streaming and the pixel port busy. It
+stays below the peak workload of the specification, so the figure stands for
+that run and not for the peak (Sanetsch-RDD plan, section Power). The figure
+is for the typical corner (1.20 V, 25 C) in func mode, with activity from a
+zero-delay simulation between 6.6 us and 147.5 us of the run, so glitch power
+is left out.
+
+.. list-table:: Power at the workload (r07-release)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - clock network
+     - 15.8 mW
+   * - flip-flops
+     - 7.5 mW
+   * - combinational logic
+     - 6.6 mW
+   * - SRAMs
+     - 11.8 mW
+   * - pad cells
+     - 26.5 mW
+   * - total
+     - 68.1 mW
+   * - of which leakage
+     - 0.035 mW
+
+Open items
+----------
+
+These items fail sign-off on run r07-release, and each row stands as an
+entry in the sign-off configuration's pending list. Their figures will change
+with the next run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause and what it means for you
+   * - setup, func mode, slow corner
+       (``slack:setup/func/slow_1p08V_125C``)
+     - -0.093 ns on 2 endpoints, total -0.105 ns (r07-release)
+     - The worst path runs from the read data of coefficient bank 4
+       (``A_DOUT[15]``) to the transform's ``row_word[47]``. The bank's clock
+       pin now arrives 0.2 ns before the registers' mean, which gives its read
+       path 0.2 ns less. Without that delay r06-route missed by -0.814 ns on
+       32 other endpoints, and the routed repair of r06 (run record r06-eco)
+       reached -0.098 ns but broke hold (run record r07-release). Until it is
+       closed, the core meets timing at the slow corner only with a
+       ``core_clk`` period of about 8.57 ns.
+   * - setup, mbist mode, slow corner
+       (``slack:setup/mbist/slow_1p08V_125C``)
+     - -0.093 ns on 2 endpoints (r07-release)
+     - The same paths as in func mode.
+   * - hold, func mode (``slack:hold/func/*``)
+     - -0.009 ns at fast on 1 endpoint (r07-release). Slow and typical pass.
+     - The path runs from ``refine_unit.work_slot[2]`` to ``A_ADDR[8]`` of
+       coefficient bank 3. The delayed bank clock takes the hold check 0.2 ns
+       later, and the flow's hold margin of 0.05 ns at its own view left it
+       9 ps short at sign-off. The path lies inside the core and changes no
+       port timing.
+   * - hold, mbist mode (``slack:hold/mbist/*``)
+     - -0.009 ns at fast on the same endpoint as in func mode (r07-release)
+     - The same path as in func mode.
+   * - hold, shift mode (``slack:hold/shift/*``)
+     - -0.009 ns at fast on the same endpoint (r07-release)
+     - The same path as in func mode.
+   * - slew, capacitance and fanout (``electrical:*``)
+     - 6 slew pins at slow, 1.174 ns against the SRAM pin's 0.595 ns, and 3
+       capacitance pins, 68.6 fF against the macro view's 64 fF
+       (r07-release). No fanout pin is over.
+     - The slew pins are the address bit ``A_ADDR[7]`` of coefficient banks 2
+       and 3 and its neighbours, and the capacitance pins are ``A_DOUT[2]``
+       and ``A_DOUT[4]`` of transpose buffer 1. Each is a single net whose
+       detailed route ran longer than its global route.
+   * - clock slew (``clocks:slew/*``)
+     - 380 ps at typical on 5 clock pins, against 150 ps (r07-release)
+     - The clock pins of the refine unit's ``dout_word`` registers, on one
+       leaf net of the refine unit that was left long after the tree.
+       r06-route had 161 ps on 2 pins, and the routed repair's buffer at slow
+       clock pins cleared them on r06.
+   * - antenna (``antenna:nets``)
+     - 1 net (``net16826``), Metal3 ratio 228.4 against 200 at
+       ``place16826/A`` (r07-release)
+     - Left after the flow's post-route repair round. r06-route and r06-eco
+       had none.
+   * - routing layers (``routing:top_layer``)
+     - exactly 67 nets above Metal5, each the port of a signal bond pad
+       (r07-release)
+     - A fault of the sign-off command. Each of the 67 is a 70 x 70 um pin on
+       TopMetal2 where the kit's pad cell takes the bond wire, and the
+       command's own list names them at the bond-pad centres. Its routing
+       shapes hold one TopMetal2 pin per port and no routed wire above
+       Metal5, and the routed nets use Metal1 to Metal5 and Via1 to Via4 only
+       (r05-freeze). The router's layers are Metal2 to Metal5, and
+       ``scripts/check_floorplan.tcl`` checks the flow's maximum routing layer
+       in place of this item.
+   * - sign-off record (``record``)
+     - no recorded row
+     - The routed run is not signed off, and its figures are recorded once it
+       is.
+   * - core clock skew (``core_clock_skew``, own script)
+     - 0.645 ns over the register clock pins at the slow corner on sign-off's
+       extraction, against 0.6 ns (r07-release)
+     - The latest pins are the refine unit's ``dout_word`` registers on the
+       same leaf net as the clock slew item. On placement estimates the skew
+       reads 0.386 ns, which is what the release's own checks judged; they
+       now judge it on the extraction.
