@@ -64,3 +64,23 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers
      - 1,721 x 1,720
+   * - r06-route
+     - lost history (flow inputs before the SRAM clock delay of 584799d)
+     - routed, GDS with seal ring and fill; sign-off of timing, electrical,
+       clock and antenna classes
+     - -0.814 / met
+     - -20.0
+     - +0.023 func (fast), +0.023 shift (fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
+   * - r07-release
+     - lost history (inputs of 584799d and later)
+     - release 1.0: make signoff from a clean checkout, routed, GDS with seal
+       ring and fill; full sign-off SIGNOFF OPEN (23 pass)
+     - -0.093 / met
+     - -0.105
+     - -0.009 func, mbist and shift (fast, 1 endpoint)
+     - 0
+     - 0 (DRC clean, LVS clean)
+     - 1,721 x 1,720

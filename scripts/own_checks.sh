@@ -25,7 +25,13 @@ check() {
 }
 
 check "utilization" env FINAL_DB=$final SCAN_DB=${SCAN_DB:-build/flow/results/ihp-sg13g2/sanetsch/base/2_1_floorplan.odb} openroad -exit -no_splash scripts/utilization.tcl
-check "core clock insertion and skew" env CTS_DB=$final openroad -exit -no_splash scripts/clock_report.tcl
+# Judge the clock on sign-off's slow extraction where it belongs to this database
+clock_env=(CTS_DB=$final)
+spef=build/signoff/sanetsch/parasitics/slow_1p08V_125C.spef
+if [ $# -eq 0 ] && [ -s "$spef" ]; then
+  clock_env+=(SPEF=$spef)
+fi
+check "core clock insertion and skew" env "${clock_env[@]}" openroad -exit -no_splash scripts/clock_report.tcl
 check "spare groups" env FINAL_DB=$final openroad -exit -no_splash scripts/spare_report.tcl
 check "decap cover" env FINAL_DB=$final openroad -exit -no_splash scripts/decap_report.tcl
 check "scan shift simulation" scripts/scan_shift_sim $final

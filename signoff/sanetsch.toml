@@ -62,6 +62,14 @@ names = ["scan_lockup_*"]
 reason = "negative-level lockup latch between the last core flip-flop and the first link flip-flop of scan chain 1"
 
 # crossings in functional operation and self-test
+# scan_out first: a chain may end on any flip-flop, a Gray pointer among them
+[[crossing]]
+scheme = "other"
+from = ["u_core.*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "scan_out carries the last flip-flop of a scan chain, which is read only in scan shift, where one clock drives both domains"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "link_rst_n"]
@@ -95,13 +103,6 @@ scheme = "qualified"
 from = ["u_core.u_mbist_link.fail"]
 to = ["u_core.u_mbist_core.fail_seen"]
 reason = "the link engine's result holds while its acknowledge is high, and the core engine reads it only after the acknowledge has passed its synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.*"]
-to = ["scan_out"]
-modes = ["func", "mbist"]
-reason = "scan_out carries the last flip-flop of a scan chain, which is read only in scan shift, where one clock drives both domains"
 
 # crossings in scan test
 [[crossing]]
