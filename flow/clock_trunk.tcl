@@ -311,11 +311,13 @@ proc nearest_tap { iterm } {
 # Split each clock gate by tap region
 # A gate whose registers lie nearer to several taps gets a copy for each of
 # them, placed among its registers and fed from their tap, so that no gated
-# net spans the core. A region's share of more than 64 registers is cut
-# along its longer side into parts of 64 or fewer, because the tree below a
-# larger gate is a level deeper than the rest. The copies share the gate's
-# enable and test enable.
-set gate_limit 64
+# net spans the core. A region's share of more than 32 registers is cut
+# along its longer side into parts of 32 or fewer, because the tree below a
+# larger gate is a level deeper than the rest. With parts of 64, the refine
+# unit's output gate drove a four-level tree and its registers arrived
+# 0.35 ns after the registers' mean (r07-release). The copies share the
+# gate's enable and test enable.
+set gate_limit 32
 set gate_copies 0
 set ungated_sinks {}
 foreach iterm $core_sinks {

@@ -91,7 +91,9 @@ export CLOCK_TREE_SDC = $(SANETSCH_SDC)
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.05
+# Hold repair aims 0.1 ns above zero, since 0.05 left one SRAM address pin
+# 9 ps short at sign-off's fast corner in r07-release
+export HOLD_SLACK_MARGIN = 0.1
 # Repair aims above zero, since r04-route lost 0.6 to 2 ns on long nets
 # between the estimates and the extracted routes, and repair_design keeps
 # slew and capacitance 20% inside the limits for the same reason
