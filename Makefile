@@ -71,9 +71,7 @@ finish: views
 gds: finish
 
 # Repair the routed database on sign-off's extraction (flow/eco.tcl), then
-# run the flow's final report and GDS stages on it: base to eco. Not yet part
-# of make signoff: its trial round made setup worse (runs/r05-freeze.rst), and
-# sign-off judges base; -D variant=eco judges this stage's database.
+# run the flow's final report and GDS stages on it: base to eco
 eco: finish
 	bash flow/eco.sh base eco $(NUM_CORES)
 
@@ -85,10 +83,10 @@ own-checks:
 handoff: views
 	bash scripts/handoff.sh
 
-# Rebuild the chip from a clean checkout, sign it off, run the own checks and
-# write the hand-off views
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; bash scripts/own_checks.sh || status=1 ; bash scripts/handoff.sh || status=1 ; exit $$status
+# Rebuild the chip from a clean checkout, repair it after routing, sign off
+# the repaired database, run the own checks and write the hand-off views
+signoff: eco
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco ; status=$$? ; VARIANT=eco bash scripts/own_checks.sh || status=1 ; bash scripts/handoff.sh eco || status=1 ; exit $$status
 
 clean:
 	rm -rf $(FLOW_WORK) $(BUILD)/signoff

@@ -6,11 +6,6 @@
 #   ECO_SPEF=build/eco_parasitics_eco/parasitics ECO_REPORTS=... \
 #     openroad -exit -threads 8 flow/eco.tcl
 #
-# The database is timed on sign-off's extraction of both corners. Nets that
-# repair creates or changes lose that extraction, so each round of repair is
-# followed by an incremental global route, and those nets get the wire
-# capacitance of their global routes before the next round sizes them again.
-# Only the changed nets are routed again.
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set eco_in $::env(ECO_IN)
@@ -39,34 +34,39 @@ foreach { corner files } $corner_files {
 read_db [file join $eco_in 6_final.odb]
 set block [ord::get_db_block]
 
-# Functional constraints after the tree, in the flow's view: scan_en free,
-# so that shift paths are repaired too, and the flow's slew and fanout limits
-# ECO_VIEW=signoff repairs on sign-off's functional view alone, with the
-# Liberty limits, so that only its misses change.
-if { [info exists ::env(ECO_VIEW)] && $::env(ECO_VIEW) == "signoff" } {
-  unset -nocomplain ::env(SANETSCH_FLOW_SCAN)
-  set eco_rounds 1
-  set setup_margin 0.05
-  set hold_margin 0.02
-} else {
-  set ::env(SANETSCH_FLOW_SCAN) 1
-  set eco_rounds 3
-  set setup_margin 0.1
-  set hold_margin 0.05
-}
+# Functional constraints after the tree, in the flow's view
+# scan_en is left free, so that shift paths are timed and hold-repaired in
+# the same view as func, and the pixel outputs are judged by sign-off one
+# corner at a time, since with both corners in one session the forwarded
+# pix_clk mixes their latencies (see the post-tree stage).
+set ::env(SANETSCH_FLOW_SCAN) 1
 set ::clock_tree_built 1
 read_sdc [file join $project_dir constraints/sanetsch_func.sdc]
 set_propagated_clock [all_clocks]
-# With both corners in one session the forwarded pix_clk mixes their
-# latencies (see the post-tree stage); sign-off judges the pixel outputs.
 set_false_path -to [get_ports {pix_valid pix_sot pix_data[*]}]
 set_dont_use sg13g2_IOPad*
 
-# Estimates for new nets, extraction for the rest
+# Route globally for the estimates of new and changed nets
+# Repair times a net that it creates or changes on the incremental global
+# route of that net, with the fitted per-corner layer values; every other
+# net keeps sign-off's extraction of its corner, read over the estimates.
 source [file join $project_dir flow/layer_rc.tcl]
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source [file join $project_dir flow/fastroute.tcl]
+# Take the fill cells out before the estimates, so that new and resized
+# cells find room; the decap cells stay
+set fill_cells 0
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
+    odb::dbInst_destroy $inst
+    incr fill_cells
+  }
+}
+puts "ECO: $fill_cells fill cells taken out"
+
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
 read_spef -corner slow [file join $spef_dir slow_1p08V_125C.spef]
 read_spef -corner fast [file join $spef_dir fast_1p32V_m40C.spef]
 
@@ -88,23 +88,13 @@ proc eco_report { label } {
 eco_report before
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 8 -format end
+report_check_types -max_slew -max_capacitance -violators
 
 # Note each cell's master and place, to find what repair changes
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# Take the fill cells out, so that new and resized cells find room; the
-# decap cells stay
-set fill_cells 0
-foreach inst [$block getInsts] {
-  if { [string match sg13g2_fill_* [[$inst getMaster] getName]] } {
-    odb::dbInst_destroy $inst
-    incr fill_cells
-  }
-}
-puts "ECO: $fill_cells fill cells taken out"
 
 # Nets of the cells that repair added, resized or moved
 proc changed_nets { before } {
@@ -127,142 +117,139 @@ proc changed_nets { before } {
   return [dict values $nets]
 }
 
-# Give changed nets the wire capacitance of their global routes
-# Each guide box spans its gcells along the layer's direction; its length
-# less one gcell is wire. A net without guides takes its pins' half
-# perimeter on the fitted average.
-proc annotate_from_guides { nets } {
-  set gcell 7.2
-  set guided 0
-  set bounded 0
-  set annotated 0
-  foreach net $nets {
-    # Nets that keep sign-off's extraction need no estimate
-    set sta_net [sta::find_net [$net getName]]
-    if { $sta_net == "NULL" || [$sta_net wire_capacitance [sta::cmd_scene] max] > 0.0 } {
-      continue
-    }
-    incr annotated
-    set capacitance 0.0
-    set guides [$net getGuides]
-    foreach guide $guides {
-      set layer [[$guide getLayer] getName]
-      if { ![dict exists $::layer_capacitance $layer] } {
-        continue
-      }
-      set box [$guide getBox]
-      set length [expr { max([ord::dbu_to_microns [$box dx]], [ord::dbu_to_microns [$box dy]]) - $gcell }]
-      set capacitance [expr { $capacitance + max($length, 0.0) * [dict get $::layer_capacitance $layer] }]
-    }
-    if { [llength $guides] > 0 } {
-      incr guided
-    } else {
-      set xs {}
-      set ys {}
-      foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if { !$found } {
-          lassign [[$iterm getInst] getLocation] x y
-        }
-        lappend xs $x
-        lappend ys $y
-      }
-      if { [llength $xs] < 2 } {
-        continue
-      }
-      set span [expr { [ord::dbu_to_microns [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]] \
-        + [ord::dbu_to_microns [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]] }]
-      set capacitance [expr { $span * 1.70e-4 }]
-      incr bounded
-    }
-    set_load -wire_load [expr { $capacitance * [dict get $::corner_scale slow] }] [get_nets [$net getName]]
-  }
-  puts "ECO: $annotated changed nets without extraction annotated, $guided from global routes and $bounded from pin spans"
-}
-
-# Legalize only the new and resized cells, and the decap cells, which have
-# no signal wires and make room for them
+# Legalize only the new and resized cells beside where repair put them
+# The rows are full, with decap in 70% of the free space, and in the first
+# trial on r07-release the legalizer moved resized cells up to 270 um, so
+# that their nets missed at sign-off. Decap cells within 10 um of a new or
+# resized cell are taken out first, and the cells may move 20 um at most.
 proc legalize_changed { before } {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  set bucket [ord::microns_to_dbu 20]
+  set reach [ord::microns_to_dbu 10]
+  set decaps [dict create]
+  set changed {}
+  set is_changed [dict create]
+  foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [string match sg13g2_decap_* [[$inst getMaster] getName]] } {
+      set box [$inst getBBox]
+      dict lappend decaps "[expr { [$box xMin] / $bucket }] [expr { [$box yMin] / $bucket }]" $inst
       continue
     }
-    if { [dict exists $before $name] && [$inst getPlacementStatus] == "PLACED" } {
+    if { [dict exists $before $name] } {
       lassign [dict get $before $name] master location
       if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+        continue
+      }
+    }
+    lappend changed $inst
+    dict set is_changed $name 1
+  }
+  set removed 0
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $reach }]
+    set x1 [expr { [$box xMax] + $reach }]
+    set y0 [expr { [$box yMin] - $reach }]
+    set y1 [expr { [$box yMax] + $reach }]
+    for { set bx [expr { $x0 / $bucket - 1 }] } { $bx <= $x1 / $bucket } { incr bx } {
+      for { set by [expr { $y0 / $bucket - 1 }] } { $by <= $y1 / $bucket } { incr by } {
+        if { ![dict exists $decaps "$bx $by"] } {
+          continue
+        }
+        set kept {}
+        foreach decap [dict get $decaps "$bx $by"] {
+          set dbox [$decap getBBox]
+          if { [$dbox xMax] > $x0 && [$dbox xMin] < $x1 && [$dbox yMax] > $y0 && [$dbox yMin] < $y1 } {
+            odb::dbInst_destroy $decap
+            incr removed
+          } else {
+            lappend kept $decap
+          }
+        }
+        dict set decaps "$bx $by" $kept
       }
     }
   }
-  detailed_placement
+  puts "ECO: $removed decap cells taken out beside [llength $changed] new and resized cells"
+
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $is_changed [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  if { [catch { detailed_placement -max_displacement {20 20} } message] } {
+    puts "ECO: legalizing within 20 um failed ($message); allowing 100 um"
+    detailed_placement -max_displacement {100 100}
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
 }
 
-# Repair in three rounds, each followed by an incremental global route
-# The Liberty limit of 2.5 ns lets weak cells drive long nets slowly, so the
-# flow's constraints hold every net to 1.0 ns here too.
-for { set round 1 } { $round <= $eco_rounds } { incr round } {
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  legalize_changed $before
-  global_route -end_incremental
-  annotate_from_guides [changed_nets $before]
-  eco_report "round $round"
-}
-
 # Drive slow clock pins from a buffer beside them
 # Sign-off judges clock pins at 150 ps at the typical corner. Pins over
 # 150 ps at the slow corner on the extraction are grouped with the slow pins
 # of their net within 200 um, and each group gets a buf_8 of its own.
-set slow_groups {}
-foreach pin [all_registers -clock_pins] {
-  if { [get_property $pin slew_max_rise] <= 0.150 } {
-    continue
-  }
-  set net [get_full_name [get_nets -of_objects $pin]]
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  set index 0
-  foreach group $slow_groups {
-    lassign $group group_net group_x group_y
-    if { $group_net == $net && abs($x - $group_x) + abs($y - $group_y) < [ord::microns_to_dbu 200] } {
-      break
+proc insert_clock_edges {} {
+  set slow_groups {}
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property $pin slew_max_rise] <= 0.150 } {
+      continue
     }
-    incr index
+    set net [get_full_name [get_nets -of_objects $pin]]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set index 0
+    foreach group $slow_groups {
+      lassign $group group_net group_x group_y
+      if { $group_net == $net && abs($x - $group_x) + abs($y - $group_y) < [ord::microns_to_dbu 200] } {
+        break
+      }
+      incr index
+    }
+    if { $index == [llength $slow_groups] } {
+      lappend slow_groups [list $net $x $y {}]
+    }
+    lset slow_groups $index 3 end+1 [list $pin $x $y]
   }
-  if { $index == [llength $slow_groups] } {
-    lappend slow_groups [list $net $x $y {}]
+  foreach group $slow_groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach item [lindex $group 3] {
+      lassign $item pin x y
+      lappend pins $pin
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name eco_clock_edge -net_name eco_clock_edge \
+      -location [list [ord::dbu_to_microns [expr { int($sum_x / [llength $pins]) }]] \
+        [ord::dbu_to_microns [expr { int($sum_y / [llength $pins]) }]]]
   }
-  lset slow_groups $index 3 end+1 [list $pin $x $y]
+  puts "ECO: [llength $slow_groups] groups of slow clock pins given a buffer"
 }
-global_route -start_incremental
-foreach group $slow_groups {
-  set sum_x 0.0
-  set sum_y 0.0
-  set pins {}
-  foreach item [lindex $group 3] {
-    lassign $item pin x y
-    lappend pins $pin
-    set sum_x [expr { $sum_x + $x }]
-    set sum_y [expr { $sum_y + $y }]
+
+# Repair only what misses, in rounds
+# Repair works without margins on slew and capacitance, and with small
+# slack margins, so that it changes only the nets and paths that sign-off
+# fails and the rest keep their extraction. Each round ends with the
+# incremental global route of what it changed.
+set eco_rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2 }]
+for { set round 1 } { $round <= $eco_rounds } { incr round } {
+  repair_design -verbose
+  if { $round == 1 } {
+    insert_clock_edges
   }
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name eco_clock_edge -net_name eco_clock_edge \
-    -location [list [ord::dbu_to_microns [expr { int($sum_x / [llength $pins]) }]] \
-      [ord::dbu_to_microns [expr { int($sum_y / [llength $pins]) }]]]
+  repair_timing -setup -setup_margin 0.03 -skip_gate_cloning -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+  global_route -start_incremental
+  legalize_changed $before
+  global_route -end_incremental
+  eco_report "round $round"
 }
-puts "ECO: [llength $slow_groups] groups of slow clock pins given a buffer"
-repair_timing -hold -hold_margin $hold_margin -verbose
-legalize_changed $before
-global_route -end_incremental
-annotate_from_guides [changed_nets $before]
-eco_report "clock edges"
 
 # Count the new, resized and moved cells
 set changed_cells 0

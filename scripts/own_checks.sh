@@ -4,8 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-# the flow's final database, or the one given
-results=build/flow/results/ihp-sg13g2/sanetsch/base
+# the final database of the flow variant (base, or eco after the routed repair), or the one given
+results=build/flow/results/ihp-sg13g2/sanetsch/${VARIANT:-base}
 final=${1:-$results/6_final.odb}
 passed=0
 failed=0
