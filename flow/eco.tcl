@@ -121,7 +121,7 @@ proc changed_nets { before } {
 # The rows are full, with decap in 70% of the free space, and in the first
 # trial on r07-release the legalizer moved resized cells up to 270 um, so
 # that their nets missed at sign-off. Decap cells within 10 um of a new or
-# resized cell are taken out first, and the cells may move 20 um at most.
+# resized cell are taken out first, so that it finds room where it stands.
 proc legalize_changed { before } {
   set block [ord::get_db_block]
   set bucket [ord::microns_to_dbu 20]
@@ -180,14 +180,29 @@ proc legalize_changed { before } {
       lappend held $inst
     }
   }
-  if { [catch { detailed_placement -max_displacement {20 20} } message] } {
-    puts "ECO: legalizing within 20 um failed ($message); allowing 100 um"
-    detailed_placement -max_displacement {100 100}
+  set placed_at [dict create]
+  foreach inst $changed {
+    dict set placed_at [$inst getName] [$inst getLocation]
   }
+  detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  set farthest 0
+  set farthest_name {}
+  foreach inst $changed {
+    lassign [dict get $placed_at [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set moved [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+    if { $moved > $farthest } {
+      set farthest $moved
+      set farthest_name [$inst getName]
+    }
+  }
+  puts [format "ECO: legalized %d cells, the farthest %s moved %.1f um" [llength $changed] $farthest_name \
+    [ord::dbu_to_microns $farthest]]
 }
 
 # Drive slow clock pins from a buffer beside them
