@@ -34,12 +34,15 @@ foreach { corner files } $corner_files {
 read_db [file join $eco_in 6_final.odb]
 set block [ord::get_db_block]
 
-# Functional constraints after the tree, in the flow's view
-# scan_en is left free, so that shift paths are timed and hold-repaired in
-# the same view as func, and the pixel outputs are judged by sign-off one
-# corner at a time, since with both corners in one session the forwarded
-# pix_clk mixes their latencies (see the post-tree stage).
-set ::env(SANETSCH_FLOW_SCAN) 1
+# Sign-off's functional constraints
+# Repair works on sign-off's view, with scan_en held low and the Liberty
+# limits, so that it changes only what sign-off fails. In the flow's view
+# (scan_en free, 1.0 ns transition, fanout of 8) the first trial on
+# r08-base repaired about 200 nets that sign-off passes, and moved their
+# cells. The pixel outputs are judged by sign-off one corner at a time,
+# since with both corners in one session the forwarded pix_clk mixes their
+# latencies (see the post-tree stage).
+unset -nocomplain ::env(SANETSCH_FLOW_SCAN)
 set ::clock_tree_built 1
 read_sdc [file join $project_dir constraints/sanetsch_func.sdc]
 set_propagated_clock [all_clocks]
@@ -121,7 +124,9 @@ proc changed_nets { before } {
 # The rows are full, with decap in 70% of the free space, and in the first
 # trial on r07-release the legalizer moved resized cells up to 270 um, so
 # that their nets missed at sign-off. Decap cells within 10 um of a new or
-# resized cell are taken out first, so that it finds room where it stands.
+# resized cell are taken out first, so that it finds room where it stands,
+# and the other decap cells stay free to move for cells that repair put
+# over a macro.
 proc legalize_changed { before } {
   set block [ord::get_db_block]
   set bucket [ord::microns_to_dbu 20]
@@ -175,6 +180,9 @@ proc legalize_changed { before } {
 
   set held {}
   foreach inst [$block getInsts] {
+    if { [string match sg13g2_decap_* [[$inst getMaster] getName]] } {
+      continue
+    }
     if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $is_changed [$inst getName]] } {
       $inst setPlacementStatus LOCKED
       lappend held $inst
@@ -203,6 +211,39 @@ proc legalize_changed { before } {
   }
   puts [format "ECO: legalized %d cells, the farthest %s moved %.1f um" [llength $changed] $farthest_name \
     [ord::dbu_to_microns $farthest]]
+
+  # Undo resizes that only fit far away
+  # A resized cell that the legalizer moved more than 30 um from its place
+  # would lengthen every net on it, so it takes back its old size and place.
+  set undone 0
+  foreach inst $changed {
+    set name [$inst getName]
+    if { ![dict exists $before $name] } {
+      continue
+    }
+    lassign [dict get $before $name] master location
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    if { abs($x1 - $x0) + abs($y1 - $y0) <= [ord::microns_to_dbu 30] } {
+      continue
+    }
+    if { $master != [[$inst getMaster] getName] } {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    $inst setLocation $x0 $y0
+    incr undone
+  }
+  if { $undone > 0 } {
+    foreach inst $held {
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+  }
+  puts "ECO: $undone resized cells moved over 30 um taken back to their old size and place"
 }
 
 # Drive slow clock pins from a buffer beside them
