@@ -214,7 +214,8 @@ proc legalize_changed { before } {
 
   # Undo resizes that only fit far away
   # A resized cell that the legalizer moved more than 30 um from its place
-  # would lengthen every net on it, so it takes back its old size and place.
+  # would lengthen every net on it, so it takes back its old size and place,
+  # and later rounds leave it as it is.
   set undone 0
   foreach inst $changed {
     set name [$inst getName]
@@ -231,6 +232,8 @@ proc legalize_changed { before } {
       $inst swapMaster [[ord::get_db] findMaster $master]
     }
     $inst setLocation $x0 $y0
+    $inst setDoNotTouch 1
+    lappend ::eco_size_held $inst
     incr undone
   }
   if { $undone > 0 } {
@@ -247,13 +250,17 @@ proc legalize_changed { before } {
 }
 
 # Drive slow clock pins from a buffer beside them
-# Sign-off judges clock pins at 150 ps at the typical corner. Pins over
-# 150 ps at the slow corner on the extraction are grouped with the slow pins
-# of their net within 200 um, and each group gets a buf_8 of its own.
+# Sign-off judges register clock pins at 150 ps at the typical corner. In
+# r08-base pins up to 225 ps at the slow corner passed and the refine unit's
+# at 454 ps (380 ps at typical) failed, and SRAM clock pins up to 280 ps
+# passed. Register pins over 180 ps at the slow corner on the extraction are
+# grouped with the slow pins of their net within 200 um, and each group gets
+# a buf_8 of its own, placed at the group's register nearest the middle,
+# since the middle itself can lie over a macro.
 proc insert_clock_edges {} {
   set slow_groups {}
   foreach pin [all_registers -clock_pins] {
-    if { [get_property $pin slew_max_rise] <= 0.150 } {
+    if { [get_property $pin slew_max_rise] <= 0.180 || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
       continue
     }
     set net [get_full_name [get_nets -of_objects $pin]]
@@ -281,9 +288,18 @@ proc insert_clock_edges {} {
       set sum_x [expr { $sum_x + $x }]
       set sum_y [expr { $sum_y + $y }]
     }
+    set middle_x [expr { $sum_x / [llength $pins] }]
+    set middle_y [expr { $sum_y / [llength $pins] }]
+    set nearest {}
+    foreach item [lindex $group 3] {
+      lassign $item pin x y
+      set distance [expr { abs($x - $middle_x) + abs($y - $middle_y) }]
+      if { $nearest == {} || $distance < [lindex $nearest 0] } {
+        set nearest [list $distance $x $y]
+      }
+    }
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name eco_clock_edge -net_name eco_clock_edge \
-      -location [list [ord::dbu_to_microns [expr { int($sum_x / [llength $pins]) }]] \
-        [ord::dbu_to_microns [expr { int($sum_y / [llength $pins]) }]]]
+      -location [list [ord::dbu_to_microns [lindex $nearest 1]] [ord::dbu_to_microns [lindex $nearest 2]]]
   }
   puts "ECO: [llength $slow_groups] groups of slow clock pins given a buffer"
 }
@@ -293,6 +309,7 @@ proc insert_clock_edges {} {
 # slack margins, so that it changes only the nets and paths that sign-off
 # fails and the rest keep their extraction. Each round ends with the
 # incremental global route of what it changed.
+set ::eco_size_held {}
 set eco_rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2 }]
 for { set round 1 } { $round <= $eco_rounds } { incr round } {
   repair_design -verbose
@@ -305,6 +322,9 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
   legalize_changed $before
   global_route -end_incremental
   eco_report "round $round"
+}
+foreach inst $::eco_size_held {
+  $inst setDoNotTouch 0
 }
 
 # Count the new, resized and moved cells
