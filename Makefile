@@ -71,7 +71,10 @@ finish: views
 gds: finish
 
 # Repair the routed database on sign-off's extraction (flow/eco.tcl), then
-# run the flow's final report and GDS stages on it: base to eco
+# run the flow's final report and GDS stages on it: base to eco. Not part of
+# make signoff: in every trial its detailed routing left opens on the core
+# clock trunk and H-tree nets, which carry a non-default rule
+# (runs/r09-release.rst), and sign-off judges base.
 eco: finish
 	bash flow/eco.sh base eco $(NUM_CORES)
 
@@ -83,10 +86,10 @@ own-checks:
 handoff: views
 	bash scripts/handoff.sh
 
-# Rebuild the chip from a clean checkout, repair it after routing, sign off
-# the repaired database, run the own checks and write the hand-off views
-signoff: eco
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco ; status=$$? ; VARIANT=eco bash scripts/own_checks.sh || status=1 ; bash scripts/handoff.sh eco || status=1 ; exit $$status
+# Rebuild the chip from a clean checkout, sign it off, run the own checks and
+# write the hand-off views
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; bash scripts/own_checks.sh || status=1 ; bash scripts/handoff.sh || status=1 ; exit $$status
 
 clean:
 	rm -rf $(FLOW_WORK) $(BUILD)/signoff

@@ -304,19 +304,47 @@ proc insert_clock_edges {} {
   puts "ECO: [llength $slow_groups] groups of slow clock pins given a buffer"
 }
 
+# Delay the data into the link domain from the core domain
+# In scan capture both domains take the test clock, and in r09-release the
+# link tree reached the payload FIFO's read pointer synchronizer 0.35 ns
+# after the core tree reached the read pointer, so shift mode missed hold by
+# up to 0.129 ns at fast, a check that the functional view does not make.
+# Their functional bound is the set_max_delay, so a delay cell in front of
+# each endpoint costs nothing there.
+proc insert_crossing_delays {} {
+  set loads {}
+  foreach path [find_timing_paths -from [get_clocks core_clk] -to [get_clocks link_clk] -path_delay max \
+    -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set endpoint [get_property $path endpoint]
+    if { [get_property $endpoint direction] == "input" } {
+      lappend loads [get_full_name $endpoint]
+    }
+  }
+  set loads [lsort -unique $loads]
+  foreach load $loads {
+    lassign [[[sta::sta_to_db_pin [get_pins $load]] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $load] \
+      -buffer_name eco_crossing_delay -net_name eco_crossing_delay \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  puts "ECO: [llength $loads] core-to-link endpoints given a delay cell"
+}
+
 # Repair only what misses, in rounds
 # Repair works without margins on slew and capacitance, and with small
 # slack margins, so that it changes only the nets and paths that sign-off
-# fails and the rest keep their extraction. Each round ends with the
-# incremental global route of what it changed.
+# fails and the rest keep their extraction. It removes no buffer, since the
+# functional view does not see the hold checks of scan capture. Each round
+# ends with the incremental global route of what it changed.
 set ::eco_size_held {}
 set eco_rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2 }]
 for { set round 1 } { $round <= $eco_rounds } { incr round } {
   repair_design -verbose
   if { $round == 1 } {
     insert_clock_edges
+    insert_crossing_delays
   }
-  repair_timing -setup -setup_margin 0.03 -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin 0.03 -skip_gate_cloning -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   global_route -start_incremental
   legalize_changed $before
