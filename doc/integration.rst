@@ -10,7 +10,8 @@ find the function of every port in the Sanetsch-RDD interface specification
 and the position of every bond pad in the Sanetsch-RDD pinout.
 
 The die is not signed off. The figures below were measured on the release
-run r07-release, and each one names its run. The items that sign-off still
+run r09-release where they name it, and on the earlier run r07-release
+where they name that one. The items that sign-off still
 fails are listed under Open items at the end.
 
 Supplies
@@ -114,34 +115,27 @@ with a 50% duty cycle. Because ``pix_clk`` comes from the falling edge of
 ``rx_clk``, any duty-cycle error on ``rx_clk`` moves ``pix_clk`` against the
 pixel data by the same amount.
 
-.. list-table:: Clock tree figures (r07-release, slow corner)
+.. list-table:: Clock tree figures (r09-release, slow corner)
    :header-rows: 1
 
    * - Figure
      - Value
    * - ``core_clk`` insertion delay from the pad pin to the latest register
        clock pin
-     - 3.121 ns (limit 3.5 ns)
+     - 2.774 ns (limit 3.5 ns)
    * - ``core_clk`` skew over the register clock pins
-     - 0.645 ns (limit 0.6 ns)
+     - 0.304 ns (limit 0.6 ns)
    * - ``core_clk`` insertion delay over the register and SRAM clock pins
-     - 2.342 to 3.121 ns
+     - 2.324 to 2.774 ns
    * - ``core_clk`` skew over the register and SRAM clock pins
-     - 0.779 ns
-   * - link clock arrival, mean over its register clock pins
-     - 2.245 ns
-   * - largest distance of one of the 43 link port registers from that mean
-     - 0.262 ns, at the receive register of ``rx_valid``
+     - 0.449 ns
 
 The ``core_clk`` figures were measured by ``scripts/clock_report.tcl`` on the
-final database with sign-off's extraction. The skew over the register clock
-pins is 45 ps over the specification's 0.6 ns. The latest register clock
-pins belong to the refine unit's ``dout_word`` registers, on the leaf net
-whose clock slew is an open item, and the earliest SRAM clock pins
-(coefficient bank 4 and transpose buffer 0, at 2.342 ns) lie 0.779 ns ahead of
-them. On the flow's placement estimates the same script gives an insertion
-delay of 3.143 ns and a skew of 0.386 ns. The link clock figures are
-sign-off's.
+final database with sign-off's slow extraction. The earliest SRAM clock pin
+(coefficient bank 4) arrives 0.449 ns ahead of the latest register, which
+is the refine unit's ``bank_din[107]``. The SRAM clock pins are set 0.2 ns
+before the registers' mean on purpose, because that moves slack from the
+memories' read paths to their write paths.
 
 Resets
 ------
@@ -379,7 +373,7 @@ is left out.
 Open items
 ----------
 
-These items fail sign-off on run r07-release, and each row stands as an
+These items fail sign-off on run r09-release, and each row stands as an
 entry in the sign-off configuration's pending list. Their figures will change
 with the next run.
 
@@ -391,54 +385,28 @@ with the next run.
      - Cause and what it means for you
    * - setup, func mode, slow corner
        (``slack:setup/func/slow_1p08V_125C``)
-     - -0.093 ns on 2 endpoints, total -0.105 ns (r07-release)
-     - The worst path runs from the read data of coefficient bank 4
-       (``A_DOUT[15]``) to the transform's ``row_word[47]``. The bank's clock
-       pin now arrives 0.2 ns before the registers' mean, which gives its read
-       path 0.2 ns less. Without that delay r06-route missed by -0.814 ns on
-       32 other endpoints, and the routed repair of r06 (run record r06-eco)
-       reached -0.098 ns but broke hold (run record r07-release). Until it is
-       closed, the core meets timing at the slow corner only with a
-       ``core_clk`` period of about 8.57 ns.
+     - -0.198 ns on 18 endpoints, total -1.046 ns (r09-release)
+     - Every failing path is the arithmetic decoder's one-cycle loop, from
+       the lossless builder's ``context_zero`` and ``context_one`` registers
+       to ``arith_decoder.current_row``. The loop's cells lie on both sides
+       of a bank row, and some of its nets run up to 1.2 mm round the row.
+       Until it is closed, the core meets timing at the slow corner only with
+       a ``core_clk`` period of about 8.67 ns. Typical and fast pass.
    * - setup, mbist mode, slow corner
        (``slack:setup/mbist/slow_1p08V_125C``)
-     - -0.093 ns on 2 endpoints (r07-release)
+     - -0.198 ns on 18 endpoints (r09-release)
      - The same paths as in func mode.
-   * - hold, func mode (``slack:hold/func/*``)
-     - -0.009 ns at fast on 1 endpoint (r07-release). Slow and typical pass.
-     - The path runs from ``refine_unit.work_slot[2]`` to ``A_ADDR[8]`` of
-       coefficient bank 3. The delayed bank clock takes the hold check 0.2 ns
-       later, and the flow's hold margin of 0.05 ns at its own view left it
-       9 ps short at sign-off. The path lies inside the core and changes no
-       port timing.
-   * - hold, mbist mode (``slack:hold/mbist/*``)
-     - -0.009 ns at fast on the same endpoint as in func mode (r07-release)
-     - The same path as in func mode.
-   * - hold, shift mode (``slack:hold/shift/*``)
-     - -0.009 ns at fast on the same endpoint (r07-release)
-     - The same path as in func mode.
    * - slew, capacitance and fanout (``electrical:*``)
-     - 6 slew pins at slow, 1.174 ns against the SRAM pin's 0.595 ns, and 3
-       capacitance pins, 68.6 fF against the macro view's 64 fF
-       (r07-release). No fanout pin is over.
-     - The slew pins are the address bit ``A_ADDR[7]`` of coefficient banks 2
-       and 3 and its neighbours, and the capacitance pins are ``A_DOUT[2]``
-       and ``A_DOUT[4]`` of transpose buffer 1. Each is a single net whose
-       detailed route ran longer than its global route.
-   * - clock slew (``clocks:slew/*``)
-     - 380 ps at typical on 5 clock pins, against 150 ps (r07-release)
-     - The clock pins of the refine unit's ``dout_word`` registers, on one
-       leaf net of the refine unit that was left long after the tree.
-       r06-route had 161 ps on 2 pins, and the routed repair's buffer at slow
-       clock pins cleared them on r06.
-   * - antenna (``antenna:nets``)
-     - 1 net (``net16826``), Metal3 ratio 228.4 against 200 at
-       ``place16826/A`` (r07-release)
-     - Left after the flow's post-route repair round. r06-route and r06-eco
-       had none.
+     - 4 slew pins at slow, up to 1.057 ns against the SRAM pin's 0.595 ns,
+       and 2 capacitance pins, up to 75.6 fF against the macro view's 64 fF
+       (r09-release). No fanout pin is over.
+     - The slew pins are ``B_ADDR[5]`` of the payload FIFO and ``A_DIN[1]``
+       of coefficient bank 5, and the capacitance pins are ``B_DOUT[11]``
+       and ``B_DOUT[12]`` of commit buffer 1. Each is a single net whose
+       detailed route ran longer round the macros than its estimate.
    * - routing layers (``routing:top_layer``)
      - exactly 67 nets above Metal5, each the port of a signal bond pad
-       (r07-release)
+       (r09-release)
      - A fault of the sign-off command. Each of the 67 is a 70 x 70 um pin on
        TopMetal2 where the kit's pad cell takes the bond wire, and the
        command's own list names them at the bond-pad centres. Its routing
@@ -451,10 +419,3 @@ with the next run.
      - no recorded row
      - The routed run is not signed off, and its figures are recorded once it
        is.
-   * - core clock skew (``core_clock_skew``, own script)
-     - 0.645 ns over the register clock pins at the slow corner on sign-off's
-       extraction, against 0.6 ns (r07-release)
-     - The latest pins are the refine unit's ``dout_word`` registers on the
-       same leaf net as the clock slew item. On placement estimates the skew
-       reads 0.386 ns, which is what the release's own checks judged; they
-       now judge it on the extraction.

@@ -377,8 +377,16 @@ builder clusters at most eight sinks per buffer (the kit's fanout limit).
    * - total, against the 3.5 ns cap
      - 3.15 ns
 
-The skew target is 0.3 ns against the 0.6 ns cap. The link tree spans from the
-west pads to the northeast corner and is balanced over all port registers.
+The skew target is 0.3 ns against the 0.6 ns cap. Each clock gate is copied
+for every tap region that holds its registers, and a region's share of more
+than 32 registers is split again, because the tree below a larger gate is a
+level deeper than the rest. After the tree, early leaf nets are delayed to
+the registers' mean, and the SRAM clock pins to 0.2 ns before it, which
+moves slack from the memories' read paths to their write paths. In run
+r09-release this gave an insertion delay of 2.774 ns and a skew of 0.304 ns
+over the register clock pins (0.449 ns with the SRAM clock pins) on
+sign-off's slow extraction. The link tree spans from the west pads to the
+northeast corner and is balanced over all port registers.
 
 Budgets
 -------

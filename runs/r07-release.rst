@@ -1,5 +1,7 @@
-r07-release: release 1.0 from a clean checkout
-==============================================
+r07-release: first release trial from a clean checkout
+=====================================================
+
+Release 1.0 was later rebuilt and signed off as r09-release.
 
 The commits that this run names were lost with the machine that ran it;
 the flow, constraint and sign-off inputs that it used are those of this

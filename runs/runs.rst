@@ -84,3 +84,34 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 (DRC clean, LVS clean)
      - 1,721 x 1,720
+   * - r08-base
+     - 1fbb31d
+     - make signoff from a clean checkout, routed, GDS with seal ring and
+       fill; full sign-off SIGNOFF FAIL (23 pass; the antenna pending row no
+       longer failed)
+     - -0.089 / met
+     - -0.097
+     - -0.002 func, mbist and shift (fast, 1 endpoint)
+     - 0
+     - 0 (DRC clean, LVS clean)
+     - 1,721 x 1,720
+   * - r08-b
+     - f56514f
+     - routed, GDS; sign-off of timing, electrical, clock and antenna
+       classes (run in the working checkout, 6 threads)
+     - -0.554 / met
+     - -11.23
+     - met in every mode
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
+   * - r09-release
+     - fa2be5f (flow), 17a32b8 (sign-off)
+     - release 1.0: make signoff from a clean checkout, routed, GDS with
+       seal ring and fill; full sign-off of the flow's database
+     - -0.198 / met
+     - -1.046
+     - met in every mode
+     - 0
+     - 0 (DRC clean, LVS clean); SIGNOFF OPEN (25 pass)
+     - 1,721 x 1,720
