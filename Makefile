@@ -36,12 +36,27 @@ model:
 TRANSPOSE_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 TRANSPOSE_VIEWS := $(foreach c,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(BUILD)/views/$(TRANSPOSE_SRAM)_$(c).lib)
 
-views: $(TRANSPOSE_VIEWS)
+# The flow's repair times the SRAM pins against limits a quarter tighter
+# than the kit's (flow/sram_flow_view.py); sign-off keeps the kit's views
+SRAM_CORNERS := slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
+PDK_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+FLOW_SRAM_VIEWS := $(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist $(TRANSPOSE_SRAM),\
+  $(foreach c,$(SRAM_CORNERS),$(BUILD)/views/flow/$(m)_$(c).lib))
+
+views: $(TRANSPOSE_VIEWS) $(FLOW_SRAM_VIEWS)
 
 $(BUILD)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(dir $@)
 	sed 's/max_capacitance  : "6.4e-14" ;/max_capacitance  : 0.064 ;/' $< > $@
 	grep -q 'max_capacitance  : 0.064 ;' $@
+
+$(BUILD)/views/flow/$(TRANSPOSE_SRAM)_%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(TRANSPOSE_SRAM)_%.lib flow/sram_flow_view.py
+	mkdir -p $(dir $@)
+	python3 flow/sram_flow_view.py $< $@
+
+$(BUILD)/views/flow/%.lib: $(PDK_SRAM_LIB)/%.lib flow/sram_flow_view.py
+	mkdir -p $(dir $@)
+	python3 flow/sram_flow_view.py $< $@
 
 # Run the flow stage by stage
 synth: views

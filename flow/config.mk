@@ -36,12 +36,21 @@ export ADDITIONAL_LEFS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lef/$(m).lef) 
                          $(PLATFORM_SRAM_DIR)/lef/$(PLATFORM_SRAM).lef
 export ADDITIONAL_GDS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/gds/$(m).gds) \
                         $(PLATFORM_SRAM_DIR)/gds/$(PLATFORM_SRAM).gds
-export ADDITIONAL_SLOW_LIBS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
-                              $(VIEW_DIR)/$(PLATFORM_SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
-                              $(VIEW_DIR)/$(PLATFORM_SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
-                             $(VIEW_DIR)/$(PLATFORM_SRAM)_typ_1p20V_25C.lib
+SANETSCH_SRAM_SLOW_LIBS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                          $(VIEW_DIR)/$(PLATFORM_SRAM)_slow_1p08V_125C.lib
+SANETSCH_SRAM_FAST_LIBS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                          $(VIEW_DIR)/$(PLATFORM_SRAM)_fast_1p32V_m55C.lib
+SANETSCH_SRAM_TYP_LIBS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+                         $(VIEW_DIR)/$(PLATFORM_SRAM)_typ_1p20V_25C.lib
+# The flow repairs against copies of these views whose SRAM pin limits are a
+# quarter tighter (flow/sram_flow_view.py, written by make views): in
+# r09-release single routes to SRAM pins came out of detailed routing over
+# the kit's limits by up to 0.46 ns and 11.6 fF. Sign-off and the hand-off
+# views read the kit's views above.
+FLOW_SRAMS = $(PDK_SRAMS) $(PLATFORM_SRAM)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(FLOW_SRAMS),$(VIEW_DIR)/flow/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(FLOW_SRAMS),$(VIEW_DIR)/flow/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(FLOW_SRAMS),$(VIEW_DIR)/flow/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Synthesis
@@ -77,6 +86,16 @@ export DONT_BUFFER_PORTS = 1
 # Placement, with the supplies of new cells tied after each step so that
 # every placed database passes the grid check
 export PLACE_DENSITY = 0.60
+# The decoder's one-cycle loop is placed inside a fence in global placement
+# (flow/loop_region.tcl), in the bottom band right of the payload FIFO and
+# below the bank rows' halo; its 143,000 um2 of cells fill 42% of the fence
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/loop_region.tcl
+export SANETSCH_LOOP_REGION ?= 1131 400 1900 844
+# Timing-driven placement repairs the netlist at 40% and 20% overflow. At
+# the placer's default points both fence trials stopped in global placement,
+# the first with RSZ-2008 ("wire step options empty") on a decoder net of 94
+# loads inside the fence
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {40 20}
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
 # Spare groups after detailed placement, with their supplies tied, so that

@@ -1,5 +1,31 @@
 # After global placement
 
+# Release the decoder loop's fence (flow/loop_region.tcl), so that repair and
+# detailed placement treat its cells like any other
+set block [ord::get_db_block]
+set group [$block findGroup sanetsch_loop]
+if { $group != "NULL" } {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+set region [$block findRegion sanetsch_loop]
+if { $region != "NULL" } {
+  odb::dbRegion_destroy $region
+}
+if { [llength [$block getRegions]] != 0 || [llength [$block getGroups]] != 0 } {
+  utl::error FLW 973 "A placement region or group is left after global placement."
+}
+foreach inst [$block getInsts] {
+  if { [string match *sync.stage* [$inst getName]] } {
+    set iterm [$inst findITerm Q]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
+
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

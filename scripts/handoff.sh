@@ -66,7 +66,7 @@ mkdir -p "$logs"
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# Give each corner the flow's standard-cell and SRAM Liberty and sign-off's
+# Give each corner the flow's standard-cell Liberty, the kit's SRAM Liberty and sign-off's
 # pad-cell Liberty
 corner_libs() {
   local corner=$1
@@ -75,7 +75,7 @@ corner_libs() {
   kind=$(echo "${corner%%_*}" | tr a-z A-Z)
   local srams
   srams=$(make -s --no-print-directory -f flow/config.mk -f - FLOW_HOME="$flow_home" PDK_ROOT="$pdk_root" \
-    print-ADDITIONAL_${kind}_LIBS <<'MAKE'
+    print-SANETSCH_SRAM_${kind}_LIBS <<'MAKE'
 print-%:
 	@echo $($*)
 MAKE
