@@ -394,7 +394,52 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set route_args [list -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
-if { [catch { detailed_route {*}$route_args } message] } {
+
+# Route, then route again in full each net with a non-default rule that the
+# router changed in part. In every trial up to eco8 the router rerouted a
+# stretch of a clock trunk or H-tree net beside a changed cell and wrote the
+# net back without the untouched rest of a long segment that crossed the
+# stretch's edge: core_clk_trunk_3_net lost its Metal5 run from x 1326.2 to
+# 1439.5 um at y 1150.4 um and core_clk_trunk_2_net its Metal4 run from
+# y 856.8 to 1087.0 um, leaving a stub at the edge and the net open, which
+# sign-off's parasitics check found on 11 to 15 such nets. A net routed from
+# its global route in full came out whole in every flow run.
+proc ndr_wire_entries {} {
+  set entries [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getNonDefaultRule] != "NULL" } {
+      set wire [$net getWire]
+      dict set entries [$net getName] [expr { $wire == "NULL" ? 0 : [$wire count] }]
+    }
+  }
+  return $entries
+}
+proc route_keeping_ndr_nets { route_args } {
+  set block [ord::get_db_block]
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    set entries [ndr_wire_entries]
+    detailed_route {*}$route_args
+    set torn {}
+    dict for {name count} $entries {
+      set wire [[$block findNet $name] getWire]
+      if { $count != 0 && ($wire == "NULL" || [$wire count] != $count) } {
+        lappend torn [$block findNet $name]
+      }
+    }
+    puts "ECO: routing pass $pass changed [llength $torn] nets with a non-default rule in part"
+    if { [llength $torn] == 0 } {
+      return
+    }
+    foreach net $torn {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  utl::error FLW 991 "The router still changed nets with a non-default rule in part after three passes."
+}
+
+if { [catch { route_keeping_ndr_nets $route_args } message] } {
   puts "ECO: incremental detailed route stopped ($message); routing the whole chip"
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -408,7 +453,7 @@ set rounds 0
 while { [check_antennas] && $rounds < 2 } {
   repair_antennas $diode
   global_connect
-  detailed_route {*}$route_args
+  route_keeping_ndr_nets $route_args
   incr rounds
 }
 check_antennas -report_file $::env(ECO_REPORTS)/drt_antennas.log

@@ -1,18 +1,21 @@
 # After global placement
 
-# Release the decoder loop's fence (flow/loop_region.tcl), so that repair and
-# detailed placement treat its cells like any other
+# Release the fences (flow/fences.tcl), so that repair and detailed
+# placement treat their cells like any other, and give the synchronizer nets
+# back to repair
 set block [ord::get_db_block]
-set group [$block findGroup sanetsch_loop]
-if { $group != "NULL" } {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
+foreach name {sanetsch_loop sanetsch_refine} {
+  set group [$block findGroup $name]
+  if { $group != "NULL" } {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
   }
-  odb::dbGroup_destroy $group
-}
-set region [$block findRegion sanetsch_loop]
-if { $region != "NULL" } {
-  odb::dbRegion_destroy $region
+  set region [$block findRegion $name]
+  if { $region != "NULL" } {
+    odb::dbRegion_destroy $region
+  }
 }
 if { [llength [$block getRegions]] != 0 || [llength [$block getGroups]] != 0 } {
   utl::error FLW 973 "A placement region or group is left after global placement."
