@@ -291,15 +291,15 @@ the gaps between macros.
 The arithmetic decoder's one-cycle loop is kept in one piece by a fence in
 global placement: the decoder's registers and the lossless builder's
 syntax and context registers, with the combinational cones that feed them
-(about 143,000 um2), are placed inside 1,380 to 2,047 um by 400 to 844 um,
+(about 143,000 um2), are placed inside 1,131 to 1,900 um by 400 to 844 um,
 in the south band east of the payload FIFO and below the bank rows' halo.
-A second fence, 1,080 to 1,340 um by 400 to 500 um, holds the refinement
-unit's sequencing registers below the middle of the bank rows, from where
-they drive the lanes along the bank channel. Both are released for repair
-and detailed placement (``flow/fences.tcl``). Placed freely, the loop lay
-on both sides of a bank row and its nets ran up to 1.2 mm round it; with
-the loop alone fenced, the refine control went to the channel's west end
-(runs r08 to r10).
+A second fence beside it, 940 to 1,131 um by 400 to 520 um below the FIFO's
+halo, holds the refinement unit's job queue and sequencing registers, from
+where they drive the lanes along the bank channel. Both are released for
+repair and detailed placement (``flow/fences.tcl``). Placed freely, the
+loop lay on both sides of a bank row and its nets ran up to 1.2 mm round
+it; with the loop alone fenced, the refine control went to the channel's
+west end (runs r08 to r10).
 
 Core and die size
 ~~~~~~~~~~~~~~~~~

@@ -87,13 +87,13 @@ export DONT_BUFFER_PORTS = 1
 # every placed database passes the grid check
 export PLACE_DENSITY = 0.60
 # Global placement keeps the decoder's one-cycle loop and the refinement
-# unit's sequencing registers inside fences in the bottom band
+# unit's job queue and sequencing registers inside fences in the bottom band
 # (flow/fences.tcl): the loop's 143,000 um2 of cells east of the payload FIFO
-# and below the bank rows' halo, the refine control's 6,500 um2 below the
-# bank rows' middle
+# and below the bank rows' halo, the refine control's 8,000 um2 beside it,
+# below the FIFO's halo
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fences.tcl
-export SANETSCH_LOOP_REGION ?= 1380 400 2047 844
-export SANETSCH_REFINE_REGION ?= 1080 400 1340 500
+export SANETSCH_LOOP_REGION ?= 1131 400 1900 844
+export SANETSCH_REFINE_REGION ?= 940 400 1131 520
 # Timing-driven placement repairs the netlist at 40% and 20% overflow. At
 # the placer's default points both fence trials stopped in global placement,
 # the first with RSZ-2008 ("wire step options empty") on a decoder net of 94

@@ -13,8 +13,8 @@
 # write data along the whole bank channel. With the decoder fenced in the
 # bottom band they went to the channel's west end, and their fanout trees ran
 # 1.6 mm along the channel (runs/r10-fence.rst, f3: -1.0 ns after routing).
-# Their fence holds them where r09-release had them, in the bottom band below
-# the bank rows' middle.
+# Their fence holds them, with the job queue, where r09-release had them, in
+# the bottom band below the bank rows' middle.
 #
 # Each group takes the registers and clock gates that its patterns name and
 # every combinational cell in the fan-in cone of their data and enable pins
@@ -134,10 +134,10 @@ fence_group sanetsch_loop "Decoder loop" SANETSCH_LOOP_REGION {
   u_core.u_arith_decoder.buffer_entry* u_core.u_arith_decoder.g_buffer*
 }
 
-# The refinement unit's sequencing registers and their clock gates; its job
-# queue stays beside the packet parser, and its lanes, sums and bank words
-# along the bank channel
+# The refinement unit's job queue, sequencing registers and their clock
+# gates; its lanes, sums and bank words stay free along the bank channel
 fence_group sanetsch_refine "Refine control" SANETSCH_REFINE_REGION {
+  u_core.u_refine_unit.job_*
   u_core.u_refine_unit.work_* u_core.u_refine_unit.packet_*
   u_core.u_refine_unit.sum_* u_core.u_refine_unit.read_*
   u_core.u_refine_unit.fill_block* u_core.u_refine_unit.fill_full*
