@@ -288,18 +288,17 @@ North and south crossings, such as the row-pass results going to the transpose
 buffers and the pixel data going to the north pads, use Metal2 and Metal4 in
 the gaps between macros.
 
-The arithmetic decoder's one-cycle loop is kept in one piece by a fence in
-global placement: the decoder's registers and the lossless builder's
-syntax and context registers, with the combinational cones that feed them
-(about 143,000 um2), are placed inside 1,131 to 1,900 um by 400 to 844 um,
-in the south band east of the payload FIFO and below the bank rows' halo.
-A second fence beside it, 940 to 1,131 um by 400 to 520 um below the FIFO's
-halo, holds the refinement unit's job queue and sequencing registers, from
-where they drive the lanes along the bank channel. Both are released for
-repair and detailed placement (``flow/fences.tcl``). Placed freely, the
-loop lay on both sides of a bank row and its nets ran up to 1.2 mm round
-it; with the loop alone fenced, the refine control went to the channel's
-west end (runs r08 to r10).
+The arithmetic decoder's one-cycle loop is placed freely, and its cells lie
+on both sides of a bank row, where some of its nets run up to 1.2 mm round
+the row; this is the release's setup miss. Fences in global placement
+(``flow/fences.tcl``, off unless ``SANETSCH_FENCES=1``) were tried: the
+decoder's registers and the lossless builder's syntax and context
+registers with their fan-in cones (about 143,000 um2) inside 1,131 to
+1,900 um by 400 to 844 um, east of the payload FIFO, and the refinement
+unit's job queue and sequencing registers beside it. They took the loop off
+the failing paths, but the refinement unit's bank write data, which fan
+out along the whole bank channel, then missed by up to 1.7 ns after routing
+(runs r10 to r12).
 
 Core and die size
 ~~~~~~~~~~~~~~~~~

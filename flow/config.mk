@@ -42,15 +42,24 @@ SANETSCH_SRAM_FAST_LIBS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lib/$(m)_fast
                           $(VIEW_DIR)/$(PLATFORM_SRAM)_fast_1p32V_m55C.lib
 SANETSCH_SRAM_TYP_LIBS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
                          $(VIEW_DIR)/$(PLATFORM_SRAM)_typ_1p20V_25C.lib
-# The flow repairs against copies of these views whose SRAM pin limits are a
-# quarter tighter (flow/sram_flow_view.py, written by make views): in
-# r09-release single routes to SRAM pins came out of detailed routing over
-# the kit's limits by up to 0.46 ns and 11.6 fF. Sign-off and the hand-off
-# views read the kit's views above.
+# Copies of these views with the SRAM pin limits a quarter tighter
+# (flow/sram_flow_view.py, written by make views) were tried for the flow's
+# repair in runs r10 to r12, together with the fences below, and are off:
+# the SRAM pins over their limits at sign-off moved to other SRAM pins and
+# got worse (up to 1.955 ns against 0.595 ns in r12-release); the views'
+# own effect was not measured apart from the fences'.
+# SANETSCH_FLOW_SRAM_VIEWS=1 repairs against them.
+# Sign-off and the hand-off views read the kit's views above either way.
+ifeq ($(SANETSCH_FLOW_SRAM_VIEWS),1)
 FLOW_SRAMS = $(PDK_SRAMS) $(PLATFORM_SRAM)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(FLOW_SRAMS),$(VIEW_DIR)/flow/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(FLOW_SRAMS),$(VIEW_DIR)/flow/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(FLOW_SRAMS),$(VIEW_DIR)/flow/$(m)_typ_1p20V_25C.lib)
+else
+export ADDITIONAL_SLOW_LIBS = $(SANETSCH_SRAM_SLOW_LIBS)
+export ADDITIONAL_FAST_LIBS = $(SANETSCH_SRAM_FAST_LIBS)
+export ADDITIONAL_TYP_LIBS = $(SANETSCH_SRAM_TYP_LIBS)
+endif
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Synthesis
@@ -86,19 +95,21 @@ export DONT_BUFFER_PORTS = 1
 # Placement, with the supplies of new cells tied after each step so that
 # every placed database passes the grid check
 export PLACE_DENSITY = 0.60
-# Global placement keeps the decoder's one-cycle loop and the refinement
-# unit's job queue and sequencing registers inside fences in the bottom band
-# (flow/fences.tcl): the loop's 143,000 um2 of cells east of the payload FIFO
-# and below the bank rows' halo, the refine control's 8,000 um2 beside it,
-# below the FIFO's halo
+# Fences in global placement for the decoder's one-cycle loop and for the
+# refinement unit's job queue and sequencing registers (flow/fences.tcl)
+# were tried in runs r10 to r12 and are off. They took the loop off the
+# failing paths, but the refinement unit's bank write data then missed by
+# 1.0 to 1.7 ns after routing (runs/r10-fence.rst, runs/r12-release.rst),
+# against the loop's 0.198 ns in r09-release. SANETSCH_FENCES=1 places with
+# them. Timing-driven placement then repairs at 40% and 20% overflow,
+# because at the placer's default points the fenced trials stopped in
+# global placement with RSZ-2008 ("wire step options empty").
+ifeq ($(SANETSCH_FENCES),1)
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fences.tcl
 export SANETSCH_LOOP_REGION ?= 1131 400 1900 844
 export SANETSCH_REFINE_REGION ?= 940 400 1131 520
-# Timing-driven placement repairs the netlist at 40% and 20% overflow. At
-# the placer's default points both fence trials stopped in global placement,
-# the first with RSZ-2008 ("wire step options empty") on a decoder net of 94
-# loads inside the fence
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {40 20}
+endif
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
 # Spare groups after detailed placement, with their supplies tied, so that
