@@ -392,6 +392,10 @@ with the next run.
        of a bank row, and some of its nets run up to 1.2 mm round the row.
        Until it is closed, the core meets timing at the slow corner only with
        a ``core_clk`` period of about 8.67 ns. Typical and fast pass.
+       Placement fences that keep the loop together were tried and closed
+       the loop, but the refinement unit's bank write data (+0.13 ns in
+       r09-release, timed on sign-off's slow extraction by a script of
+       this project) then missed by over 1 ns (runs r10 to r12).
    * - setup, mbist mode, slow corner
        (``slack:setup/mbist/slow_1p08V_125C``)
      - -0.198 ns on 18 endpoints (r09-release)

@@ -135,7 +135,8 @@ The decoder loop's setup miss was not closed: a placement region that keeps
 the loop in one channel is the next step and was not tried. The cause of
 the repair stage's opens on the clock nets was not found. The figures of
 the interface and integration documents that name r07-release were not
-measured again.
+measured again. (The placement region and the cause of the opens were taken
+up afterwards: runs/r10-fence.rst and runs/r12-release.rst.)
 
 Routed repair on this database
 ------------------------------

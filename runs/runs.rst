@@ -115,3 +115,73 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 (DRC clean, LVS clean); SIGNOFF OPEN (25 pass)
      - 1,721 x 1,720
+   * - r10-f1, r10-f2
+     - working checkout (fence on the command line, no timing-driven
+       placement)
+     - decoder-loop fence trials from r09-release's placement input, to
+       global route; WNS after the tree on placement estimates
+     - -1.656, -0.587 / -
+     - -
+     - -0.123, -0.225 (flow's view at global route)
+     - 0
+     - -
+     - 1,721 x 1,720
+   * - r10-f3
+     - dca9027 settings (7 threads)
+     - decoder-loop fence with timing-driven placement, routed and filled;
+       sign-off of timing, electrical, clock, antenna and parasitics
+     - -1.001 / met
+     - -4.427
+     - +0.045 (fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
+   * - r10-release
+     - dca9027
+     - clean checkout, 8 threads; placement identical to r10-f3; stopped in
+       detailed routing
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 1,721 x 1,720
+   * - r11-release
+     - bdbfbfe
+     - clean checkout; stopped in global placement (RSZ-2008)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,721 x 1,720
+   * - r10-f5, r10-f6
+     - working checkout (refine fence on the command line)
+     - refine-control fence in the bank channel, to the tree; WNS after the
+       tree on placement estimates
+     - -0.532, -1.099 / -
+     - -
+     - -
+     - -
+     - -
+     - 1,721 x 1,720
+   * - r12-release
+     - af813d7
+     - clean checkout, 8 threads, loop and refine-control fences, routed,
+       GDS; sign-off of timing, electrical, clock, antenna and parasitics
+     - -1.669 / met
+     - -15.34
+     - +0.064 (fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
+   * - eco9
+     - bdbfbfe (flow/eco.tcl) on r09-release's database
+     - routed repair stage with clock nets rerouted in full; sign-off of
+       timing, electrical, clock, antenna and parasitics
+     - -0.196 / met
+     - -1.232
+     - +0.041 (fast)
+     - -
+     - parasitics check passes (no open clock net)
+     - 1,721 x 1,720

@@ -58,10 +58,22 @@ another run.
   input pins' slew and two SRAM read-data pins' capacitance, the record, and
   the routing layer check, which counts the bond-pad ports (a fault of the
   command).
+- Tried after release 1.0 and not taken (`runs/r10-fence.rst`,
+  `runs/r12-release.rst`): placement fences that keep the decoder loop in
+  one place (`flow/fences.tcl`, on with `SANETSCH_FENCES=1`) took the loop
+  off the failing paths, but after routing the refinement unit's bank write
+  data missed by 1.0 ns (r10-f3) and 1.669 ns (r12-release, with a second
+  fence for the refinement unit's control); repair against SRAM views with
+  limits a quarter tighter (`SANETSCH_FLOW_SRAM_VIEWS=1`) went with them and
+  the SRAM pin misses moved and grew (up to 1.955 ns). The flow's default is
+  r09-release's.
 - The routed repair stage (`make eco`, `flow/eco.tcl`) is not part of
-  `make signoff`. In every trial its detailed routing left opens on the
-  clock trunk and H-tree nets, and on r09-release its own estimates missed
-  sign-off's setup by 0.24 ns (`runs/r08-closure.rst`, `runs/r09-release.rst`).
+  `make signoff`. Its detailed routing used to leave clock trunk and H-tree
+  nets open: the router rerouted a stretch of such a net and dropped the
+  rest of a long segment. It now reroutes those nets in full, and on
+  r09-release's database (eco9) sign-off's parasitics check passes, but the
+  stage leaves setup at -0.196 ns and the same six SRAM pins, its own
+  estimates 0.23 ns off sign-off's (`runs/r12-release.rst`).
 - The bench's workload window is below the requirements' peak workload (the
   link at 75.7%, the pixel port at 73.2%, the transform at 57.7% of full
   rate); the plan derives why the IR limit still holds with margin.
@@ -100,7 +112,7 @@ kit in `$PDK_ROOT`. `make model` also installs `rumur` from Debian.
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/` | bench cases (generated), scan and four-state benches |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
-| `flow/` | ORFS configuration and hook scripts |
+| `flow/` | ORFS configuration and hook scripts (fences and flow-only SRAM views present but off by default) |
 | `scripts/` | CI driver and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and run records |
