@@ -53,8 +53,8 @@ TopMetal2 (horizontal, 5.0 um), both at a 75.6 um pitch, Metal1 rails on the
 rows and Metal5 straps over the SRAMs.
 
 Static IR drop at the power of the bench's workload (see Power), with the
-pads' own current left out, is 0.34% (4.05 mV) on VDD and 0.26% (3.12 mV) on
-VSS, against a limit of 1.6% (r07-release). The limit holds the specification's
+pads' own current left out, is 0.33% (3.98 mV) on VDD and 0.26% (3.11 mV) on
+VSS, against a limit of 1.6% (r09-release). The limit holds the specification's
 2% at 1.25 times that power (Sanetsch-RDD plan, section Power). IOVDD and
 IOVSS were not analysed.
 
@@ -213,7 +213,7 @@ setup and 50 ps of hold uncertainty and 5% on-chip variation. Route
 ``pix_clk`` and the pixel lines with equal length and load, because any skew
 between them on the board comes out of the slack below.
 
-.. list-table:: Pixel output slack at the pins (r07-release, func mode)
+.. list-table:: Pixel output slack at the pins (r09-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -222,19 +222,19 @@ between them on the board comes out of the slack below.
      - Hold slack
      - Worst hold output
    * - slow
-     - 1.826 ns
+     - 1.816 ns
      - ``pix_data[0]``
-     - 1.190 ns
+     - 1.185 ns
      - ``pix_data[15]``
    * - typical
-     - 1.433 ns
+     - 1.430 ns
      - ``pix_data[19]``
-     - 2.013 ns
-     - ``pix_data[6]``
+     - 2.022 ns
+     - ``pix_data[9]``
    * - fast
      - 1.184 ns
      - ``pix_data[19]``
-     - 2.503 ns
+     - 2.511 ns
      - ``pix_data[6]``
 
 ``pix_data[31:24]`` are tied low in the netlist and carry no timing.
@@ -264,7 +264,7 @@ rate is not covered by the constraints.
    * - ``scan_out[1:0]``
      - valid from 20 ns after the edge until the next rising edge
 
-.. list-table:: Scan chains (r07-release)
+.. list-table:: Scan chains (r07-release and r09-release)
    :header-rows: 1
 
    * - Chain
@@ -329,7 +329,7 @@ On the final netlist the self-test was run by ``scripts/mbist_sim``, a
 zero-delay simulation with the kit's functional SRAM models and no SDF. With
 an 8.47 ns core clock and a 10 ns link clock the test took 76,341 core
 cycles, or 647 us, from ``mbist_start`` to ``mbist_done``, and
-``mbist_fail`` stayed 0 (r07-release). In three further runs a stuck bit was
+``mbist_fail`` stayed 0 (r07-release and r09-release). In three further runs a stuck bit was
 placed in coefficient bank 4, transpose buffer 1 and commit buffer 0 in turn,
 and each raised ``mbist_fail`` after the same number of cycles.
 
@@ -341,7 +341,7 @@ failing memory.
 Power
 -----
 
-Sign-off puts the power at the bench's workload at 68.1 mW (r07-release). The
+Sign-off puts the power at the bench's workload at 68.2 mW (r09-release). The
 workload is the bench's sustained run, with refinement and transform
 alongside lossless decode, the payload streaming and the pixel port busy. It
 stays below the peak workload of the specification, so the figure stands for
@@ -350,7 +350,7 @@ is for the typical corner (1.20 V, 25 C) in func mode, with activity from a
 zero-delay simulation between 6.6 us and 147.5 us of the run, so glitch power
 is left out.
 
-.. list-table:: Power at the workload (r07-release)
+.. list-table:: Power at the workload (r09-release)
    :header-rows: 1
 
    * - Part
@@ -360,13 +360,13 @@ is left out.
    * - flip-flops
      - 7.5 mW
    * - combinational logic
-     - 6.6 mW
+     - 6.7 mW
    * - SRAMs
      - 11.8 mW
    * - pad cells
      - 26.5 mW
    * - total
-     - 68.1 mW
+     - 68.2 mW
    * - of which leakage
      - 0.035 mW
 
