@@ -101,3 +101,45 @@ does not improve the design: setup is -0.196 ns against -0.198 ns, on 20
 endpoints against 18, and the same six SRAM pins miss by the same amounts,
 so its estimates (+0.031 ns) again missed sign-off by about 0.23 ns. The
 stage stays outside ``make signoff``.
+
+r13: the fences without the flow-only SRAM views
+-------------------------------------------------
+
+To tell the fences' effect from the SRAM views', ``make finish
+SANETSCH_FENCES=1`` ran in a clean checkout of commit 60c2b1d (8 threads,
+from 19:40): r12-release's fences and placement settings, with repair
+against the kit's SRAM views. The tree's repair ended at +0.208 ns and the
+global route's at +0.201 ns setup and +0.100 ns hold, with 0 overflow and 0
+antenna nets; detailed routing ended with 0 markers after two antenna
+rounds. Sign-off's checks on the filled database (``--only``):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 23 s
+   PASS  parasitics   3 of 3 items passed, 57 s
+   OPEN  slack        58 of 60 items passed, 58 s
+         fail setup/func/slow_1p08V_125C: -2.0009 ns (at least 0), u_core.u_refine_unit.work_width[2]$_DFF_PN0_/Q to u_core.u_refine_unit.bank_din[125]$_DFF_PN0_/D; 15 of 11754 endpoints miss, by 19.4 ns in all
+   OPEN  electrical   22 of 28 items passed, 58 s
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_transpose[1].u_macro/A_DIN[2] 0.6533 ns (at most 0.5952), u_core.u_commit_buffer[1].u_macro/A_DIN[23] 0.5995 ns (at most 0.5952)
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_commit_buffer[0].u_macro/B_DOUT[0] 65.87 fF (at most 64)
+   PASS  clocks       21 of 21 items passed, 86 s
+   figures: period_ns=8.47 setup_slack_ns=-2.0009 hold_slack_ns=0.04877
+
+The refinement unit's miss does not come from the SRAM views: without them
+the same paths miss by 2.0 ns. ``work_width[2]`` sits at (1,016, 514) um
+in the refine fence and ``bank_din[125]`` in the bank channel; the path
+runs through ``place10669`` (``buf_8``, 224 fF) and ``place10155``
+(``buf_16``, 255 fF) and takes 9.6 ns. With the fences, the flow's
+estimates at the tree and at global route had these paths met (+0.2 ns in
+its own view) and the routed database missed them by 1.0 to 2.0 ns in
+three runs (r10-f3, r12-release, r13); in r09-release, placed freely, they
+had +0.13 ns. The SRAM pin misses were smaller here than in r09-release
+(0.653 ns and 65.9 fF against 1.057 ns and 75.6 fF), so the views may have
+made r12-release's pins worse, but one run each does not settle it.
+
+The fences stay off, and release 1.0 (r09-release) stands. What is left
+for the decoder loop and the refinement unit together is an RTL change
+with these reports as its reason: a copy of ``work_width`` and
+``work_shift`` per lane (or per bank row), so that the refinement unit's
+fanout no longer spans the channel, before the loop is fenced again. It was
+not made here.

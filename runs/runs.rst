@@ -185,3 +185,13 @@ A dash means the run did not reach the stage that gives the figure.
      - -
      - parasitics check passes (no open clock net)
      - 1,721 x 1,720
+   * - r13
+     - 60c2b1d with SANETSCH_FENCES=1
+     - clean checkout, 8 threads, both fences, the kit's SRAM views, routed,
+       GDS; sign-off of timing, electrical, clock, antenna and parasitics
+     - -2.001 / met
+     - -19.4
+     - +0.049 (fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720

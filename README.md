@@ -65,8 +65,12 @@ another run.
   data missed by 1.0 ns (r10-f3) and 1.669 ns (r12-release, with a second
   fence for the refinement unit's control); repair against SRAM views with
   limits a quarter tighter (`SANETSCH_FLOW_SRAM_VIEWS=1`) went with them and
-  the SRAM pin misses moved and grew (up to 1.955 ns). The flow's default is
-  r09-release's.
+  the SRAM pin misses moved and grew (up to 1.955 ns). Without those views
+  (r13) the refinement unit still missed by 2.0 ns. The flow's default is
+  r09-release's, and its placement matches r09-release's instance for
+  instance (CI on 60c2b1d). The next step named in `runs/r12-release.rst` is
+  an RTL copy of the refinement unit's lane controls per lane, with these
+  reports as its reason.
 - The routed repair stage (`make eco`, `flow/eco.tcl`) is not part of
   `make signoff`. Its detailed routing used to leave clock trunk and H-tree
   nets open: the router rerouted a stretch of such a net and dropped the
