@@ -395,7 +395,7 @@ with the next run.
        Placement fences that keep the loop together were tried and closed
        the loop, but the refinement unit's bank write data (+0.13 ns in
        r09-release, timed on sign-off's slow extraction by a script of
-       this project) then missed by over 1 ns (runs r10 to r12).
+       this project) then missed by 1.0 to 2.0 ns (runs r10 to r13).
    * - setup, mbist mode, slow corner
        (``slack:setup/mbist/slow_1p08V_125C``)
      - -0.198 ns on 18 endpoints (r09-release)

@@ -297,8 +297,8 @@ registers with their fan-in cones (about 143,000 um2) inside 1,131 to
 1,900 um by 400 to 844 um, east of the payload FIFO, and the refinement
 unit's job queue and sequencing registers beside it. They took the loop off
 the failing paths, but the refinement unit's bank write data, which fan
-out along the whole bank channel, then missed by up to 1.7 ns after routing
-(runs r10 to r12).
+out along the whole bank channel, then missed by up to 2.0 ns after routing
+(runs r10 to r13).
 
 Core and die size
 ~~~~~~~~~~~~~~~~~

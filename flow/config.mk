@@ -99,7 +99,7 @@ export PLACE_DENSITY = 0.60
 # refinement unit's job queue and sequencing registers (flow/fences.tcl)
 # were tried in runs r10 to r12 and are off. They took the loop off the
 # failing paths, but the refinement unit's bank write data then missed by
-# 1.0 to 1.7 ns after routing (runs/r10-fence.rst, runs/r12-release.rst),
+# 1.0 to 2.0 ns after routing (runs/r10-fence.rst, runs/r12-release.rst),
 # against the loop's 0.198 ns in r09-release. SANETSCH_FENCES=1 places with
 # them. Timing-driven placement then repairs at 40% and 20% overflow,
 # because at the placer's default points the fenced trials stopped in
