@@ -97,7 +97,7 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 # Fences in global placement for the decoder's one-cycle loop and for the
 # refinement unit's job queue and sequencing registers (flow/fences.tcl)
-# were tried in runs r10 to r12 and are off. They took the loop off the
+# were tried in runs r10 to r13 and are off. They took the loop off the
 # failing paths, but the refinement unit's bank write data then missed by
 # 1.0 to 2.0 ns after routing (runs/r10-fence.rst, runs/r12-release.rst),
 # against the loop's 0.198 ns in r09-release. SANETSCH_FENCES=1 places with

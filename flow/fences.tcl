@@ -1,6 +1,6 @@
 # Before global placement: fences for two groups of cells that placement
 # left scattered. Used only with SANETSCH_FENCES=1 (flow/config.mk): tried
-# in runs r10 to r12 and off, because the refinement unit's bank write data
+# in runs r10 to r13 and off, because the refinement unit's bank write data
 # then missed after routing (runs/r10-fence.rst).
 #
 # Decoder loop (SANETSCH_LOOP_REGION). The arithmetic decoder's one-cycle
