@@ -66,8 +66,6 @@ module refine_unit (
   logic [2:0]             work_slot;
   logic                   work_first;
   logic                   work_final;
-  logic [3:0]             work_shift;
-  logic [2:0]             work_width;
   logic [1:0]             work_commit;
   logic [4:0]             work_left;
   logic [4:0]             work_unread;
@@ -238,15 +236,11 @@ module refine_unit (
       work_slot <= '0;
       work_first <= 1'b0;
       work_final <= 1'b0;
-      work_shift <= '0;
-      work_width <= '0;
       work_commit <= '0;
     end else begin
       work_slot <= packet_slot;
       work_first <= packet_first;
       work_final <= packet_final;
-      work_shift <= packet_shift;
-      work_width <= packet_width;
       work_commit <= packet_commit;
     end
   end
@@ -352,15 +346,36 @@ module refine_unit (
     logic [15:0] odd_base;
     logic [31:0] word;
     logic [31:0] shifted;
+    logic [3:0]  lane_shift;
+    logic [2:0]  lane_width;
+    logic        lane_first;
+
+    // Each lane keeps its own copy of the block's shift, width and first flag, loaded from the
+    // packet registers on the same clock as the work registers, so lane_first equals work_first
+    // at all times. The lanes lie along the whole bank channel, and single work_shift and
+    // work_width registers driving all six lanes missed setup by 1.0 to 2.0 ns at sign-off's
+    // slow corner after routing (runs r10-f3, r12-release and r13, into the bank write data).
+    // The keep attribute stops synthesis from merging the copies back into one register.
+    (* keep *) always_ff @(posedge work_param_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_shift <= '0;
+        lane_width <= '0;
+        lane_first <= 1'b0;
+      end else begin
+        lane_shift <= packet_shift;
+        lane_width <= packet_width;
+        lane_first <= packet_first;
+      end
+    end
 
     assign word = work_word[lane];
 
     // Sign-extend the two values of the lowest chunk and drop that chunk
-    assign {odd_value, even_value} = chunk_values(word, work_width);
-    assign shifted = next_chunks(word, work_width);
+    assign {odd_value, even_value} = chunk_values(word, lane_width);
+    assign shifted = next_chunks(word, lane_width);
 
-    assign even_base = work_first ? 16'h0000 : dout_word[lane][15:0];
-    assign odd_base = work_first ? 16'h0000 : dout_word[lane][31:16];
+    assign even_base = lane_first ? 16'h0000 : dout_word[lane][15:0];
+    assign odd_base = lane_first ? 16'h0000 : dout_word[lane][31:16];
 
     always_ff @(posedge work_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -376,7 +391,7 @@ module refine_unit (
       if (!rst_n) begin
         sum_word[lane] <= '0;
       end else begin
-        sum_word[lane] <= {odd_base + (odd_value << work_shift), even_base + (even_value << work_shift)};
+        sum_word[lane] <= {odd_base + (odd_value << lane_shift), even_base + (even_value << lane_shift)};
       end
     end
   end
