@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 BUILD := build
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 5
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sanetsch/base
 SIGNOFF_CONFIG := signoff/sanetsch.toml

@@ -323,6 +323,17 @@ buffering and in long routed nets, and are worked in the flow and in a routed
 repair stage, so its reports called for no further RTL change. From here on the die never grows, and an RTL change needs a reason
 from a report, a review or a failing test.
 
+One such change followed. Sign-off's slow-corner timing of three routed runs
+(r10-f3, r12-release and r13) missed setup by 1.0 to 2.0 ns from the
+refinement unit's single ``work_width`` and ``work_shift`` registers, which
+drove all six lanes along the bank channel, to the lanes' sums. Commit
+e05fbe6 gives each lane its own copy of the block's shift, width and first
+flag, loaded on the same clock as the work registers (48 registers in place
+of the shift and width registers' 7), and keeps synthesis from merging the
+copies. The bench (15 of 15 items, 304.6 cycles a picture tile), coverage,
+mutants and both Murphi models ran again and pass; design review findings 2
+and 3, which the refinement pipeline covers, keep their status.
+
 The die was sized once from the frozen netlist: 524,957 um2 of cells with
 every flip-flop at its scan twin and 1,071,970 um2 of macros need
 (1.072 + 0.525) / 0.54 = 2.957 mm2 of core, a side of 1,719.7 um. The core is

@@ -467,4 +467,11 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets [join $clock_net_names]]
+# The tree's buffers (SANETSCH_CTS_BUFFERS: buffer list, then the root and
+# sink-cluster buffers); left empty, the tree builder infers them
+if { [info exists ::env(SANETSCH_CTS_BUFFERS)] && [llength $::env(SANETSCH_CTS_BUFFERS)] > 0 } {
+  lassign $::env(SANETSCH_CTS_BUFFERS) buffer_list root_buffer sink_buffer
+  lappend ::env(CTS_ARGS) -buf_list $buffer_list -root_buf $root_buffer -sink_clustering_buffer $sink_buffer
+  puts "Clock tree buffers: $buffer_list, root $root_buffer, sink clusters $sink_buffer"
+}
 puts "Clock tree nets: [llength $tap_nets] taps, link clock, [expr { [llength $clock_nets] - [llength $tap_nets] - 1 }] gated"

@@ -6,7 +6,10 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 export DESIGN_NAME = sanetsch
 export DESIGN_NICKNAME = sanetsch
 export PLATFORM = ihp-sg13g2
-export NUM_CORES ?= 8
+# The thread count is part of the result: placement repeats at any count,
+# but the clock tree stage and what follows repeat only at the same count.
+# Release runs and their trials use 5 (r14).
+export NUM_CORES ?= 5
 
 # Sources and constraints
 SANETSCH_RTL ?= $(wildcard $(PROJECT_DIR)/rtl/*.sv)
@@ -141,6 +144,10 @@ export CAP_MARGIN = 20
 # so the flow's own pass, which has none, is skipped
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+# The hook first repairs slew and capacitance once more on the global routes,
+# after the flow's last legalisation moved drivers away from their nets
+# (runs/r14-lanes.rst: the SRAM pin misses of r14 went away in g2)
+export SANETSCH_GRT_REDESIGN ?= 1
 # Each repair after detailed routing reroutes the whole chip (8 to 10
 # minutes); r04-route and r05-freeze left the same single net after five.
 # Two rounds here, and the routed repair stage repairs what is left.

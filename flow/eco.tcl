@@ -338,14 +338,19 @@ proc insert_crossing_delays {} {
 # ends with the incremental global route of what it changed.
 set ::eco_size_held {}
 set eco_rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2 }]
+# With ECO_DESIGN_ONLY=1 a round repairs slew, capacitance and fanout alone,
+# for a database whose timing sign-off already passes.
+set design_only [expr { [info exists ::env(ECO_DESIGN_ONLY)] && $::env(ECO_DESIGN_ONLY) == 1 }]
 for { set round 1 } { $round <= $eco_rounds } { incr round } {
   repair_design -verbose
-  if { $round == 1 } {
+  if { $round == 1 && !$design_only } {
     insert_clock_edges
     insert_crossing_delays
   }
-  repair_timing -setup -setup_margin 0.03 -skip_gate_cloning -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin 0.03 -verbose
+  if { !$design_only } {
+    repair_timing -setup -setup_margin 0.03 -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin 0.03 -verbose
+  }
   global_route -start_incremental
   legalize_changed $before
   global_route -end_incremental
