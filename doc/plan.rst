@@ -323,16 +323,21 @@ buffering and in long routed nets, and are worked in the flow and in a routed
 repair stage, so its reports called for no further RTL change. From here on the die never grows, and an RTL change needs a reason
 from a report, a review or a failing test.
 
-One such change followed. Sign-off's slow-corner timing of three routed runs
-(r10-f3, r12-release and r13) missed setup by 1.0 to 2.0 ns from the
-refinement unit's single ``work_width`` and ``work_shift`` registers, which
-drove all six lanes along the bank channel, to the lanes' sums. Commit
-e05fbe6 gives each lane its own copy of the block's shift, width and first
-flag, loaded on the same clock as the work registers (48 registers in place
-of the shift and width registers' 7), and keeps synthesis from merging the
-copies. The bench (15 of 15 items, 304.6 cycles a picture tile), coverage,
-mutants and both Murphi models ran again and pass; design review findings 2
-and 3, which the refinement pipeline covers, keep their status.
+One such change followed, in two steps. Sign-off's slow-corner timing of
+three routed runs (r10-f3, r12-release and r13) missed setup by 1.0 to
+2.0 ns from the refinement unit's single ``work_width`` and ``work_shift``
+registers, which drove all six lanes along the bank channel, to the lanes'
+sums. Commit e05fbe6 gave each lane its own copy of the block's shift,
+width and first flag (48 registers in place of the shift and width
+registers' 7); its routed runs met setup, but the scan netlist grew to
+529,253 um2, 54.1% of the core, over the 54% that sized the die (r14). The
+change as it stands (commit 1f0f4b1) keeps one copy per bank column (lanes
+0 and 1, 2 and 3, 4 and 5, whose banks face each other across the channel):
+24 registers, 527,119 um2, 54.0%. Synthesis is kept from merging the
+copies. After each step the bench (15 of 15 items, 304.6 cycles a picture
+tile), coverage, mutants and both Murphi models ran again and pass; design
+review findings 2 and 3, which the refinement pipeline covers, keep their
+status.
 
 The die was sized once from the frozen netlist: 524,957 um2 of cells with
 every flip-flop at its scan twin and 1,071,970 um2 of macros need

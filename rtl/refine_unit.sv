@@ -67,6 +67,9 @@ module refine_unit (
   logic                   work_first;
   logic                   work_final;
   logic [1:0]             work_commit;
+  logic [3:0]             column_shift [3];
+  logic [2:0]             column_width [3];
+  logic                   column_first [3];
   logic [4:0]             work_left;
   logic [4:0]             work_unread;
   logic [4:0]             block_groups;
@@ -339,6 +342,37 @@ module refine_unit (
     .gated_clk   (sum_clk)
   );
 
+  // Each bank column (lanes 0 and 1, 2 and 3, 4 and 5, whose banks face each other across the
+  // bank channel) keeps its own copy of the block's shift, width and first flag, loaded from
+  // the packet registers on the same clock as the work registers, so column_first equals
+  // work_first at all times. Single work_shift and work_width registers driving all six lanes
+  // along the channel missed setup by 1.0 to 2.0 ns at sign-off's slow corner after routing
+  // (runs r10-f3, r12-release and r13, into the bank write data). A copy per lane (run r14)
+  // met timing but took the scan netlist to 54.1% of the core, over the 54% that sized the die;
+  // a copy per column halves the added registers. The keep attribute stops synthesis from
+  // merging the copies back into one register.
+  for (genvar column = 0; column < 3; column++) begin : g_column
+    logic [3:0] shift;
+    logic [2:0] width;
+    logic       first;
+
+    (* keep *) always_ff @(posedge work_param_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift <= '0;
+        width <= '0;
+        first <= 1'b0;
+      end else begin
+        shift <= packet_shift;
+        width <= packet_width;
+        first <= packet_first;
+      end
+    end
+
+    assign column_shift[column] = shift;
+    assign column_width[column] = width;
+    assign column_first[column] = first;
+  end
+
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane
     logic [15:0] even_value;
     logic [15:0] odd_value;
@@ -350,23 +384,9 @@ module refine_unit (
     logic [2:0]  lane_width;
     logic        lane_first;
 
-    // Each lane keeps its own copy of the block's shift, width and first flag, loaded from the
-    // packet registers on the same clock as the work registers, so lane_first equals work_first
-    // at all times. The lanes lie along the whole bank channel, and single work_shift and
-    // work_width registers driving all six lanes missed setup by 1.0 to 2.0 ns at sign-off's
-    // slow corner after routing (runs r10-f3, r12-release and r13, into the bank write data).
-    // The keep attribute stops synthesis from merging the copies back into one register.
-    (* keep *) always_ff @(posedge work_param_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        lane_shift <= '0;
-        lane_width <= '0;
-        lane_first <= 1'b0;
-      end else begin
-        lane_shift <= packet_shift;
-        lane_width <= packet_width;
-        lane_first <= packet_first;
-      end
-    end
+    assign lane_shift = column_shift[lane / 2];
+    assign lane_width = column_width[lane / 2];
+    assign lane_first = column_first[lane / 2];
 
     assign word = work_word[lane];
 
