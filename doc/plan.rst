@@ -331,7 +331,7 @@ sums. Commit e05fbe6 gave each lane its own copy of the block's shift,
 width and first flag (48 registers in place of the shift and width
 registers' 7); its routed runs met setup, but the scan netlist grew to
 529,253 um2, 54.1% of the core, over the 54% that sized the die (r14). The
-change as it stands (commit 1f0f4b1) keeps one copy per bank column (lanes
+change as it stands (commit e7111fe) keeps one copy per bank column (lanes
 0 and 1, 2 and 3, 4 and 5, whose banks face each other across the channel):
 24 registers, 527,119 um2, 54.0%. Synthesis is kept from merging the
 copies. After each step the bench (15 of 15 items, 304.6 cycles a picture
