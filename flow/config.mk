@@ -107,8 +107,9 @@ export PLACE_DENSITY = 0.60
 # them. Timing-driven placement then repairs at 40% and 20% overflow,
 # because at the placer's default points the fenced trials stopped in
 # global placement with RSZ-2008 ("wire step options empty").
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 ifeq ($(SANETSCH_FENCES),1)
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fences.tcl
+export SANETSCH_FENCES
 export SANETSCH_LOOP_REGION ?= 1131 400 1900 844
 export SANETSCH_REFINE_REGION ?= 940 400 1131 520
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {40 20}

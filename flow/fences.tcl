@@ -148,25 +148,3 @@ fence_group sanetsch_refine "Refine control" SANETSCH_REFINE_REGION {
   u_core.u_refine_unit.u_work_param_gate.* u_core.u_refine_unit.u_header_gate.*
   u_core.u_refine_unit.u_sum_gate.*
 } {}
-
-# Keep timing-driven placement's repair off the synchronizer nets between
-# first and second stages, so that each first stage still drives its second
-# stage directly when post_global_place.tcl stitches the scan chains (a
-# buffer there stopped the stitch in a trial). post_global_place.tcl lets
-# repair have them again.
-set sync_nets {}
-foreach inst [$block getInsts] {
-  if { [string match *sync.stage* [$inst getName]] } {
-    set iterm [$inst findITerm Q]
-    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-      lappend sync_nets [$iterm getNet]
-    }
-  }
-}
-if { [llength $sync_nets] == 0 } {
-  utl::error FLW 974 "No synchronizer stage found."
-}
-foreach net $sync_nets {
-  $net setDoNotTouch 1
-}
-utl::info FLW 975 "[llength $sync_nets] synchronizer nets kept from repair in global placement."
