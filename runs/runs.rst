@@ -195,3 +195,75 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers
      - 1,721 x 1,720
+   * - r14-fence
+     - e05fbe6 with SANETSCH_FENCES=1
+     - clean checkout of 5743d46 with e05fbe6's RTL, 8 threads, fences, routed, GDS; sign-off of timing, electrical, clock, antenna and parasitics
+     - +0.095 / met
+     - 0
+     - +0.055 (fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
+   * - r14
+     - e05fbe6
+     - as r14-fence without fences, 5 threads
+     - +0.197 / met
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
+   * - cx1
+     - e05fbe6, tree buffers buf_4/buf_8
+     - r14's placement, tree and global route only
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 1,721 x 1,720
+   * - rm1
+     - e05fbe6, row margin 10 um
+     - 6 threads, stopped in detailed routing (-0.41 ns at global route)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 1,721 x 1,720
+   * - rm2
+     - e05fbe6, row margin 10 um, fences
+     - 6 threads, stopped in global route (GRT-0183)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,721 x 1,720
+   * - g2
+     - e05fbe6, SANETSCH_GRT_REDESIGN=1
+     - r14's tree, global route and detailed routing at 4 threads; sign-off of timing, electrical, clock, antenna and parasitics (all pass)
+     - +0.207 / met
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
+   * - rm3
+     - e05fbe6, row margin 10 um
+     - 5 threads, routed; sign-off of timing, electrical, clock, antenna and parasitics
+     - +0.156 / met
+     - 0
+     - -0.011 (shift, fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
+   * - sv1
+     - e05fbe6, SANETSCH_FLOW_SRAM_VIEWS=1
+     - 5 threads, routed; sign-off of timing, electrical, clock, antenna and parasitics
+     - -0.073 / met
+     - -0.073
+     - +0.040 (fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
