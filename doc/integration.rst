@@ -9,10 +9,14 @@ The core clock, reset, test and status pins are on the south side. You
 find the function of every port in the Sanetsch-RDD interface specification
 and the position of every bond pad in the Sanetsch-RDD pinout.
 
-The die is not signed off. The figures below were measured on the release
-run r09-release where they name it, and on the earlier run r07-release
-where they name that one. The items that sign-off still
-fails are listed under Open items at the end.
+Sign-off of the release run r16-release passes every check but one: the
+routing check's top-layer item counts the 67 signal bond-pad ports, a fault
+of the sign-off command (Open items at the end). The figures below were
+measured on r16-release where they name it, and on the earlier runs
+r09-release and r07-release where they name those; the RTL and the layout
+changed after those runs (a per-column copy of the refinement unit's lane
+controls, and a new placement and route), so their figures describe an
+earlier layout of the same die.
 
 Supplies
 --------
@@ -53,8 +57,8 @@ TopMetal2 (horizontal, 5.0 um), both at a 75.6 um pitch, Metal1 rails on the
 rows and Metal5 straps over the SRAMs.
 
 Static IR drop at the power of the bench's workload (see Power), with the
-pads' own current left out, is 0.33% (3.98 mV) on VDD and 0.26% (3.11 mV) on
-VSS, against a limit of 1.6% (r09-release). The limit holds the specification's
+pads' own current left out, is 0.33% (3.96 mV) on VDD and 0.25% (3.02 mV) on
+VSS, against a limit of 1.6% (r16-release). The limit holds the specification's
 2% at 1.25 times that power (Sanetsch-RDD plan, section Power). IOVDD and
 IOVSS were not analysed.
 
@@ -115,25 +119,25 @@ with a 50% duty cycle. Because ``pix_clk`` comes from the falling edge of
 ``rx_clk``, any duty-cycle error on ``rx_clk`` moves ``pix_clk`` against the
 pixel data by the same amount.
 
-.. list-table:: Clock tree figures (r09-release, slow corner)
+.. list-table:: Clock tree figures (r16-release, slow corner)
    :header-rows: 1
 
    * - Figure
      - Value
    * - ``core_clk`` insertion delay from the pad pin to the latest register
        clock pin
-     - 2.774 ns (limit 3.5 ns)
+     - 2.773 ns (limit 3.5 ns)
    * - ``core_clk`` skew over the register clock pins
-     - 0.304 ns (limit 0.6 ns)
+     - 0.410 ns (limit 0.6 ns)
    * - ``core_clk`` insertion delay over the register and SRAM clock pins
-     - 2.324 to 2.774 ns
+     - 2.209 to 2.773 ns
    * - ``core_clk`` skew over the register and SRAM clock pins
-     - 0.449 ns
+     - 0.564 ns
 
 The ``core_clk`` figures were measured by ``scripts/clock_report.tcl`` on the
 final database with sign-off's slow extraction. The earliest SRAM clock pin
-(coefficient bank 4) arrives 0.449 ns ahead of the latest register, which
-is the refine unit's ``bank_din[107]``. The SRAM clock pins are set 0.2 ns
+(coefficient bank 4) arrives 0.564 ns ahead of the latest register, which
+is the refine unit's ``g_fill[0].word[25]``. The SRAM clock pins are set 0.2 ns
 before the registers' mean on purpose, because that moves slack from the
 memories' read paths to their write paths.
 
@@ -264,7 +268,7 @@ rate is not covered by the constraints.
    * - ``scan_out[1:0]``
      - valid from 20 ns after the edge until the next rising edge
 
-.. list-table:: Scan chains (r07-release and r09-release)
+.. list-table:: Scan chains (r16-release)
    :header-rows: 1
 
    * - Chain
@@ -275,16 +279,16 @@ rate is not covered by the constraints.
    * - 0
      - ``scan_in[0]``, south 8
      - ``scan_out[0]``, south 12
-     - 2,540
+     - 2,548
      - core domain only
    * - 1
      - ``scan_in[1]``, south 9
      - ``scan_out[1]``, south 13
-     - 2,539
-     - 2,263 of the core domain, one lockup latch, then 276 of the link
-       domain, ending on bit 7 of the payload FIFO's Gray write pointer
+     - 2,547
+     - 2,271 of the core domain, one lockup latch, then 276 of the link
+       domain, ending on ``pixel_port.pix_data[0]``
 
-Both chains are non-inverting. A load takes 2,540 shift cycles, 101.6 us at
+Both chains are non-inverting. A load takes 2,548 shift cycles, 101.9 us at
 25 MHz. The core part of each chain runs from south to north in horizontal
 stripes and the link part from north to south, and the first stage of each
 synchronizer sits just ahead of its second stage. The flow writes the full
@@ -341,7 +345,7 @@ failing memory.
 Power
 -----
 
-Sign-off puts the power at the bench's workload at 68.2 mW (r09-release). The
+Sign-off puts the power at the bench's workload at 66.8 mW (r16-release). The
 workload is the bench's sustained run, with refinement and transform
 alongside lossless decode, the payload streaming and the pixel port busy. It
 stays below the peak workload of the specification, so the figure stands for
@@ -350,32 +354,31 @@ is for the typical corner (1.20 V, 25 C) in func mode, with activity from a
 zero-delay simulation between 6.6 us and 147.5 us of the run, so glitch power
 is left out.
 
-.. list-table:: Power at the workload (r09-release)
+.. list-table:: Power at the workload (r16-release)
    :header-rows: 1
 
    * - Part
      - Power
    * - clock network
-     - 15.8 mW
+     - 15.0 mW
    * - flip-flops
      - 7.5 mW
    * - combinational logic
-     - 6.7 mW
+     - 5.0 mW
    * - SRAMs
      - 11.8 mW
    * - pad cells
-     - 26.5 mW
+     - 27.6 mW
    * - total
-     - 68.2 mW
+     - 66.8 mW
    * - of which leakage
      - 0.035 mW
 
 Open items
 ----------
 
-These items fail sign-off on run r09-release, and each row stands as an
-entry in the sign-off configuration's pending list. Their figures will change
-with the next run.
+This item fails sign-off on run r16-release and stands as an entry in the
+sign-off configuration's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -383,34 +386,9 @@ with the next run.
    * - Item
      - Figure
      - Cause and what it means for you
-   * - setup, func mode, slow corner
-       (``slack:setup/func/slow_1p08V_125C``)
-     - -0.198 ns on 18 endpoints, total -1.046 ns (r09-release)
-     - Every failing path is the arithmetic decoder's one-cycle loop, from
-       the lossless builder's ``context_zero`` and ``context_one`` registers
-       to ``arith_decoder.current_row``. The loop's cells lie on both sides
-       of a bank row, and some of its nets run up to 1.2 mm round the row.
-       Until it is closed, the core meets timing at the slow corner only with
-       a ``core_clk`` period of about 8.67 ns. Typical and fast pass.
-       Placement fences that keep the loop together were tried and closed
-       the loop, but the refinement unit's bank write data (+0.13 ns in
-       r09-release, timed on sign-off's slow extraction by a script of
-       this project) then missed by 1.0 to 2.0 ns (runs r10 to r13).
-   * - setup, mbist mode, slow corner
-       (``slack:setup/mbist/slow_1p08V_125C``)
-     - -0.198 ns on 18 endpoints (r09-release)
-     - The same paths as in func mode.
-   * - slew, capacitance and fanout (``electrical:*``)
-     - 4 slew pins at slow, up to 1.057 ns against the SRAM pin's 0.595 ns,
-       and 2 capacitance pins, up to 75.6 fF against the macro view's 64 fF
-       (r09-release). No fanout pin is over.
-     - The slew pins are ``B_ADDR[5]`` of the payload FIFO and ``A_DIN[1]``
-       of coefficient bank 5, and the capacitance pins are ``B_DOUT[11]``
-       and ``B_DOUT[12]`` of commit buffer 1. Each is a single net whose
-       detailed route ran longer round the macros than its estimate.
    * - routing layers (``routing:top_layer``)
      - exactly 67 nets above Metal5, each the port of a signal bond pad
-       (r09-release)
+       (r16-release)
      - A fault of the sign-off command. Each of the 67 is a 70 x 70 um pin on
        TopMetal2 where the kit's pad cell takes the bond wire, and the
        command's own list names them at the bond-pad centres. Its routing
@@ -419,7 +397,6 @@ with the next run.
        (r05-freeze). The router's layers are Metal2 to Metal5, and
        ``scripts/check_floorplan.tcl`` checks the flow's maximum routing layer
        in place of this item.
-   * - sign-off record (``record``)
-     - no recorded row
-     - The routed run is not signed off, and its figures are recorded once it
-       is.
+
+Setup at the slow corner, slew and capacitance, which r09-release missed
+(-0.198 ns on the decoder loop, six SRAM pins), pass in r16-release.

@@ -267,3 +267,21 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers
      - 1,721 x 1,720
+   * - r15-release
+     - 3727830
+     - clean checkout, 5 threads, per-lane copies, global-route repair, routed, GDS; sign-off of timing, electrical, clock, antenna and parasitics
+     - +0.060 (all clocks) / met
+     - 0
+     - -0.013 (fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
+   * - r16-release
+     - 9086f7a's content (signed off on 805acd8)
+     - clean checkout, 5 threads, per-column copies, global-route repair, routed, GDS; full sign-off: SIGNOFF OPEN, routing top_layer (tool row) only
+     - +0.169 / met (+0.090 shift, fast)
+     - 0
+     - +0.064 (fast)
+     - 0
+     - clean (1,069 pad-cell markers not counted)
+     - 1,721 x 1,720

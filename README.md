@@ -5,87 +5,100 @@ in IHP SG13G2 at a 118 MHz core clock. It takes packets from a host network
 processor on a 16-bit forwarded-clock link, rebuilds 16x16 tiles of 24-bit
 pixels from arithmetic-coded lossless packets or from bit-plane refinements of
 a 5/3 wavelet picture, and sends them in arrival order on a source-synchronous
-pixel port. It has 28,729 standard cells at synthesis and eleven SRAM macros
-inside a pad ring of 87 pads, on a 2,452 um square die. The RTL is frozen
-(Sanetsch-RDD plan, section "RTL freeze"), and the die was sized once
-from the frozen netlist.
+pixel port. It has 28,860 standard cells at synthesis and eleven SRAM macros
+inside a pad ring of 87 pads, on a 2,452 um square die. The die was sized
+once from the netlist frozen at the plan's RTL freeze (Sanetsch-RDD plan,
+section "RTL freeze"), and it never grows; the one RTL change since, with
+sign-off reports as its reason, is listed there.
 
-![Routed chip, run r09-release](runs/final.png)
+![Routed chip, run r16-release](runs/final.png)
 
-The design is **not signed off**. Release 1.0 is run r09-release
-(`runs/r09-release.rst`): the chip was rebuilt by `make signoff` from a clean
-checkout of commit fa2be5f, and its flow database was signed off from a
-clean checkout of commit 17a32b8, whose flow inputs are the same. The verdict
-is SIGNOFF OPEN (25 checks pass; routing, slack, electrical and record are open), and every failing item stands in `signoff/pending` with its
-figure and cause. Figures below come from r09-release unless the table names
-another run.
+Release 2.0 is run r16-release (`runs/r16-release.rst`). The chip was
+rebuilt by `make finish` (5 threads, the flow's default) from a clean
+checkout whose flow inputs are those of commit 9086f7a, and signed off with
+`signoff run --record`, the own checks and the hand-off views, as
+`make signoff` runs them, from a clean checkout of commit 805acd8, whose flow
+inputs are the same. The verdict is **SIGNOFF OPEN**: 27 checks pass and one
+item is open, the routing check's top-layer item, which counts the 67
+signal bond-pad ports on TopMetal2 (a fault of the command, a `tool:` row in
+`signoff/pending`). Only SIGNOFF PASS is signed off, so the design is **not
+signed off**. The own checks pass (7 of 7) and the hand-off views were
+written. Figures below come from r16-release unless the table names another
+run; `runs/signoff.csv` holds its recorded figures.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner | 8.47 ns, slack at least 0 | **-0.198 ns** on 18 endpoints, all in the decoder's one-cycle loop, TNS -1.046 ns; typical and fast met | r09-release |
-| Link and pixel clocks | 10 ns | met in every mode and corner, the pixel outputs in shift too | r09-release |
-| Hold, every mode | at least 0 | met in func, shift and mbist at slow, typical and fast | r09-release |
-| Scan shift and capture | 40 ns | met | r09-release |
+| Core clock setup, slow corner | 8.47 ns, slack at least 0 | +0.169 ns in func and mbist; worst over all modes and corners +0.090 ns (shift, fast) | r16-release |
+| Link and pixel clocks | 10 ns | met in every mode and corner | r16-release |
+| Hold, every mode | at least 0 | met: +0.064 ns at fast, +0.121 ns at typical, +0.207 ns at slow | r16-release |
+| Scan shift and capture | 40 ns | met | r16-release |
 | Picture tile time | at most 320 core cycles | 304.6 cycles (pixel port bound; transform alone 266) | bench run `throughput` |
-| Core utilization | 54% | 53.9% (scan netlist and macros) | r09-release own checks |
-| Core clock insertion from the pad | at most 3.5 ns | 2.774 ns on sign-off's slow extraction | r09-release |
-| Core clock skew | at most 0.6 ns | 0.304 ns over the register clock pins, 0.449 ns with the SRAM clock pins, on sign-off's slow extraction; sign-off's clock_skew_ns figure, the spread of its sink arrivals over both trees in shift mode with the lockup latch's falling edge, reads 1.248 ns | r09-release |
-| Static IR drop, VDD and VSS | at most 1.6% at the workload's power | 0.33% on VDD (3.98 mV), 0.26% on VSS (3.11 mV) | r09-release |
-| Spare cells | 2% of cell area, every flop within 150 um | 2.04%, farthest 124.6 um | r09-release |
-| Decap | at least 60% of free row space | 70.0% | r09-release |
-| Electrical limits | none over | **4 slew pins** (SRAM address and data inputs, up to 1.057 ns against 0.595 ns), **2 capacitance pins** (commit buffer 1's read data, up to 75.6 fF against 64 fF), 0 fanout | r09-release |
-| Clock-pin slew, typical | at most 150 ps | met | r09-release |
-| Global routing overflow | 0 | 0 | r09-release |
-| Router markers and antennas | 0 | 0 markers, 0 antenna nets | r09-release |
-| LVS on the merged GDS | clean | clean (23 of 23 items) | r09-release |
-| DRC on the merged GDS | clean | clean: the kit's KLayout rules with density pass on the merged GDS (2,154 s); 1,069 markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted by the command and come from the kit's cells as delivered (`runs/pad-drc.rst`) | r09-release |
-| Power, workload | (for IR) | 68.2 mW (the workload window, below the peak workload), of which 15.8 mW is clock | r09-release |
-| Self-test on the final netlist | passes on all 11 memories, fails on a faulty one | passes in 76,341 core cycles (zero-delay, the kit's SRAM models); a stuck bit in coefficient bank 4, transpose buffer 1 and commit buffer 0 is each detected and the memory named | r09-release |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass (bench 11 runs, coverage, 26 of 30 mutants caught and 2 proved equivalent, gate simulation 22 of 22, equivalence, crossings 14 of 14) | r09-release |
+| Core utilization | 54% | 54.0% (scan netlist and macros, 527,119 um2 of cells); 60.3% with tree, repair, antenna and spare cells | r16-release own checks |
+| Core clock insertion from the pad | at most 3.5 ns | 2.773 ns on sign-off's slow extraction | r16-release |
+| Core clock skew | at most 0.6 ns | 0.410 ns over the register clock pins, 0.564 ns with the SRAM clock pins, on sign-off's slow extraction; sign-off's clock_skew_ns figure, the spread of its sink arrivals over both trees in shift mode with the lockup latch's falling edge, reads 1.149 ns | r16-release |
+| Static IR drop, VDD and VSS | at most 1.6% at the workload's power | 0.33% on VDD (3.96 mV), 0.25% on VSS (3.02 mV) | r16-release |
+| Spare cells | 2% of cell area, every flop within 150 um | 2.12%, farthest 123.8 um | r16-release |
+| Decap | at least 60% of free row space | 70.0% | r16-release |
+| Electrical limits | none over | 0 slew, 0 capacitance, 0 fanout pins | r16-release |
+| Clock-pin slew, typical | at most 150 ps | 78.8 ps worst | r16-release |
+| Global routing overflow | 0 | 0 | r16-release |
+| Router markers and antennas | 0 | 0 markers, 0 antenna nets | r16-release |
+| LVS on the merged GDS | clean | clean (23 of 23 items) | r16-release |
+| DRC on the merged GDS | clean | clean: the kit's KLayout rules with density pass on the merged GDS (1,664 s); 1,069 markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted by the command and come from the kit's cells as delivered (`runs/pad-drc.rst`) | r16-release |
+| Routing layers | Metal1 to Metal5 for signals | **open (tool row)**: the routing check counts the 67 signal bond-pad ports on TopMetal2; no routed wire lies above Metal5 (`scripts/check_floorplan.tcl` checks the flow's top routing layer) | r16-release |
+| Power, workload | (for IR) | 66.8 mW (the workload window, below the peak workload), of which 15.0 mW is clock | r16-release |
+| Self-test on the final netlist | passes on all 11 memories, fails on a faulty one | passes; a stuck bit in a memory is detected and the memory named (own check) | r16-release own checks |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass (bench 15 items, coverage, mutants, gate simulation 22 of 22, equivalence, crossings 14 of 14) | r16-release |
 
 ## Status
 
-- Closed: specification, reference model, Murphi models, RTL of every unit
-  (frozen), the bench (eleven runs on RTL and on both netlists), coverage and
-  mutants, constraints for the three modes, scan with two chains and a lockup
-  latch, the clock trunk and H-tree, clock skew and clock-pin slew, hold in
-  every mode and corner, antennas, spares, decap, routing, seal ring, fill,
-  the merged GDS and the hand-off views.
-- Open, each in `signoff/pending`: setup by 198 ps on the decoder's
-  one-cycle loop, whose cells lie on both sides of a bank row, four SRAM
-  input pins' slew and two SRAM read-data pins' capacitance, the record, and
-  the routing layer check, which counts the bond-pad ports (a fault of the
-  command).
-- Tried after release 1.0 and not taken (`runs/r10-fence.rst`,
-  `runs/r12-release.rst`): placement fences that keep the decoder loop in
-  one place (`flow/fences.tcl`, on with `SANETSCH_FENCES=1`) took the loop
-  off the failing paths, but after routing the refinement unit's bank write
-  data missed by 1.0 ns (r10-f3) and 1.669 ns (r12-release, with a second
-  fence for the refinement unit's control); repair against SRAM views with
-  limits a quarter tighter (`SANETSCH_FLOW_SRAM_VIEWS=1`) went with them and
-  the SRAM pin misses moved and grew (up to 1.955 ns). Without those views
-  (r13) the refinement unit still missed by 2.0 ns. The flow's default is
-  r09-release's, and its placement matches r09-release's instance for
-  instance (CI on 60c2b1d). The next step named in `runs/r12-release.rst` is
-  an RTL copy of the refinement unit's lane controls per lane, with these
-  reports as its reason.
+- Closed: specification, reference model, Murphi models, RTL of every unit,
+  the bench, coverage and mutants, constraints for the three modes, scan with
+  two chains and a lockup latch, the clock trunk and H-tree, clock skew and
+  clock-pin slew, setup and hold in every mode and corner, slew and
+  capacitance, antennas, spares, decap, routing, seal ring, fill, the merged
+  GDS and the hand-off views.
+- Open, in `signoff/pending`: the routing check's top-layer item (a `tool:`
+  row: it counts the bond-pad ports). It was tried again with signoff 1.6d
+  on r09-release's database and in r16-release, with the same 67 ports.
+- What closed setup and the SRAM pins since release 1.0
+  (`runs/r14-lanes.rst`, `runs/r16-release.rst`): a copy of the refinement
+  unit's lane controls per bank column (RTL, with sign-off reports as its
+  reason), no placement fences, and one more slew and capacitance repair on
+  the global routes after the flow's last legalisation, which had moved SRAM
+  pin drivers up to 320 um (`SANETSCH_GRT_REDESIGN`, on).
+- Not repeatable exactly: the hold repair after the clock tree gave
+  different results on identical inputs at the same thread count, so a
+  rebuild need not match r16-release. r15-release, on the per-lane RTL with
+  the same flow, missed hold by 0.013 ns, one capacitance pin and three
+  clock pins. r16-release's margins are small (setup +0.090 ns, hold
+  +0.064 ns).
+- Tried and off by default (`runs/r10-fence.rst`, `runs/r12-release.rst`,
+  `runs/r14-lanes.rst`): placement fences (`SANETSCH_FENCES=1`), flow-only
+  SRAM views with limits a quarter tighter (`SANETSCH_FLOW_SRAM_VIEWS=1`:
+  electrical passed but setup missed by 0.073 ns), rows closer to the
+  macros' pinless edges (`SANETSCH_MACRO_MARGIN`: hold, clock-pin and SRAM
+  pin misses), smaller clock tree buffers (`SANETSCH_CTS_BUFFERS`: higher
+  insertion and skew).
 - The routed repair stage (`make eco`, `flow/eco.tcl`) is not part of
-  `make signoff`. Its detailed routing used to leave clock trunk and H-tree
-  nets open: the router rerouted a stretch of such a net and dropped the
-  rest of a long segment. It now reroutes those nets in full, and on
-  r09-release's database (eco9) sign-off's parasitics check passes, but the
-  stage leaves setup at -0.196 ns and the same six SRAM pins, its own
-  estimates 0.23 ns off sign-off's (`runs/r12-release.rst`).
+  `make signoff`; its last trial (r14-fence, slew and capacitance repair
+  only) moved a new buffer 310 um in legalisation and lost setup, and was
+  stopped.
 - The bench's workload window is below the requirements' peak workload (the
   link at 75.7%, the pixel port at 73.2%, the transform at 57.7% of full
   rate); the plan derives why the IR limit still holds with margin.
-- Mutants: 26 of 30 caught, 2 proved equivalent; of the 4 survivors, three
-  are argued equivalent, and two need a faulty memory or a raised clock-gate
-  test pin, which only a test that reaches inside the design shows; the bench
-  may not do that, and the self-test on the netlist and the scan shift
-  simulation cover both (`runs/r08-closure.rst`).
+- Mutants: sign-off's mutant check passes. Its survivor notes name the
+  parser's conditions (two), the pixel-side valid flag that reset release
+  hides, the clock gate's test pin and the self-test compare that only a
+  faulty memory shows; `runs/r08-closure.rst` records tests for the last two
+  in a scratch copy of the bench (the bench may not reach inside the
+  design, so they were not added; the self-test on the netlist and the scan
+  shift simulation cover them) and where the others were argued equivalent.
+- The integration notes give r16-release's supply, clock tree, scan and
+  power figures; the receive-port, pad-delay and pixel output figures there
+  still name r09-release or r07-release and were not measured again.
 
 ## Using it
 
@@ -116,7 +129,7 @@ kit in `$PDK_ROOT`. `make model` also installs `rumur` from Debian.
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/` | bench cases (generated), scan and four-state benches |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
-| `flow/` | ORFS configuration and hook scripts (fences and flow-only SRAM views present but off by default) |
+| `flow/` | ORFS configuration and hook scripts (fences, flow-only SRAM views, row margins and tree buffers present but off by default) |
 | `scripts/` | CI driver and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and run records |
