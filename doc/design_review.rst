@@ -160,7 +160,7 @@ on the current design; where it does not, the finding is open.
      - In ``shift`` the scan enable is a timed input and the paths between
        the domains are timed on the shared clock, with no crossing exception.
      - sign-off timing of mode ``shift`` (setup and hold at slow and fast)
-     - open: the flow puts a delay cell in front of each of the 15 link-to-core endpoints, and in r05-freeze no synchronizer input misses hold in ``shift`` (r04-route: -0.228 ns on 14); ``shift`` still misses by -0.023 ns at fast on 8 commit buffer data pins, listed in signoff/pending
+     - passes (r16-release: ``shift`` hold +0.064 ns at fast and setup +0.090 ns; the flow puts a delay cell in front of each link-to-core endpoint; r04-route had missed hold in ``shift`` by -0.228 ns on 14 synchronizer inputs)
 
    * - N-1
      - The SRAM read takes 6.4 to 7.0 ns at the slow corner, so any gate between
