@@ -44,8 +44,24 @@ set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 5.0 [all_outputs]
 
 # Time the receive port against rx_clk at the pins
+# In the flow (SANETSCH_FLOW_SCAN set) the port budgets name only their clock,
+# without -reference_pin: the reference is the clock's own source port, whose
+# arrival is zero, so the budgets are the same. The flow writes the
+# constraints out after each stage and the timer dropped every path from an
+# input whose delay it read back with both -add_delay and -reference_pin, so
+# repair never saw the scan_in and receive hold misses of r05-freeze; and
+# with -reference_pin delays sourced again after the tree, the timer kept or
+# dropped the paths from scan_in and scan_en from one run to the next on the
+# same database (setup from -0.319 to -0.355 ns and hold from -0.803 to
+# -1.701 ns before repair, four runs of the tree stage on r18's placement),
+# so the repair after the tree, and every stage after it, differed between
+# runs.
 set rx_inputs [get_ports {rx_valid rx_data[*]}]
-set rx_pin_edge [list -clock rx_clk -reference_pin [get_ports rx_clk]]
+if {[info exists ::env(SANETSCH_FLOW_SCAN)]} {
+  set rx_pin_edge [list -clock rx_clk]
+} else {
+  set rx_pin_edge [list -clock rx_clk -reference_pin [get_ports rx_clk]]
+}
 set_input_delay {*}$rx_pin_edge -max 4.5 $rx_inputs
 set_input_delay {*}$rx_pin_edge -min 1.0 $rx_inputs
 
@@ -55,7 +71,11 @@ set_output_delay -clock pix_clk -max 4.0 $pix_outputs
 set_output_delay -clock pix_clk -min -1.0 $pix_outputs
 
 # Budget the other ports against the clock edge at its pin, as the pads take it
-set core_outside [list -clock core_clk -reference_pin [get_ports core_clk]]
+if {[info exists ::env(SANETSCH_FLOW_SCAN)]} {
+  set core_outside [list -clock core_clk]
+} else {
+  set core_outside [list -clock core_clk -reference_pin [get_ports core_clk]]
+}
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min [expr {0.10 * $core_period}] [get_ports {scan_in[*]}]
 
@@ -87,20 +107,6 @@ if {[info exists ::env(SANETSCH_FLOW_SCAN)]} {
 if {[info exists ::env(SANETSCH_FLOW_SCAN)]} {
   set_max_transition 1.0 [current_design]
   set_max_fanout 8 [current_design]
-}
-
-# In the flow only, time the inputs from their clock port without -reference_pin
-# The flow writes the constraints out after each stage, and the timer drops
-# every path from an input whose delay it reads back with both -add_delay and
-# -reference_pin, so repair never saw the scan_in and receive hold misses of
-# r05-freeze. The reference is the clock's own source port, whose arrival is
-# zero, so the budgets are unchanged.
-if {[info exists ::env(SANETSCH_FLOW_SCAN)]} {
-  set_input_delay -clock rx_clk -max 4.5 $rx_inputs
-  set_input_delay -clock rx_clk -min 1.0 $rx_inputs
-  set_input_delay -clock core_clk -max [expr {0.50 * $core_period}] [get_ports {scan_in[*] scan_en}]
-  set_input_delay -clock core_clk -min [expr {0.10 * $core_period}] [get_ports {scan_in[*]}]
-  set_input_delay -clock core_clk -min 4.0 [get_ports scan_en]
 }
 
 # Release static status outputs

@@ -266,14 +266,25 @@ puts [format "Macro clock balance: %d clock pins, %d leaf nets with %d cells, to
 # Balance the link clock's port registers on the latest of them
 # The receive registers sit near the tree's root in the west, the pixel
 # registers at its far end in the east and north.
-set port_pins {}
+set port_names {}
 foreach path [find_timing_paths -from [get_ports {rx_valid rx_data[*]}] -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  lappend port_pins [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK]
+  lappend port_names [get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK
 }
 foreach path [find_timing_paths -to [get_ports {pix_valid pix_sot pix_data[*]}] -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  lappend port_pins [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path startpoint]]]/CLK]
+  lappend port_names [get_full_name [get_cells -of_objects [get_property $path startpoint]]]/CLK
 }
-set port_pins [lsort -unique [lsearch -all -inline -not -exact $port_pins {}]]
+# Sort by name: a list of pin handles sorts by their memory addresses, which
+# change from run to run, and the order of the leaf nets below sets the
+# names and order of the cells that the balance inserts, so that the repair
+# after it, and every stage after that, differed between runs on identical
+# inputs (r14 and r15, r16 and r17).
+set port_pins {}
+foreach name [lsort -unique $port_names] {
+  set pin [get_pins -quiet $name]
+  if { $pin != {} } {
+    lappend port_pins $pin
+  }
+}
 set latest 0.0
 foreach pin $port_pins {
   set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
