@@ -160,7 +160,7 @@ on the current design; where it does not, the finding is open.
      - In ``shift`` the scan enable is a timed input and the paths between
        the domains are timed on the shared clock, with no crossing exception.
      - sign-off timing of mode ``shift`` (setup and hold at slow and fast)
-     - passes (r16-release: ``shift`` hold +0.064 ns at fast and setup +0.090 ns; the flow puts a delay cell in front of each link-to-core endpoint; r04-route had missed hold in ``shift`` by -0.228 ns on 14 synchronizer inputs)
+     - passes (r19-release: ``shift`` hold +0.065 ns at fast and setup +0.100 ns; the flow puts a delay cell in front of each link-to-core endpoint; r04-route had missed hold in ``shift`` by -0.228 ns on 14 synchronizer inputs)
 
    * - N-1
      - The SRAM read takes 6.4 to 7.0 ns at the slow corner, so any gate between

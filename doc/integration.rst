@@ -9,10 +9,10 @@ The core clock, reset, test and status pins are on the south side. You
 find the function of every port in the Sanetsch-RDD interface specification
 and the position of every bond pad in the Sanetsch-RDD pinout.
 
-Sign-off of the release run r16-release passes every check but one: the
+Sign-off of the release run r19-release passes every check but one: the
 routing check's top-layer item counts the 67 signal bond-pad ports, a fault
 of the sign-off command (Open items at the end). The figures below were
-measured on r16-release where they name it, and on the earlier runs
+measured on r19-release where they name it, and on the earlier runs
 r09-release and r07-release where they name those; the RTL and the layout
 changed after those runs (a per-column copy of the refinement unit's lane
 controls, and a new placement and route), so their figures describe an
@@ -57,8 +57,8 @@ TopMetal2 (horizontal, 5.0 um), both at a 75.6 um pitch, Metal1 rails on the
 rows and Metal5 straps over the SRAMs.
 
 Static IR drop at the power of the bench's workload (see Power), with the
-pads' own current left out, is 0.33% (3.96 mV) on VDD and 0.25% (3.02 mV) on
-VSS, against a limit of 1.6% (r16-release). The limit holds the specification's
+pads' own current left out, is 0.33% (3.95 mV) on VDD and 0.25% (2.99 mV) on
+VSS, against a limit of 1.6% (r19-release). The limit holds the specification's
 2% at 1.25 times that power (Sanetsch-RDD plan, section Power). IOVDD and
 IOVSS were not analysed.
 
@@ -119,24 +119,24 @@ with a 50% duty cycle. Because ``pix_clk`` comes from the falling edge of
 ``rx_clk``, any duty-cycle error on ``rx_clk`` moves ``pix_clk`` against the
 pixel data by the same amount.
 
-.. list-table:: Clock tree figures (r16-release, slow corner)
+.. list-table:: Clock tree figures (r19-release, slow corner)
    :header-rows: 1
 
    * - Figure
      - Value
    * - ``core_clk`` insertion delay from the pad pin to the latest register
        clock pin
-     - 2.773 ns (limit 3.5 ns)
+     - 2.774 ns (limit 3.5 ns)
    * - ``core_clk`` skew over the register clock pins
-     - 0.410 ns (limit 0.6 ns)
+     - 0.417 ns (limit 0.6 ns)
    * - ``core_clk`` insertion delay over the register and SRAM clock pins
-     - 2.209 to 2.773 ns
+     - 2.207 to 2.774 ns
    * - ``core_clk`` skew over the register and SRAM clock pins
-     - 0.564 ns
+     - 0.567 ns
 
 The ``core_clk`` figures were measured by ``scripts/clock_report.tcl`` on the
 final database with sign-off's slow extraction. The earliest SRAM clock pin
-(coefficient bank 4) arrives 0.564 ns ahead of the latest register, which
+(coefficient bank 4) arrives 0.567 ns ahead of the latest register, which
 is the refine unit's ``g_fill[0].word[25]``. The SRAM clock pins are set 0.2 ns
 before the registers' mean on purpose, because that moves slack from the
 memories' read paths to their write paths.
@@ -268,7 +268,7 @@ rate is not covered by the constraints.
    * - ``scan_out[1:0]``
      - valid from 20 ns after the edge until the next rising edge
 
-.. list-table:: Scan chains (r16-release)
+.. list-table:: Scan chains (r19-release)
    :header-rows: 1
 
    * - Chain
@@ -345,7 +345,7 @@ failing memory.
 Power
 -----
 
-Sign-off puts the power at the bench's workload at 66.8 mW (r16-release). The
+Sign-off puts the power at the bench's workload at 66.8 mW (r19-release). The
 workload is the bench's sustained run, with refinement and transform
 alongside lossless decode, the payload streaming and the pixel port busy. It
 stays below the peak workload of the specification, so the figure stands for
@@ -354,13 +354,13 @@ is for the typical corner (1.20 V, 25 C) in func mode, with activity from a
 zero-delay simulation between 6.6 us and 147.5 us of the run, so glitch power
 is left out.
 
-.. list-table:: Power at the workload (r16-release)
+.. list-table:: Power at the workload (r19-release)
    :header-rows: 1
 
    * - Part
      - Power
    * - clock network
-     - 15.0 mW
+     - 14.9 mW
    * - flip-flops
      - 7.5 mW
    * - combinational logic
@@ -377,7 +377,7 @@ is left out.
 Open items
 ----------
 
-This item fails sign-off on run r16-release and stands as an entry in the
+This item fails sign-off on run r19-release and stands as an entry in the
 sign-off configuration's pending list.
 
 .. list-table::
@@ -388,7 +388,7 @@ sign-off configuration's pending list.
      - Cause and what it means for you
    * - routing layers (``routing:top_layer``)
      - exactly 67 nets above Metal5, each the port of a signal bond pad
-       (r16-release)
+       (r19-release)
      - A fault of the sign-off command. Each of the 67 is a 70 x 70 um pin on
        TopMetal2 where the kit's pad cell takes the bond wire, and the
        command's own list names them at the bond-pad centres. Its routing
@@ -399,4 +399,4 @@ sign-off configuration's pending list.
        in place of this item.
 
 Setup at the slow corner, slew and capacitance, which r09-release missed
-(-0.198 ns on the decoder loop, six SRAM pins), pass in r16-release.
+(-0.198 ns on the decoder loop, six SRAM pins), pass in r19-release.

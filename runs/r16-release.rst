@@ -133,3 +133,10 @@ on r14's own tree, passed. Its own checks would also have failed the
 utilization limit (per-lane copies, 54.1%). A rebuild of r16-release from a
 clean checkout therefore need not give the same database or the same
 verdict; its sign-off margins (setup +0.090 ns, hold +0.064 ns) are small.
+
+A rebuild did give another verdict: r18 rebuilt these inputs from a clean
+checkout and failed the electrical check on two SRAM address pins and one
+SRAM output (``runs/r18-repeat.rst``). That record traces the cause, the
+timer keeping or dropping the scan_in and scan_en paths from run to run in
+the tree stage, and the fix in commit 39b9694, after which the flow repeats
+exactly (r19-release and r19b, ``runs/r19-release.rst``).

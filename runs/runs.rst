@@ -285,3 +285,30 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - clean (1,069 pad-cell markers not counted)
      - 1,721 x 1,720
+   * - r18-repeat
+     - f78a81f (release 2.0's flow inputs)
+     - clean checkout on a new machine, 5 threads, routed, GDS; sign-off of timing, electrical, clock, antenna and parasitics: electrical fails (2 slew pins, 1 capacitance pin)
+     - +0.190 / met (+0.089 shift, fast)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
+   * - r19-release
+     - ac90573 (files of 39b9694); own checks from 5a183d1
+     - clean checkout, 5 threads, flow budgets without -reference_pin, routed, GDS; full sign-off: SIGNOFF OPEN, routing top_layer (tool row) only
+     - +0.208 / met (+0.100 shift, fast)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - clean (1,069 pad-cell markers not counted)
+     - 1,721 x 1,720
+   * - r19b
+     - ac90573
+     - second clean checkout beside r19, 5 threads, routed, GDS; every stage's database the same as r19's; sign-off of timing, electrical, clock, antenna and parasitics: pass
+     - +0.208 / met (+0.100 shift, fast)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720

@@ -7,17 +7,17 @@ sanetsch,bench_workload_pixel_pct,73.2
 sanetsch,bench_workload_refine_pct,65.4
 sanetsch,bench_workload_to_ns,147503
 sanetsch,bench_workload_transform_pct,57.7
-sanetsch,cell_area_um2,712460
+sanetsch,cell_area_um2,712417
 sanetsch,core_area_um2,2.96043e+06
 sanetsch,die_area_um2,6.0123e+06
-sanetsch,excepted_endpoints,10628
+sanetsch,excepted_endpoints,10652
 sanetsch,exceptions,18
-sanetsch,hold_slack_ns,0.06438
+sanetsch,hold_slack_ns,0.065439
 sanetsch,max_delays_ns,8.47
 sanetsch,multicycles,3
 sanetsch,period_ns,8.47
-sanetsch,power_mw,66.8319
-sanetsch,setup_slack_ns,0.089935
+sanetsch,power_mw,66.811
+sanetsch,setup_slack_ns,0.099887
 sanetsch,synth_cells,29036
-sanetsch,timed_endpoints,55982
-sanetsch,wire_length_um,2.601e+06
+sanetsch,timed_endpoints,55994
+sanetsch,wire_length_um,2.60083e+06
