@@ -4,11 +4,11 @@ r19-release: release 2.1, a flow that repeats exactly
 What ran
 --------
 
-- Flow: ``make finish NUM_CORES=5`` in a clean clone of commit ac90573,
-  whose files are those of commit 39b9694 (the same tree; only the commit
-  message was reworded). Synthesis to GDS took 112 minutes (13:19 to
-  15:11), with r19b and the tree-stage runs of ``runs/r18-repeat.rst``
-  sharing the machine's 15 cores.
+- Flow: ``make finish NUM_CORES=5`` in a clean clone of commit 39b9694's
+  files: the clone was made before that commit's message was reworded, so
+  its commit has another hash but the same tree. Synthesis to GDS took
+  112 minutes (13:19 to 15:11), with r19b and the tree-stage runs of
+  ``runs/r18-repeat.rst`` sharing the machine's 15 cores.
 - r19b: the same command in a second clean clone of the same commit, at
   the same time.
 - Sign-off: ``signoff run signoff/sanetsch.toml --record -j 12`` in r19's
@@ -20,7 +20,7 @@ What ran
   while the simulations went on), and the other six own checks passed.
   Commit 5a183d1 reads such a run as starting; the own checks then ran
   again on the same results from that commit, whose files differ from
-  ac90573 only in ``scripts/mbist_sim``.
+  39b9694 only in ``scripts/mbist_sim``.
 - The quick sign-off (``--only slack,electrical,clocks,antenna,parasitics
   -j 3``) on r19b's results.
 

@@ -295,7 +295,7 @@ A dash means the run did not reach the stage that gives the figure.
      - 0 router markers
      - 1,721 x 1,720
    * - r19-release
-     - ac90573 (files of 39b9694); own checks from 5a183d1
+     - 39b9694 (its files); own checks from 5a183d1
      - clean checkout, 5 threads, flow budgets without -reference_pin, routed, GDS; full sign-off: SIGNOFF OPEN, routing top_layer (tool row) only
      - +0.208 / met (+0.100 shift, fast)
      - 0
@@ -304,7 +304,7 @@ A dash means the run did not reach the stage that gives the figure.
      - clean (1,069 pad-cell markers not counted)
      - 1,721 x 1,720
    * - r19b
-     - ac90573
+     - 39b9694 (its files)
      - second clean checkout beside r19, 5 threads, routed, GDS; every stage's database the same as r19's; sign-off of timing, electrical, clock, antenna and parasitics: pass
      - +0.208 / met (+0.100 shift, fast)
      - 0

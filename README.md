@@ -15,7 +15,8 @@ sign-off reports as its reason, is listed there.
 
 Release 2.1 is run r19-release (`runs/r19-release.rst`). The chip was
 rebuilt by `make finish` (5 threads, the flow's default) from a clean
-checkout of commit ac90573, whose files are those of commit 39b9694, and
+checkout of commit 39b9694's files (cloned before that commit's message
+was reworded, so under another hash), and
 signed off there with `signoff run --record` and the hand-off views; the
 own checks ran on the same results from commit 5a183d1, which changes only
 the self-test simulation's progress report. The verdict is **SIGNOFF
