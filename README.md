@@ -91,7 +91,15 @@ another run; `runs/signoff.csv` holds its recorded figures.
   electrical passed but setup missed by 0.073 ns), rows closer to the
   macros' pinless edges (`SANETSCH_MACRO_MARGIN`: hold, clock-pin and SRAM
   pin misses), smaller clock tree buffers (`SANETSCH_CTS_BUFFERS`: higher
-  insertion and skew).
+  insertion and skew). Each of these trials ran before the flow repeated,
+  so each result is one draw of a flow that varied from run to run.
+- The flow leaves the pixel outputs out of its timing repair
+  (`flow/post_cts.tcl`): with the slow and fast corners in one session, its
+  view of the forwarded pix_clk mixes their latencies and shows misses of
+  about 2.5 ns that neither corner has alone. The pixel clock branch's
+  delay cells set the window, and sign-off times the outputs one corner at
+  a time (worst +0.100 ns, shift, fast, r19-release). The flow's view of
+  that clock was not corrected.
 - The routed repair stage (`make eco`, `flow/eco.tcl`) is not part of
   `make signoff`; its last trial (r14-fence, slew and capacitance repair
   only) moved a new buffer 310 um in legalisation and lost setup, and was
