@@ -12,7 +12,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sanetsch/base
 SIGNOFF_CONFIG := signoff/sanetsch.toml
 
-.PHONY: ci test cases model check-model views own-checks handoff synth floorplan global-place place cts route finish gds eco signoff clean
+.PHONY: ci test cases model check-model views own-checks handoff synth floorplan global-place place cts route finish gds eco start signoff clean
 
 # Run what CI runs
 ci: test
@@ -93,6 +93,11 @@ gds: finish
 # (runs/r09-release.rst), and sign-off judges base.
 eco: finish
 	bash flow/eco.sh base eco $(NUM_CORES)
+
+# Rebuild release 2.1's final database from its commit (39b9694's files) in
+# build/release-2.1 at five threads, and stop unless its sha1 is r19-release's
+start:
+	bash scripts/start_db.sh
 
 # Run the own checks on the final database
 own-checks:
