@@ -17,10 +17,12 @@ module config_regs (
   localparam logic [7:0] FrameWidthAddress = 8'h01;
   localparam logic [7:0] FbBaseAddress = 8'h02;
   localparam logic [7:0] CacheLog2Address = 8'h03;
+  localparam logic [7:0] StatusClearAddress = 8'h04;
 
   logic write_width;
   logic write_base;
   logic write_cache;
+  logic write_clear;
   logic bad_write;
   logic width_clk;
   logic base_clk;
@@ -29,7 +31,8 @@ module config_regs (
   assign write_width = cfg_write && (cfg_address == FrameWidthAddress);
   assign write_base = cfg_write && (cfg_address == FbBaseAddress);
   assign write_cache = cfg_write && (cfg_address == CacheLog2Address) && (cfg_value[2:0] <= 3'd4);
-  assign bad_write = cfg_write && !write_width && !write_base && !write_cache;
+  assign write_clear = cfg_write && (cfg_address == StatusClearAddress);
+  assign bad_write = cfg_write && !write_width && !write_base && !write_cache && !write_clear;
 
   // Write the frame width
   clock_gate u_width_gate (
@@ -72,12 +75,15 @@ module config_regs (
     end
   end
 
-  // Hold any error until reset
+  // Hold any error until reset or a status_clear write with value bit 0 at
+  // 1; an error in the same cycle as the clear keeps the flag set
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_error <= 1'b0;
     end else if (bad_write || packet_error) begin
       status_error <= 1'b1;
+    end else if (write_clear && cfg_value[0]) begin
+      status_error <= 1'b0;
     end
   end
 
