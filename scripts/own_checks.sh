@@ -4,7 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-# the final database of the flow variant (base, or eco after the routed repair), or the one given
+# the final database of the flow variant (base; eco after the routed repair;
+# metal, release 2.2, after the metal-only ECO), or the one given
 results=build/flow/results/ihp-sg13g2/sanetsch/${VARIANT:-base}
 final=${1:-$results/6_final.odb}
 passed=0
@@ -27,7 +28,7 @@ check() {
 check "utilization" env FINAL_DB=$final SCAN_DB=${SCAN_DB:-build/flow/results/ihp-sg13g2/sanetsch/base/2_1_floorplan.odb} openroad -exit -no_splash scripts/utilization.tcl
 # Judge the clock on sign-off's slow extraction where it belongs to this database
 clock_env=(CTS_DB=$final)
-spef=build/signoff/sanetsch/parasitics/slow_1p08V_125C.spef
+spef=build/signoff/${SIGNOFF_NAME:-sanetsch}/parasitics/slow_1p08V_125C.spef
 if [ $# -eq 0 ] && [ -s "$spef" ]; then
   clock_env+=(SPEF=$spef)
 fi

@@ -1,0 +1,92 @@
+# Metal-only ECO: route the changed nets around everything else
+
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+out = os.environ["ECO_OUT"]
+threads = os.environ.get("ECO_THREADS", "5")
+flow = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2"
+pdk_sram = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+lefs = [
+    flow + "/lef/sg13g2_tech.lef",
+    flow + "/lef/sg13g2_stdcell.lef",
+    flow + "/lef/sg13g2_io.lef",
+    flow + "/lef/bondpad_70x70.lef",
+    pdk_sram + "/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
+    pdk_sram + "/RM_IHPSG13_2P_512x32_c2_bm_bist.lef",
+    flow + "/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef",
+]
+
+# Read the patched layout from its DEF, since nets can't be made special in a database read whole
+tech = Tech()
+for lef in lefs:
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(out + "/eco_patched.def")
+block = design.getBlock()
+changed = set(open(out + "/changed_nets.txt").read().split())
+print(f"ECO route: {len(changed)} changed nets", flush=True)
+
+# Hold every other net's wires as special wires, so that the router sees them only as shapes
+held = 0
+for net in block.getNets():
+    name = net.getName()
+    if name in changed:
+        if net.isSpecial():
+            sys.exit(f"ECO ROUTE FAIL: changed net {name} is special")
+        continue
+    if net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        swire = odb.dbSWire_create(net, "ROUTED")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        while paths.getNextPath(path):
+            step = odb.dbWirePathShape()
+            while paths.getNextShape(step):
+                shape = step.shape
+                if shape.isVia():
+                    x, y = shape.getViaXY()
+                    via = shape.getTechVia()
+                    if via is None:
+                        via = shape.getVia()
+                    odb.dbSBox_create(swire, via, x, y, "NONE")
+                else:
+                    box = shape.getBox()
+                    odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+        odb.dbWire.destroy(wire)
+    net.setSpecial()
+    held += 1
+print(f"ECO route: {held} nets held as special wires", flush=True)
+
+# Route the changed nets on the flow's layers
+design.evalTclString(f"set_thread_count {threads}")
+design.evalTclString("""
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal Metal2-Metal5
+""")
+design.evalTclString(f"global_route -congestion_report_file {out}/eco_congestion.rpt -verbose")
+design.evalTclString(f"detailed_route -output_drc {out}/eco_route_drc.rpt  -verbose 1")
+design.evalTclString(f"check_antennas -report_file {out}/eco_antennas.rpt")
+
+# Stop on a changed net left unrouted or a router marker
+unrouted = [name for name in sorted(changed) if block.findNet(name).getWire() is None]
+if unrouted:
+    sys.exit(f"ECO ROUTE FAIL: unrouted nets {unrouted}")
+if not os.path.exists(out + "/eco_route_drc.rpt"):
+    sys.exit("ECO ROUTE FAIL: the router wrote no marker report")
+markers = sum(1 for line in open(out + "/eco_route_drc.rpt") if line.startswith("violation type"))
+print(f"ECO route: {markers} router markers", flush=True)
+if markers:
+    sys.exit("ECO ROUTE FAIL: router markers left")
+
+odb.write_db(block.getDataBase(), out + "/eco_routed.odb")
+print("ECO route: wrote eco_routed.odb", flush=True)
