@@ -12,7 +12,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sanetsch/base
 SIGNOFF_CONFIG := signoff/sanetsch.toml
 
-.PHONY: ci test cases model check-model views own-checks handoff synth floorplan global-place place cts route finish gds eco start signoff clean
+.PHONY: ci test cases model check-model views own-checks handoff synth floorplan global-place place cts route finish gds eco start metal-eco mask-change signoff clean
 
 # Run what CI runs
 ci: test
@@ -99,6 +99,14 @@ eco: finish
 start:
 	bash scripts/start_db.sh
 
+# List the masks that the ECO's merged GDS changes against release 2.1's,
+# and stop on any front-end layer
+mask-change: OLD ?= $(BUILD)/release-2.1/build/flow/results/ihp-sg13g2/sanetsch/base/6_final.gds
+mask-change: NEW ?= $(BUILD)/flow/results/ihp-sg13g2/sanetsch/metal/6_final.gds
+mask-change: OUT ?= $(BUILD)/metal_eco/mask_change.rst
+mask-change:
+	$${PYTHON_EXE:-python3} scripts/mask_change.py $(OLD) $(NEW) $(OUT)
+
 # Run the own checks on the final database
 own-checks:
 	bash scripts/own_checks.sh
@@ -107,10 +115,24 @@ own-checks:
 handoff: views
 	bash scripts/handoff.sh
 
-# Rebuild the chip from a clean checkout, sign it off, run the own checks and
-# write the hand-off views
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; bash scripts/own_checks.sh || status=1 ; bash scripts/handoff.sh || status=1 ; exit $$status
+# Make the status clear change in metal on release 2.1's database: spares
+# wired by flow/status_clear.tcl, only the changed nets routed, then the
+# final database, extraction and merged GDS as the variant metal
+metal-eco: views
+	bash flow/metal_eco.sh $(NUM_CORES)
+
+# Release 2.2 from a clean checkout: release 2.1's database, the changed
+# RTL's synthesis for equivalence, the metal ECO, its sign-off, the own
+# checks, the spare report before and after, the hand-off views and the
+# mask-change report
+START := build/release-2.1/build/flow/results/ihp-sg13g2/sanetsch/base
+signoff: start synth metal-eco
+	signoff run signoff/sanetsch_eco.toml ; status=$$? ; \
+	VARIANT=metal SIGNOFF_NAME=sanetsch_eco SCAN_DB=$(START)/2_1_floorplan.odb bash scripts/own_checks.sh || status=1 ; \
+	echo "=== spares before the ECO (release 2.1)" ; FINAL_DB=$(START)/6_final.odb openroad -exit -no_splash scripts/spare_report.tcl || status=1 ; \
+	HANDOFF_SPEF_DIR=build/signoff/sanetsch_eco/parasitics bash scripts/handoff.sh metal || status=1 ; \
+	$(MAKE) --no-print-directory mask-change || status=1 ; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_WORK) $(BUILD)/signoff
