@@ -69,6 +69,7 @@
       "+test=refinement",
       "+test=config_order",
       "+test=errors",
+      "+test=status_clear",
       "+test=flowcontrol",
       "+test=reset_core",
       "+test=reset_core +reset_word=750",

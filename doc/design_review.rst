@@ -5,8 +5,10 @@ The plan was reviewed against the requirements alone, before any design work,
 by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review of the plan added cases
-R2-1 to R2-4. Each row gives the failing case, its severity, the fix, and the
-test or run that covers it. Findings 1 to 9 and R2-1 to R2-4 are serious.
+R2-1 to R2-4. Rows S-1 to S-4 are the cases of the ``status_clear`` register
+(configuration address 0x04) where a clear meets an error. Each row gives the
+failing case, its severity, the fix, and the test or run that covers it.
+Findings 1 to 9, R2-1 to R2-4 and S-1 to S-3 are serious.
 
 The status column says whether the covering test or run exists and passes
 on the current design; where it does not, the finding is open.
@@ -194,3 +196,51 @@ on the current design; where it does not, the finding is open.
        are a small cost. Listed as a known weakness.
      - none
      - open
+
+   * - S-1
+     - An error (a refused write or a dropped packet) and a ``status_clear``
+       write in the same core cycle. If the clear won, the error would be
+       lost and the host would never see it.
+     - serious
+     - A set wins, so the flag stays set. The ports can't produce the case,
+       because the parser never gives an error and a register write in one
+       core cycle.
+     - unit testbench ``tests/config_regs_tb.sv`` (``scripts/config_regs_sim``),
+       every address class from both levels of the flag and 20,000 random
+       cycles
+     - passes (240 cycles with both, the flag set after each)
+
+   * - S-2
+     - A refused write before and after a clear in one configuration packet.
+       Applied out of order, the flag ends clear after an error.
+     - serious
+     - Writes apply in link order, one per core cycle at most, so the flag
+       ends set if the refused write follows the clear and clear if it
+       precedes it.
+     - bench run ``status_clear`` (both orders, each change checked at the pin
+       and the level at points)
+     - passes
+
+   * - S-3
+     - A clear during a dropped packet's discard. A clear taken from inside
+       the dropped packet, or applied before the drop's error, would hide the
+       drop.
+     - serious
+     - A dropped packet's writes are never applied, and a clear behind it
+       applies only after the discard has ended, while the flag is set at the
+       dropped header.
+     - bench run ``status_clear`` (a clear in an odd-length configuration
+       packet, a configuration packet with a clear inside an unknown type,
+       and a clear sent before the parser reaches a 121-word dropped packet)
+     - passes
+
+   * - S-4
+     - A clear or a write of 0 to ``status_clear`` taken as a refused write,
+       as address 0x04 was before, or a write of 0 taken as a clear.
+     - minor
+     - A write to 0x04 is never refused. Bit 0 at 1 clears the flag and 0
+       changes nothing, with the other value bits ignored.
+     - bench runs ``status_clear`` (a clear and a write of 0 with the flag
+       low, writes of 0 with the flag set) and ``errors`` (a write of 0 among
+       refused writes)
+     - passes

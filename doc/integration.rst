@@ -187,6 +187,22 @@ is lost and must be sent again from its header, and every tile in flight is
 dropped. The interface specification gives the outcome at each port
 (Sanetsch-RDD interface, section Resets).
 
+Clearing status_error
+---------------------
+
+``status_error`` is set when the chip drops a packet or refuses a
+configuration write, and it stays set. To clear it, software sends one
+configuration packet with a write of 1 to ``status_clear`` (address 0x04).
+That packet is four link words, 0x0000, 0x1004, 0x0001 and 0x0400, and it may
+also carry other writes. Nothing is reset, so the configuration registers keep
+their values and the tiles in flight go on to the pixel port.
+
+The clear takes effect when the parser reaches the packet, after every packet
+ahead of it on the link. Read the pin again only after a tile sent behind the
+clear has left the pixel port. An error in a later packet sets the flag again,
+and a clear inside a packet that is dropped is not applied (Sanetsch-RDD
+interface, section Clearing status_error).
+
 Receive port and flow control
 -----------------------------
 

@@ -105,7 +105,8 @@ Sanetsch-RDD pinout. The die also has the supply ports ``VDD``, ``VSS``,
      - 1
      - south
      - static
-     - Sticky flag, set by any packet error.
+     - Sticky flag, set by any packet error and cleared by a
+       ``status_clear`` write.
      - 0 after either reset
    * - ``rx_clk``
      - in
@@ -194,7 +195,8 @@ they change. No other register can be read from outside the chip.
    * - ``status_error``
      - a packet is dropped (section Packet errors), or a configuration write
        is refused (section Configuration packet)
-     - either reset pin
+     - either reset pin, or a ``status_clear`` write with value bit 0 at 1
+       (section Clearing status_error)
      - 0
    * - ``mbist_done``
      - the self-test has tested every port
@@ -266,10 +268,17 @@ register, with the register address in bits 31:24 and the value in bits 23:0.
      - 2:0
      - 4
      - Color cache size of lossless tiles, 2 to the power of the value. 0 to 4 are valid.
+   * - 0x04
+     - ``status_clear``
+     - 0
+     - none
+     - Bit 0 at 1 clears ``status_error``, and 0 changes nothing (section
+       Clearing status_error). Nothing is stored.
 
 A write to any other address, or a ``cache_log2`` value whose bits 2:0 are
 above 4, changes no register and sets ``status_error``. Unused value bits are
-ignored, and the other writes of the same packet still apply.
+ignored, and the other writes of the same packet still apply. The writes of a
+packet take effect in link order, at most one per core cycle.
 
 A tile takes the configuration in force when the header of its last packet is
 parsed. A configuration packet therefore applies to every tile whose last
@@ -373,7 +382,49 @@ refinement header bits 3:0, position word bits 31:16) are ignored. When a
 packet breaks several rules, the outcome is the same. The flag is set and the
 packet dropped.
 
-``status_error`` stays set until either reset.
+``status_error`` stays set until either reset, or until a ``status_clear``
+write clears it.
+
+Clearing status_error
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration write to ``status_clear`` (address 0x04) with value bit 0 at 1
+clears ``status_error`` without a reset, so the configuration registers and
+the tiles in flight are kept. The write is never refused, does not set the
+flag and changes no other register. A write with bit 0 at 0 changes nothing,
+whatever the level of the flag.
+
+The parser takes one packet at a time in link order. It decodes a header and
+reads a configuration word in different core cycles, and both the drop of a
+packet and a register write reach ``config_regs`` one core cycle later, so an
+error and a ``status_clear`` write never reach the flag in the same core cycle
+from the ports. Where they meet, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - an error and a clear in the same core cycle
+     - The flag stays set, because a set wins. This can't happen from the
+       ports and is tested on ``config_regs`` alone, by the unit testbench
+       ``tests/config_regs_tb.sv`` (``scripts/config_regs_sim``).
+   * - a refused write and a clear in one configuration packet
+     - The writes apply in link order. The flag ends set if the refused write
+       follows the clear and clear if it precedes it, and the pin shows the
+       level between them for at least one core cycle.
+   * - a clear inside a packet that is dropped
+     - Not applied, as none of a dropped packet's writes are. The flag is set
+       at the dropped packet's header.
+   * - a clear in the configuration packet behind a dropped packet
+     - The flag is set when the dropped header is decoded, before any of the
+       packet's words are discarded. The clear applies only after the last
+       discarded word, also when it is already in the payload FIFO while the
+       discard runs, so the flag ends clear. It is high for at least three
+       core cycles plus one for each 32-bit word after the dropped header.
+   * - a clear with the flag already low
+     - Nothing changes.
 
 Tile ordering
 -------------
@@ -698,6 +749,10 @@ Requests that meet
    * - configuration register
      - a configuration write and a tile header in flight
      - The order on the link decides (section Configuration packet).
+   * - ``status_error``
+     - an error and a ``status_clear`` write
+     - The order on the link decides, and an error wins in one core cycle
+       (section Clearing status_error).
    * - memory port
      - the self-test and a functional access
      - The self-test takes the port under test. A functional access to that

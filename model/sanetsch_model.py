@@ -9,6 +9,11 @@ REFINEMENT = 3
 
 SOT = 1 << 32
 
+FRAME_WIDTH = 0x01
+FB_BASE = 0x02
+CACHE_LOG2 = 0x03
+STATUS_CLEAR = 0x04
+
 
 def sign_extend(value, bits):
     value &= (1 << bits) - 1
@@ -28,7 +33,9 @@ class Chip:
     """Takes link words and gives pixel port beats, without timing.
 
     Every wait in the chip ends without changing an outcome, so the beats and
-    status_error depend only on the link words.
+    status_error depend only on the link words. Each change of status_error is
+    kept in flag_changes as (link word that causes it, new level, arrival
+    number of the next tile), since the parser handles packets in link order.
     """
 
     def __init__(self):
@@ -46,6 +53,7 @@ class Chip:
         self.arrivals = 0
         self.beats = []
         self.events = []
+        self.flag_changes = []
 
     def receive(self, link_words):
         for link_word in link_words:
@@ -65,14 +73,16 @@ class Chip:
             occupied = max(1, (length + 1) // 2)
             if len(self.words) - self.parsed < occupied:
                 return
-            packet = self.words[self.parsed:self.parsed + occupied]
+            start = self.parsed
+            packet = self.words[start:start + occupied]
             self.parsed += occupied
 
+            # A dropped packet sets the flag at its header, and none of its writes apply
             error = self.check(packet_type, length, head & 0xFFFF)
             if error:
-                self.error(error, head)
+                self.error(error, head, start)
             elif packet_type == CONFIG:
-                self.configure(packet[1:])
+                self.configure(packet[1:], start + 1)
             elif packet_type == LOSSLESS:
                 self.lossless(packet)
             else:
@@ -100,22 +110,31 @@ class Chip:
                 return "no tile in slot"
         return None
 
-    def error(self, reason, word):
-        self.status_error = True
+    def set_flag(self, level, index):
+        """Drive status_error from the 32-bit word at index, which ends at link word 2 x index + 1."""
+        if self.status_error != level:
+            self.status_error = level
+            self.flag_changes.append((2 * index + 1, int(level), self.arrivals))
+
+    def error(self, reason, word, index):
+        self.set_flag(True, index)
         self.events.append(("error", reason, word))
 
-    def configure(self, payload):
-        for word in payload:
+    def configure(self, payload, index):
+        for offset, word in enumerate(payload):
             address = word >> 24
             value = word & 0xFFFFFF
-            if address == 0x01:
+            if address == FRAME_WIDTH:
                 self.frame_width = value & 0xFF
-            elif address == 0x02:
+            elif address == FB_BASE:
                 self.fb_base = value
-            elif address == 0x03 and (value & 7) <= 4:
+            elif address == CACHE_LOG2 and (value & 7) <= 4:
                 self.cache_log2 = value & 7
+            elif address == STATUS_CLEAR:
+                if value & 1:
+                    self.set_flag(False, index + offset)
             else:
-                self.error("configuration write", word)
+                self.error("configuration write", word, index + offset)
                 continue
             self.events.append(("config", address, value))
 

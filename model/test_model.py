@@ -13,7 +13,7 @@ import tiles
 from lossless_code import LPS, BinDecoder, BinEncoder, decode_tile, encode_tile
 from picture import (coefficients_to_pixels, forward_lifting, inverse_lifting,
                      pixels_to_coefficients, ycocg_to_rgb)
-from sanetsch_model import SOT, Chip, link_bits, run
+from sanetsch_model import CACHE_LOG2, FB_BASE, FRAME_WIDTH, SOT, STATUS_CLEAR, Chip, link_bits, run
 
 
 def bits_of(value, count):
@@ -254,6 +254,75 @@ class ErrorRules(unittest.TestCase):
         self.assertFalse(chip.status_error)
 
 
+class StatusClear(unittest.TestCase):
+    def levels(self, chip):
+        return [level for _, level, _ in chip.flag_changes]
+
+    def test_clear_after_refused_write(self):
+        # Link words 2 and 3 hold the refused write, 6 and 7 the clear
+        chip = Chip().receive(host.config_packet([(0x05, 0)]) + host.config_packet([(STATUS_CLEAR, 1)]))
+        self.assertFalse(chip.status_error)
+        self.assertEqual(chip.flag_changes, [(3, 1, 0), (7, 0, 0)])
+
+    def test_clear_with_flag_low(self):
+        chip = Chip().receive(host.config_packet([(STATUS_CLEAR, 1), (STATUS_CLEAR, 0xFFFFFF)]))
+        self.assertFalse(chip.status_error)
+        self.assertEqual(chip.flag_changes, [])
+
+    def test_write_of_zero(self):
+        chip = Chip().receive(host.config_packet([(STATUS_CLEAR, 0)]))
+        self.assertEqual((chip.status_error, chip.flag_changes), (False, []))
+        chip.receive(host.config_packet([(0x05, 0), (STATUS_CLEAR, 0), (STATUS_CLEAR, 0xFFFFFE)]))
+        self.assertTrue(chip.status_error)
+        self.assertEqual(self.levels(chip), [1])
+        chip.receive(host.config_packet([(STATUS_CLEAR, 0xABCDE1)]))
+        self.assertEqual(self.levels(chip), [1, 0])
+
+    def test_link_order_in_one_packet(self):
+        chip = Chip().receive(host.config_packet([(0x00, 0), (STATUS_CLEAR, 1), (CACHE_LOG2, 5)]))
+        self.assertTrue(chip.status_error)
+        self.assertEqual(chip.flag_changes, [(3, 1, 0), (5, 0, 0), (7, 1, 0)])
+        chip.receive(host.config_packet([(STATUS_CLEAR, 1)]) + host.config_packet([(0x80, 0), (STATUS_CLEAR, 1)]))
+        self.assertFalse(chip.status_error)
+        self.assertEqual(self.levels(chip), [1, 0, 1, 0, 1, 0])
+
+    def test_clear_keeps_registers(self):
+        chip = Chip().receive(host.config_packet([(FRAME_WIDTH, 7), (FB_BASE, 0x1200), (CACHE_LOG2, 2), (0x05, 0)]))
+        chip.receive(host.config_packet([(STATUS_CLEAR, 0xFFFFFF)]))
+        self.assertFalse(chip.status_error)
+        self.assertEqual((chip.frame_width, chip.fb_base, chip.cache_log2), (7, 0x1200, 2))
+
+    def test_clear_in_dropped_packet(self):
+        # An odd length drops the whole packet, its clear included
+        clear = host.split((STATUS_CLEAR << 24) | 1)
+        chip = Chip().receive(host.header(1, 5) + clear + [0, 0])
+        self.assertTrue(chip.status_error)
+        self.assertEqual(chip.flag_changes, [(1, 1, 0)])
+        chip.receive(host.header(0, 6) + host.config_packet([(STATUS_CLEAR, 1)]))
+        self.assertTrue(chip.status_error)
+        self.assertEqual(len(chip.flag_changes), 1)
+
+    def test_clear_behind_dropped_packet(self):
+        rng = random.Random(23)
+        dropped = host.header(2, 7) + host.position(0, 0) + [0x1234] * 4
+        stream = dropped + host.config_packet([(STATUS_CLEAR, 1)]) + small_picture(rng)
+        chip = Chip().receive(stream)
+        self.assertFalse(chip.status_error)
+        self.assertEqual(chip.flag_changes, [(1, 1, 0), (11, 0, 0)])
+        self.assertEqual(len(chip.beats), 257)
+
+    def test_next_tile_of_a_change(self):
+        rng = random.Random(24)
+        stream = small_picture(rng) + host.config_packet([(0x05, 0)]) + small_picture(rng, 1, 0, 1)
+        chip = Chip().receive(stream)
+        self.assertEqual(chip.flag_changes, [(len(stream) - 52 - 1, 1, 1)])
+
+    def test_flag_entries(self):
+        stream = host.config_packet([(0x05, 0)]) + host.config_packet([(STATUS_CLEAR, 1)])
+        self.assertEqual(make_cases.flag_entries(stream, [0, 4, 8]),
+                         [0x80000000, 0x10000003, 0x90000004, 0x00000007, 0x80000008])
+
+
 class Ordering(unittest.TestCase):
     def test_configuration_at_last_header(self):
         rng = random.Random(20)
@@ -300,11 +369,23 @@ class Cases(unittest.TestCase):
     def test_cases_match_model(self):
         for name, maker in make_cases.CASE_MAKERS.items():
             with self.subTest(case=name):
-                link_words = maker()
+                link_words, points = make_cases.case_stream(maker)
                 chip = Chip().receive(link_words)
                 self.assertIsNone(first_difference(self.read_hex(make_cases.CASES / f"{name}.rx.hex"), link_words))
                 self.assertIsNone(first_difference(self.read_hex(make_cases.CASES / f"{name}.pix.hex"), chip.beats))
-                self.assertEqual(self.read_hex(make_cases.CASES / f"{name}.flags.hex"), [int(chip.status_error)])
+                flags = self.read_hex(make_cases.CASES / f"{name}.flags.hex")
+                self.assertEqual(flags, make_cases.flag_entries(link_words, points))
+                last = [entry for entry in flags if not entry >> 31][-1:]
+                self.assertEqual(bool(last and last[0] >> 28 & 1), chip.status_error)
+
+    def test_status_clear_case(self):
+        link_words, points = make_cases.case_stream(make_cases.status_clear)
+        chip = Chip().receive(link_words)
+        levels = [level for _, level, _ in chip.flag_changes]
+        self.assertEqual(levels, [1, 0] * 7)
+        self.assertGreater(len(points), 20)
+        writes = [event[2] & 1 for event in chip.events if event[:2] == ("config", STATUS_CLEAR)]
+        self.assertEqual((writes.count(0), writes.count(1)), (4, 9))
 
 
 if __name__ == "__main__":

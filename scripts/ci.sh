@@ -26,6 +26,9 @@ step() {
 # Check the reference model
 step "reference model" python3 model/test_model.py
 
+# Test the configuration registers alone, where an error and a clear meet
+step "configuration register unit test" scripts/config_regs_sim
+
 # Check the lock, the design files, the bench, its coverage and its mutants
 step "signoff function" signoff run signoff/sanetsch.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 

@@ -15,6 +15,7 @@ module link_host (
   logic [31:0] words [0:Capacity];
   int count = 0;
   int sent = 0;
+  int stop = 0;
   bit sending = 0;
   bit jam = 0;
   bit late = 0;
@@ -59,6 +60,7 @@ module link_host (
     if (words[0] == 0 || words[0] > Capacity)
       fail($sformatf("%s holds no usable word count", file));
     count = words[0];
+    stop = count;
     for (int i = 1; i <= count; i++)
       if (words[i][31:16] != 0)
         fail($sformatf("%s: word %0d is not a 16-bit link word", file, i - 1));
@@ -138,7 +140,7 @@ module link_host (
       valid = 1;
       data = jam_words[0] ? 16'h2ffe : 16'h0000;
       jam_words++;
-    end else if (sending && sent < count) begin
+    end else if (sending && sent < stop) begin
       if (gap > 0)
         gap--;
       else if (!may_send)

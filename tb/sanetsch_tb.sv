@@ -18,6 +18,8 @@ module sanetsch_tb;
   localparam int FurtherPacketCycles = 128;
   localparam int TypeLossless = 2;
   localparam int TypeRefine = 3;
+  localparam int FlagCapacity = 64;
+  localparam realtime PointQuiet = 2000.0;
 
   real period_ns = 8.47;
   string test = "";
@@ -53,7 +55,14 @@ module sanetsch_tb;
   int words_at_first_beat = -1;
   bit error_expected = 0;
   bit error_known = 0;
-  logic [31:0] flags [0:1];
+  logic [31:0] flags [0:FlagCapacity];
+  logic [31:0] changes [1:FlagCapacity];
+  logic [31:0] points [1:FlagCapacity];
+  int change_count = 0;
+  int change_seen = 0;
+  int point_count = 0;
+  int point_seen = 0;
+  realtime change_time = 0.0;
 
   sanetsch dut (
     .core_clk     (core_clk),
@@ -159,21 +168,91 @@ module sanetsch_tb;
     $display("bench: rx_afull fell %0d link cycles after %s", cycles, after);
   endtask
 
+  // Load the expected changes of status_error and the points where the host stops to check it
   task automatic load_flags(input string case_name);
-    flags[0] = 32'hffff_ffff;
-    flags[1] = 32'hffff_ffff;
+    for (int i = 0; i <= FlagCapacity; i++)
+      flags[i] = 32'hffff_ffff;
     $readmemh(file_of(case_name, "flags"), flags);
-    if (flags[0] != 1 || flags[1] == 32'hffff_ffff)
-      fail($sformatf("%s holds no flag word", file_of(case_name, "flags")));
-    error_expected = flags[1][0];
+    if (flags[0] > FlagCapacity || (flags[0] > 0 && flags[flags[0]] == 32'hffff_ffff))
+      fail($sformatf("%s holds no usable entry count", file_of(case_name, "flags")));
+    change_count = 0;
+    point_count = 0;
+    for (int i = 1; i <= flags[0]; i++)
+      if (flags[i][31])
+        points[++point_count] = flags[i];
+      else
+        changes[++change_count] = flags[i];
+    change_seen = 0;
+    point_seen = 0;
+    change_time = $realtime;
+    error_expected = (change_count > 0) ? changes[change_count][28] : 1'b0;
     error_known = 1;
+    $display("bench: %0d changes of status_error expected, ending at %b, and %0d points", change_count, error_expected,
+             point_count);
   endtask
 
-  // Check status_error as it changes
+  // Check each change of status_error against the next expected one, and never before the host has sent its cause
   always @(status_error)
-    if (error_known && core_rst_n && link_rst_n && status_error !== error_expected && (status_error || busy))
-      fail($sformatf("status_error went %b, expected %b (host at link word %0d of %0d, receiver at beat %0d)",
-                     status_error, error_expected, u_host.sent, u_host.count, u_receiver.beats));
+    if (error_known && core_rst_n && link_rst_n) begin
+      if (change_seen == change_count)
+        fail($sformatf("status_error went %b after all %0d expected changes (host at link word %0d of %0d, receiver at beat %0d)",
+                       status_error, change_count, u_host.sent, u_host.count, u_receiver.beats));
+      if (status_error !== changes[change_seen + 1][28])
+        fail($sformatf("status_error went %b, expected change %0d to %b for link word %0d (host at link word %0d)",
+                       status_error, change_seen + 1, changes[change_seen + 1][28], changes[change_seen + 1][15:0],
+                       u_host.sent));
+      if (u_host.sent <= int'(changes[change_seen + 1][15:0]))
+        fail($sformatf("status_error went %b with the host at link word %0d, before link word %0d that causes it",
+                       status_error, u_host.sent, changes[change_seen + 1][15:0]));
+      $display("bench: status_error %b for link word %0d, host at link word %0d, %0d core cycles after the last change",
+               status_error, changes[change_seen + 1][15:0], u_host.sent, core_cycles($realtime - change_time));
+      change_seen++;
+      change_time = $realtime;
+    end
+
+  // Require each change before the header beat of the first tile behind its cause on the link
+  always @(posedge rx_clk)
+    if (error_known && change_seen < change_count && u_receiver.beats > TileBeats * int'(changes[change_seen + 1][27:16]))
+      fail($sformatf("status_error still %b at the header beat of tile %0d, expected %b for link word %0d before it",
+                     status_error, changes[change_seen + 1][27:16], changes[change_seen + 1][28],
+                     changes[change_seen + 1][15:0]));
+
+  // Stop the host at each point until the tiles ahead of it have left and the chip is quiet, then check the level
+  // and the changes seen
+  task automatic check_points();
+    int word;
+    int ahead;
+
+    while (point_seen < point_count) begin
+      word = points[point_seen + 1][15:0];
+      u_host.stop = word;
+      while (u_host.sent < word)
+        @(posedge rx_clk);
+      while (u_receiver.beats < TileBeats * int'(points[point_seen + 1][27:16]))
+        @(posedge rx_clk);
+      #(PointQuiet);
+      ahead = 0;
+      for (int i = 1; i <= change_count; i++)
+        if (int'(changes[i][15:0]) < word)
+          ahead++;
+      if (change_seen != ahead || status_error !== points[point_seen + 1][28])
+        fail($sformatf("status_error %b with %0d changes seen at link word %0d, expected %b after %0d changes",
+                       status_error, change_seen, word, points[point_seen + 1][28], ahead));
+      $display("bench: host stopped at link word %0d, %0d tiles out, status_error %b as expected", word,
+               u_receiver.tiles, status_error);
+      point_seen++;
+    end
+    u_host.stop = u_host.count;
+  endtask
+
+  // Check the level at the end of a stream, with every expected change seen
+  task automatic check_flags(input string case_name);
+    if (change_seen != change_count || point_seen != point_count)
+      fail($sformatf("%0d of %0d changes of status_error and %0d of %0d points seen at the end of %s", change_seen,
+                     change_count, point_seen, point_count, case_name));
+    if (status_error !== error_expected)
+      fail($sformatf("status_error is %b at the end of %s, expected %b", status_error, case_name, error_expected));
+  endtask
 
   // Fail a run that makes no progress
   initial begin
@@ -203,7 +282,11 @@ module sanetsch_tb;
     load_flags(case_name);
     busy = 1;
     started = $realtime;
+    u_host.stop = (point_count > 0) ? int'(points[1][15:0]) : u_host.count;
     u_host.start();
+    fork
+      check_points();
+    join_none
     u_host.finish_sending();
     sending_done = $realtime;
     sending_beats = u_receiver.beats;
@@ -213,8 +296,7 @@ module sanetsch_tb;
       @(posedge rx_clk);
     #(QuietTime);
     busy = 0;
-    if (status_error !== error_expected)
-      fail($sformatf("status_error is %b at the end of %s, expected %b", status_error, case_name, error_expected));
+    check_flags(case_name);
     $display("bench: %s passed, %0d tiles, status_error %b, %0d core cycles", case_name, u_receiver.tiles, status_error,
              core_cycles($realtime - started));
   endtask
@@ -389,8 +471,7 @@ module sanetsch_tb;
       @(posedge rx_clk);
     #(QuietTime);
     busy = 0;
-    if (status_error !== error_expected)
-      fail($sformatf("status_error is %b at the end of reset_post, expected %b", status_error, error_expected));
+    check_flags("reset_post");
     $display("bench: reset_post passed after %s, %0d tiles", pin, u_receiver.tiles);
   endtask
 
