@@ -290,7 +290,11 @@ the gaps between macros.
 
 The arithmetic decoder's one-cycle loop is placed freely, and its cells lie
 on both sides of a bank row, where some of its nets run up to 1.2 mm round
-the row; this is the release's setup miss. Fences in global placement
+the row. This loop missed setup by 0.198 ns in r09-release. Since the
+refinement lanes' controls were copied per bank column (section RTL freeze)
+and slew and capacitance are repaired once more on the global routes, it
+meets setup without fences (+0.208 ns worst core setup at the slow corner in
+r19-release, the layout of releases 2.1 and 2.2). Fences in global placement
 (``flow/fences.tcl``, off unless ``SANETSCH_FENCES=1``) were tried: the
 decoder's registers and the lossless builder's syntax and context
 registers with their fan-in cones (about 143,000 um2) inside 1,131 to
@@ -317,11 +321,12 @@ core, 1,717 um square, was provisional.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of commit b274dd5, the last change to ``rtl/``. The
+The RTL was frozen at commit b274dd5, then the last change to ``rtl/``. The
 misses of the first routed run (r04-route) lie in the constraints, in
 buffering and in long routed nets, and are worked in the flow and in a routed
-repair stage, so its reports called for no further RTL change. From here on the die never grows, and an RTL change needs a reason
-from a report, a review or a failing test.
+repair stage, so its reports called for no further RTL change. From here on
+the die never grows, and an RTL change needs a reason from a report, a
+review, a failing test or a product change.
 
 One such change followed, in two steps. Sign-off's slow-corner timing of
 three routed runs (r10-f3, r12-release and r13) missed setup by 1.0 to
@@ -338,6 +343,16 @@ copies. After each step the bench (15 of 15 items, 304.6 cycles a picture
 tile), coverage, mutants and both Murphi models ran again and pass; design
 review findings 2 and 3, which the refinement pipeline covers, keep their
 status.
+
+A second change is a product change, not a report's: configuration
+register 0x04, ``status_clear``, which clears ``status_error`` with one
+configuration write (Sanetsch-RDD interface, section Configuration packet).
+Before it, a host that saw one dropped packet had to reset the chip, send the
+configuration again and resend its tiles. The change adds no flip-flop, clock
+gate or memory port, only gates in the write decode and the flag's next state,
+so release 2.2 carries it as a metal-only ECO on nine spare cells of release
+2.1's layout (``flow/status_clear.tcl``). The die, the placement and the
+clock tree stay release 2.1's.
 
 The die was sized once from the frozen netlist: 524,957 um2 of cells with
 every flip-flop at its scan twin and 1,071,970 um2 of macros need
@@ -411,9 +426,9 @@ than 32 registers is split again, because the tree below a larger gate is a
 level deeper than the rest. After the tree, early leaf nets are delayed to
 the registers' mean, and the SRAM clock pins to 0.2 ns before it, which
 moves slack from the memories' read paths to their write paths. In run
-r09-release this gave an insertion delay of 2.774 ns and a skew of 0.304 ns
-over the register clock pins (0.449 ns with the SRAM clock pins) on
-sign-off's slow extraction. The link tree spans from the west pads to the
+r19-release (releases 2.1 and 2.2) this gave an insertion delay of 2.774 ns
+and a skew of 0.417 ns over the register clock pins (0.567 ns with the SRAM
+clock pins) on sign-off's slow extraction. The link tree spans from the west pads to the
 northeast corner and is balanced over all port registers.
 
 Budgets

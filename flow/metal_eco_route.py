@@ -30,8 +30,61 @@ block = design.getBlock()
 changed = set(open(out + "/changed_nets.txt").read().split())
 print(f"ECO route: {len(changed)} changed nets", flush=True)
 
+# List a wire's patches from its raw data, since the decoder gives no
+# rectangle to Python (opcode 14 holds the first offset, three operands the rest)
+def raw_rects(wire):
+    rects = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == 14:
+            if any(wire.getOpcode(index + k) & 0x1F != 11 for k in (1, 2, 3)):
+                sys.exit("ECO ROUTE FAIL: a patch without its three operands")
+            rects.append(tuple(wire.getData(index + k) for k in range(4)))
+    return rects
+
+
+# Place a wire's patches, each relative to the point before it
+def patches(wire):
+    rects = raw_rects(wire)
+    found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    x = y = 0
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            x, y, _ = decoder.getPoint_ext()
+        elif op == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = rects.pop(0)
+            found.append((decoder.getLayer(), x + x1, y + y1, x + x2, y + y2))
+    if rects:
+        sys.exit("ECO ROUTE FAIL: patches left over in a held net")
+    return found
+
+
+# Widen a non-default-rule net's shapes by its extra spacing, so that the
+# router keeps new wires at that rule's spacing from them
+def extra_spacing(net, layer):
+    rule = net.getNonDefaultRule()
+    if rule is None or layer is None or layer.getType() != "ROUTING":
+        return 0
+    layer_rule = rule.getLayerRule(layer)
+    if layer_rule is None:
+        return 0
+    return max(0, layer_rule.getSpacing() - layer.getSpacing())
+
+
+def hold_box(swire, net, layer, x1, y1, x2, y2):
+    grow = extra_spacing(net, layer)
+    odb.dbSBox_create(swire, layer, x1 - grow, y1 - grow, x2 + grow, y2 + grow, "NONE")
+
+
 # Hold every other net's wires as special wires, so that the router sees them only as shapes
 held = 0
+widened = 0
 for net in block.getNets():
     name = net.getName()
     if name in changed:
@@ -42,6 +95,8 @@ for net in block.getNets():
         continue
     wire = net.getWire()
     if wire is not None:
+        if net.getNonDefaultRule() is not None:
+            widened += 1
         swire = odb.dbSWire_create(net, "ROUTED")
         paths = odb.dbWirePathItr()
         paths.begin(wire)
@@ -56,13 +111,19 @@ for net in block.getNets():
                     if via is None:
                         via = shape.getVia()
                     odb.dbSBox_create(swire, via, x, y, "NONE")
+                    if net.getNonDefaultRule() is not None:
+                        for box in via.getBoxes():
+                            if extra_spacing(net, box.getTechLayer()):
+                                hold_box(swire, net, box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
                 else:
                     box = shape.getBox()
-                    odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                    hold_box(swire, net, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        for layer, x1, y1, x2, y2 in patches(wire):
+            hold_box(swire, net, layer, x1, y1, x2, y2)
         odb.dbWire.destroy(wire)
     net.setSpecial()
     held += 1
-print(f"ECO route: {held} nets held as special wires", flush=True)
+print(f"ECO route: {held} nets held as special wires, {widened} of them widened to their non-default spacing", flush=True)
 
 # Route the changed nets on the flow's layers
 design.evalTclString(f"set_thread_count {threads}")
