@@ -124,10 +124,11 @@ metal-eco: views
 # Release 2.2 from a clean checkout: release 2.1's database, the changed
 # RTL's synthesis for equivalence, the metal ECO, its sign-off, the own
 # checks, the spare report before and after, the hand-off views and the
-# mask-change report
+# mask-change report; SIGNOFF_ARGS="--record -j 12" renews runs/signoff.csv
 START := build/release-2.1/build/flow/results/ihp-sg13g2/sanetsch/base
+SIGNOFF_ARGS ?=
 signoff: start synth metal-eco
-	signoff run signoff/sanetsch_eco.toml ; status=$$? ; \
+	signoff run signoff/sanetsch_eco.toml $(SIGNOFF_ARGS) ; status=$$? ; \
 	VARIANT=metal SIGNOFF_NAME=sanetsch_eco SCAN_DB=$(START)/2_1_floorplan.odb bash scripts/own_checks.sh || status=1 ; \
 	echo "=== spares before the ECO (release 2.1)" ; FINAL_DB=$(START)/6_final.odb openroad -exit -no_splash scripts/spare_report.tcl || status=1 ; \
 	HANDOFF_SPEF_DIR=build/signoff/sanetsch_eco/parasitics bash scripts/handoff.sh metal || status=1 ; \
