@@ -136,7 +136,14 @@ set_routing_layers -signal Metal2-Metal5
 """)
 design.evalTclString(f"global_route -congestion_report_file {out}/eco_congestion.rpt -verbose")
 design.evalTclString(f"detailed_route -output_drc {out}/eco_route_drc.rpt  -verbose 1")
-design.evalTclString(f"check_antennas -report_file {out}/eco_antennas.rpt")
+
+# Stop on an antenna violation of a changed net, since a diode would be a new cell
+antenna_nets = design.evalTclString(f"check_antennas -report_file {out}/eco_antennas.rpt")
+if not antenna_nets.strip().isdigit():
+    sys.exit(f"ECO ROUTE FAIL: check_antennas returned {antenna_nets!r}")
+print(f"ECO route: {antenna_nets} changed nets over an antenna ratio", flush=True)
+if int(antenna_nets):
+    sys.exit("ECO ROUTE FAIL: antenna violations on changed nets; reroute them on other layers")
 
 # Stop on a changed net left unrouted or a router marker
 unrouted = [name for name in sorted(changed) if block.findNet(name).getWire() is None]
