@@ -11,12 +11,16 @@ and the position of every bond pad in the Sanetsch-RDD pinout.
 
 Sign-off of the release run r19-release passes every check but one: the
 routing check's top-layer item counts the 67 signal bond-pad ports, a fault
-of the sign-off command (Open items at the end). The figures below were
-measured on r19-release where they name it, and on the earlier runs
-r09-release and r07-release where they name those; the RTL and the layout
-changed after those runs (a per-column copy of the refinement unit's lane
-controls, and a new placement and route), so their figures describe an
-earlier layout of the same die.
+of the sign-off command (Open items at the end). Release 2.2, run
+r20-release, keeps the layout of r19-release and changes only metal, where
+nine spare cells are wired for the ``status_clear`` register. The port
+timing figures below (output pad delay, ``pix_clk``, receive port and pixel
+port) were measured on r20-release, and the other figures on r19-release
+where they name it. Figures that name an earlier run (the self-test on
+r07-release and r09-release, and one routing remark on r05-freeze) describe
+an earlier layout of the same die, because the RTL and the layout changed
+after those runs (a per-column copy of the refinement unit's lane controls,
+and a new placement and route).
 
 Supplies
 --------
@@ -68,10 +72,26 @@ Board drivers and loads
 The constraints of every mode take each input as driven by an
 ``sg13g2_buf_4`` and each output as loaded with 5 pF. Inputs use
 ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. With 5 pF, an output
-pad takes 3.1 to 3.7 ns from its core pin to the bond pad at the slow corner
-(r07-release), and most of the output timing below is that delay. A load
-above 5 pF delays ``pix_clk`` and the pixel outputs alike, but a different
-load on ``pix_clk`` than on the data moves the clock inside the data window.
+pad takes the time in the table below from its core pin (``c2p``) to the
+bond pad, and most of the output timing below is that delay. A load above
+5 pF delays ``pix_clk`` and the pixel outputs alike, but a different load on
+``pix_clk`` than on the data moves the clock inside the data window.
+
+.. list-table:: Output pad delay from the core pin to the bond pad with 5 pF (r20-release)
+   :header-rows: 1
+
+   * - Corner
+     - The 33 outputs that switch
+     - Pixel port (``pix_clk``, ``pix_valid``, ``pix_sot``, ``pix_data[23:0]``)
+   * - slow
+     - 3.252 to 3.578 ns
+     - 3.252 to 3.479 ns
+   * - typical
+     - 1.740 to 2.131 ns
+     - 1.740 to 2.082 ns
+   * - fast
+     - 1.122 to 1.481 ns
+     - 1.122 to 1.464 ns
 
 Clocks
 ------
@@ -111,13 +131,33 @@ before you release the resets. The self-test also needs both clocks at their
 functional rates, because each memory port is tested on its own clock.
 
 ``pix_clk`` is the inverted link clock, delayed by three delay cells and a
-buffer beside its pad. It rises at its pin 8.2 ns (slow), 5.1 ns (typical)
-or 3.5 ns (fast) after the falling edge of ``rx_clk`` at its pin
-(r07-release), and the pixel outputs move with it because they come from the
-same clock tree and the same pad type. The constraints take both input clocks
-with a 50% duty cycle. Because ``pix_clk`` comes from the falling edge of
-``rx_clk``, any duty-cycle error on ``rx_clk`` moves ``pix_clk`` against the
-pixel data by the same amount.
+buffer beside its pad. It rises at its pin after the falling edge of
+``rx_clk`` at its pin by the delay in the table below, and the pixel outputs
+move with it because they come from the same clock tree and the same pad
+type. The constraints take both input clocks with a 50% duty cycle. Because
+``pix_clk`` comes from the falling edge of ``rx_clk``, any duty-cycle error
+on ``rx_clk`` moves ``pix_clk`` against the pixel data by the same amount.
+
+.. list-table:: ``pix_clk`` rise after the falling edge of ``rx_clk``, pin to pin (r20-release, func mode)
+   :header-rows: 1
+
+   * - Corner
+     - Delay
+     - Early to late arrival
+   * - slow
+     - 7.921 ns
+     - 7.509 to 8.333 ns
+   * - typical
+     - 4.896 ns
+     - 4.642 to 5.151 ns
+   * - fast
+     - 3.359 ns
+     - 3.184 to 3.534 ns
+
+The delay is taken midway between the early and the late arrival, which the
+5% on-chip variation of the constraints sets apart. It is counted from the
+edge at the ``rx_clk`` pad, after the ``sg13g2_buf_4`` that the constraints
+take as the board driver.
 
 .. list-table:: Clock tree figures (r19-release, slow corner)
    :header-rows: 1
@@ -208,11 +248,32 @@ Receive port and flow control
 
 The host drives ``rx_valid`` and ``rx_data[15:0]`` inside the window that the
 interface specification gives against the rising edge of ``rx_clk`` at the
-pins (Sanetsch-RDD interface, section Ports). The setup slack at the pins is
-2.986 ns at the slow corner, 3.888 ns at typical and 4.375 ns at fast, and
-the hold slack is 1.016 ns, 0.892 ns and 0.849 ns (r07-release, func mode).
-The worst input is ``rx_data[0]`` for setup and ``rx_data[12]`` for hold at
-every corner.
+pins (Sanetsch-RDD interface, section Ports). The table gives the slack at
+the pins with the worst input of each check.
+
+.. list-table:: Receive port slack at the pins (r20-release, func mode)
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack
+     - Worst setup input
+     - Hold slack
+     - Worst hold input
+   * - slow
+     - 2.986 ns
+     - ``rx_data[15]``
+     - 1.172 ns
+     - ``rx_data[8]``
+   * - typical
+     - 3.881 ns
+     - ``rx_data[15]``
+     - 1.065 ns
+     - ``rx_data[8]``
+   * - fast
+     - 4.358 ns
+     - ``rx_data[6]``
+     - 1.027 ns
+     - ``rx_data[8]``
 
 ``rx_afull`` rises when the payload FIFO holds 472 or more of its 512 32-bit
 words, which leaves 40 words or 80 link words of room. Of those, 64 link
@@ -233,7 +294,7 @@ setup and 50 ps of hold uncertainty and 5% on-chip variation. Route
 ``pix_clk`` and the pixel lines with equal length and load, because any skew
 between them on the board comes out of the slack below.
 
-.. list-table:: Pixel output slack at the pins (r09-release, func mode)
+.. list-table:: Pixel output slack at the pins (r20-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -242,20 +303,20 @@ between them on the board comes out of the slack below.
      - Hold slack
      - Worst hold output
    * - slow
-     - 1.816 ns
-     - ``pix_data[0]``
-     - 1.185 ns
-     - ``pix_data[15]``
+     - 1.501 ns
+     - ``pix_data[20]``
+     - 1.193 ns
+     - ``pix_data[2]``
    * - typical
-     - 1.430 ns
-     - ``pix_data[19]``
-     - 2.022 ns
-     - ``pix_data[9]``
+     - 1.252 ns
+     - ``pix_data[20]``
+     - 2.004 ns
+     - ``pix_data[2]``
    * - fast
-     - 1.184 ns
-     - ``pix_data[19]``
-     - 2.511 ns
-     - ``pix_data[6]``
+     - 1.096 ns
+     - ``pix_data[20]``
+     - 2.493 ns
+     - ``pix_data[2]``
 
 ``pix_data[31:24]`` are tied low in the netlist and carry no timing.
 
