@@ -9,18 +9,16 @@ The core clock, reset, test and status pins are on the south side. You
 find the function of every port in the Sanetsch-RDD interface specification
 and the position of every bond pad in the Sanetsch-RDD pinout.
 
-Sign-off of the release run r19-release passes every check but one: the
+Sign-off of release 2.2, run r20-release, passes every check but one: the
 routing check's top-layer item counts the 67 signal bond-pad ports, a fault
-of the sign-off command (Open items at the end). Release 2.2, run
-r20-release, keeps the layout of r19-release and changes only metal, where
-nine spare cells are wired for the ``status_clear`` register. The port
-timing figures below (output pad delay, ``pix_clk``, receive port and pixel
-port) were measured on r20-release, and the other figures on r19-release
-where they name it. Figures that name an earlier run (the self-test on
-r07-release and r09-release, and one routing remark on r05-freeze) describe
-an earlier layout of the same die, because the RTL and the layout changed
-after those runs (a per-column copy of the refinement unit's lane controls,
-and a new placement and route).
+of the sign-off command (Open items at the end); release 2.1, r19-release,
+ended the same way. Release 2.2 keeps the layout of r19-release and changes
+only metal, where nine spare cells are wired for the ``status_clear``
+register, and its timing, clock, power and IR figures equal r19-release's.
+The port timing figures below (output pad delay, ``pix_clk``, receive port
+and pixel port) and the self-test were measured on r20-release, and the
+other figures on r19-release where they name it. The one routing remark
+that names r05-freeze describes an earlier layout of the same die.
 
 Supplies
 --------
@@ -410,9 +408,10 @@ On the final netlist the self-test was run by ``scripts/mbist_sim``, a
 zero-delay simulation with the kit's functional SRAM models and no SDF. With
 an 8.47 ns core clock and a 10 ns link clock the test took 76,341 core
 cycles, or 647 us, from ``mbist_start`` to ``mbist_done``, and
-``mbist_fail`` stayed 0 (r07-release and r09-release). In three further runs a stuck bit was
-placed in coefficient bank 4, transpose buffer 1 and commit buffer 0 in turn,
-and each raised ``mbist_fail`` after the same number of cycles.
+``mbist_fail`` stayed 0 (r20-release's own checks, on the ECO's netlist). In
+three further runs a stuck bit was placed in coefficient bank 4, transpose
+buffer 1 and commit buffer 0 in turn, and each raised ``mbist_fail`` after
+the same number of cycles.
 
 ``mbist_done`` and ``mbist_fail`` hold until ``core_rst_n``, and a
 ``link_rst_n`` alone leaves them. The test runs once per ``core_rst_n``, so
@@ -454,8 +453,9 @@ is left out.
 Open items
 ----------
 
-This item fails sign-off on run r19-release and stands as an entry in the
-sign-off configuration's pending list.
+This item fails sign-off on runs r19-release (release 2.1) and r20-release
+(release 2.2) and stands as an entry in each sign-off configuration's
+pending list.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +465,7 @@ sign-off configuration's pending list.
      - Cause and what it means for you
    * - routing layers (``routing:top_layer``)
      - exactly 67 nets above Metal5, each the port of a signal bond pad
-       (r19-release)
+       (r19-release, r20-release)
      - A fault of the sign-off command. Each of the 67 is a 70 x 70 um pin on
        TopMetal2 where the kit's pad cell takes the bond wire, and the
        command's own list names them at the bond-pad centres. Its routing
@@ -476,4 +476,5 @@ sign-off configuration's pending list.
        in place of this item.
 
 Setup at the slow corner, slew and capacitance, which r09-release missed
-(-0.198 ns on the decoder loop, six SRAM pins), pass in r19-release.
+(-0.198 ns on the decoder loop, six SRAM pins), pass in r19-release and
+r20-release.

@@ -312,3 +312,30 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers
      - 1,721 x 1,720
+   * - r20-trial1
+     - 42d3979 (ECO stage)
+     - metal ECO on r19-release's database (status_clear on nine spares, 23 nets routed), GDS; sign-off: frozen, equiv, rtl, structure, slack, electrical, parasitics, antenna pass; routing fails on four Metal2 spacing misses against held nets
+     - +0.208 / met (+0.100 shift, fast)
+     - 0
+     - +0.065 (fast)
+     - 0 (ECO nets)
+     - 4 spacing misses (routing check)
+     - 1,721 x 1,720
+   * - r20-trial2
+     - 671217a (ECO stage)
+     - the same with other nets' patches and rule spacing held; sign-off: every check run passes (gatesim 24 of 24, clocks, slack, frozen, equiv, rtl), routing top_layer (tool row) only
+     - +0.208 / met (+0.100 shift, fast)
+     - 0
+     - +0.065 (fast)
+     - 0 (ECO nets)
+     - 0 router markers
+     - 1,721 x 1,720
+   * - r20-release
+     - 62ff861
+     - release 2.2: clean checkout, ``make signoff``: release 2.1 rebuilt to its sha1, metal ECO (the same database as r20-trial2), full sign-off: SIGNOFF OPEN, routing top_layer (tool row) only; frozen 0 cells changed, 23 nets rerouted; masks Metal1 to Metal5, Via1 to Via4
+     - +0.208 / met (+0.100 shift, fast)
+     - 0
+     - +0.065 (fast)
+     - 0 (ECO nets)
+     - clean (1,069 pad-cell markers not counted)
+     - 1,721 x 1,720
