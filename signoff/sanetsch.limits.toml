@@ -121,3 +121,17 @@ max = 320
 [[goal]]
 figure = "die_area_um2"
 max = 6012304
+
+# core power at the bench's workload, pad cells left out: at least 10% below release 2.2's 39.2 mW
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 35.2
+
+# the workload run and window that gave release 2.2's figure
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
