@@ -7,12 +7,12 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 BUILD := build
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
-NUM_CORES ?= 5
+NUM_CORES ?= 8
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sanetsch/base
 SIGNOFF_CONFIG := signoff/sanetsch.toml
 
-.PHONY: ci test cases model check-model views own-checks handoff synth floorplan global-place place cts route finish gds eco start metal-eco mask-change signoff clean
+.PHONY: ci test cases model check-model views own-checks handoff synth floorplan global-place place cts route finish gds eco start metal-eco mask-change signoff signoff-2.2 power-estimate power-breakdown clean
 
 # Run what CI runs
 ci: test
@@ -121,19 +121,45 @@ handoff: views
 metal-eco: views
 	bash flow/metal_eco.sh $(NUM_CORES)
 
+# Release 3.0 from a clean checkout: the full flow at the release thread
+# count, sign-off, the own checks, the hand-off views and the power
+# breakdown; SIGNOFF_ARGS="--record -j 12" renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) ; status=$$? ; \
+	bash scripts/own_checks.sh || status=1 ; \
+	bash scripts/handoff.sh || status=1 ; \
+	$(MAKE) --no-print-directory power-breakdown || status=1 ; \
+	exit $$status
+
 # Release 2.2 from a clean checkout: release 2.1's database, the changed
 # RTL's synthesis for equivalence, the metal ECO, its sign-off, the own
 # checks, the spare report before and after, the hand-off views and the
-# mask-change report; SIGNOFF_ARGS="--record -j 12" renews runs/signoff.csv
+# mask-change report, all at five threads
 START := build/release-2.1/build/flow/results/ihp-sg13g2/sanetsch/base
-SIGNOFF_ARGS ?=
-signoff: start synth metal-eco
+signoff-2.2: NUM_CORES = 5
+signoff-2.2: start synth metal-eco
 	signoff run signoff/sanetsch_eco.toml $(SIGNOFF_ARGS) ; status=$$? ; \
 	VARIANT=metal SIGNOFF_NAME=sanetsch_eco SCAN_DB=$(START)/2_1_floorplan.odb bash scripts/own_checks.sh || status=1 ; \
 	echo "=== spares before the ECO (release 2.1)" ; FINAL_DB=$(START)/6_final.odb openroad -exit -no_splash scripts/spare_report.tcl || status=1 ; \
 	HANDOFF_SPEF_DIR=build/signoff/sanetsch_eco/parasitics bash scripts/handoff.sh metal || status=1 ; \
 	$(MAKE) --no-print-directory mask-change || status=1 ; \
 	exit $$status
+
+# Break a sign-off run's power down by unit, clock part, SRAM and pad group
+POWER_SIGNOFF ?= $(BUILD)/signoff/sanetsch
+power-breakdown:
+	mkdir -p $(BUILD)/power
+	SIGNOFF_DIR=$(POWER_SIGNOFF) POWER_NETLIST=$(BUILD)/power/netlist.tsv openroad -exit -no_splash -threads 2 scripts/power_netlist.tcl
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) $(BUILD)/power/netlist.tsv --run $(notdir $(POWER_SIGNOFF)) \
+	  $(if $(PIXEL_LOG),--pixel-monitor $(PIXEL_LOG)) -o $(BUILD)/power/breakdown.rst
+
+# Estimate a stage's power at the workload from a sign-off run's activity
+POWER_STAGE ?= 5_1_grt
+POWER_ACTIVITY ?= $(BUILD)/signoff/sanetsch/activity/activity.tcl
+power-estimate: views
+	POWER_DB=$(RESULTS)/$(POWER_STAGE).odb POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  openroad -exit -no_splash -threads 1 scripts/power_estimate.tcl
 
 clean:
 	rm -rf $(FLOW_WORK) $(BUILD)/signoff

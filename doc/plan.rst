@@ -354,6 +354,9 @@ so release 2.2 carries it as a metal-only ECO on nine spare cells of release
 2.1's layout (``flow/status_clear.tcl``). The die, the placement and the
 clock tree stay release 2.1's.
 
+Release 3.0, which recovers core power in the clock tree, changes no RTL
+(section Power at the workload).
+
 The die was sized once from the frozen netlist: 524,957 um2 of cells with
 every flip-flop at its scan twin and 1,071,970 um2 of macros need
 (1.072 + 0.525) / 0.54 = 2.957 mm2 of core, a side of 1,719.7 um. The core is
@@ -396,6 +399,91 @@ Spare-cell groups make up 2% of the cell area, on a grid that puts every
 flip-flop within 150 um of a group. Decap fills at least 60% of the row space
 that logic and spares leave free, and is inserted before detailed routing.
 
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 draws 66.8 mW at the bench's workload (typical corner, func
+mode, the window above). The pad cells take 27.6 mW of it, mostly in the
+5 pF board loads of the pixel outputs, so the core draws 39.2 mW. Release
+3.0 must bring the core to at most 35.2 mW on the same die, pad ring and
+pinout, with every other target held. The breakdown of release 2.2 in run
+r21-breakdown gives the core's share by part:
+
+.. list-table:: Core power of release 2.2 at the workload (r21-breakdown)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - clock network
+     - 14.9 mW, of which 5.55 mW in the 227 ungated tree buffers between
+       the taps and the clock gates and 1.63 mW in the balancing heads
+   * - flip-flops
+     - 7.5 mW, 520 of 5,166 registers clocked on every edge
+   * - logic
+     - 5.0 mW
+   * - SRAMs
+     - 11.8 mW
+
+The tree builder uses ``sg13g2_buf_16`` for every buffer below the taps. At
+the full clock it draws 17 uW of internal power against 8.7 uW for a
+``buf_8`` and 2.3 uW for a ``buf_2``, and has four times the input
+capacitance of a ``buf_4``. A buffer that drives eight registers needs no
+such drive, so the clock network is where the core's power can come down.
+The measures weighed are listed below. Savings were estimated with
+``scripts/power_estimate.tcl`` (the workload's activity of release 2.2 on a
+stage's database, wires estimated from placement), which reads 39.10 mW for
+release 2.1's tree stage against sign-off's 39.16 mW for the routed
+release 2.2.
+
+.. list-table:: Power measures for release 3.0
+   :header-rows: 1
+
+   * - Measure
+     - Estimate
+     - Area
+     - Decision
+   * - Size each core clock tree buffer to its loads: ``buf_4`` first,
+       one size up while a load pin is slower than 0.12 ns at the slow
+       corner. Balancing heads on the core clock start as ``buf_4`` too.
+     - 6.1 mW less at the tree stage, with every tree buffer resized
+       (trial t1, clock network 15.59 to 9.55 mW)
+     - about 50,000 um2 less in the tree
+     - taken for the core clock
+   * - The same on the link clock's tree
+     - about 0.4 mW of the above
+     - small
+     - not taken: the pixel outputs had 0.100 ns of setup margin in shift
+       mode, and a slower link tree moves them against the fixed pix_clk
+       branch
+   * - Memory enables only on real accesses
+     - none
+     - none
+     - nothing to take: every port's enable is high exactly when a read or
+       a write is (r21-breakdown, enable duty equal to read plus write duty)
+   * - Hold ``pix_data`` while ``pix_valid`` is low
+     - none in the core
+     - none
+     - nothing to take: 450 of 75,861 ``pix_data`` transitions in the
+       window fall in cycles with ``pix_valid`` low
+   * - Clock gates on the self-test engines, idle in functional operation
+     - about 0.45 mW (93 registers on every edge)
+     - two clock gates
+     - not taken: an RTL change, with new self-test and scan cases to
+       review, for a saving that the clock tree measure does not need
+   * - Operand isolation of the coefficient buses
+     - at most part of the refine unit's and transform's 1.1 mW of logic
+     - AND gates on every bit
+     - not taken, for the same reason
+   * - A non-default rule beyond the trunk
+     - none
+     - none
+     - nothing to take: only the 35 trunk and H-tree nets carry one
+
+Release 3.0 therefore changes no RTL, and its flip-flops, gates and SRAM
+accesses are those of release 2.2. The slower core tree moves the balance
+target about 0.16 ns later and needs more delay cells for the early leaves
+(626 against 448 in trial t1), which the estimate above includes.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -423,7 +511,9 @@ builder clusters at most eight sinks per buffer (the kit's fanout limit).
 The skew target is 0.3 ns against the 0.6 ns cap. Each clock gate is copied
 for every tap region that holds its registers, and a region's share of more
 than 32 registers is split again, because the tree below a larger gate is a
-level deeper than the rest. After the tree, early leaf nets are delayed to
+level deeper than the rest. From release 3.0 the tree builder's buffers on
+the core clock are sized to their loads after the tree is built, smallest
+first (section Power at the workload). After the tree, early leaf nets are delayed to
 the registers' mean, and the SRAM clock pins to 0.2 ns before it, which
 moves slack from the memories' read paths to their write paths. In run
 r19-release (releases 2.1 and 2.2) this gave an insertion delay of 2.774 ns

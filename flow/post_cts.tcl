@@ -47,6 +47,90 @@ puts "Leaf clock buffers moved to their registers: $moved"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Size a clock buffer to its loads
+# A buffer takes the first cell of the list under which every pin on its
+# output net sees a slew of at most 0.12 ns at the slow corner (under 0.15 ns
+# at the typical one). Returns 1 if the cell changed.
+set ::clock_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc clock_net_slew { inst } {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { [$iterm getIoType] == "INPUT" } {
+      set pin [get_pins [$iterm getName]]
+      set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    }
+  }
+  return $worst
+}
+proc upsize_clock_buffer { inst } {
+  set index [lsearch $::clock_buffer_sizes [[$inst getMaster] getName]]
+  if { $index < 0 || $index == [llength $::clock_buffer_sizes] - 1 } {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $::clock_buffer_sizes [expr { $index + 1 }]]]
+  return 1
+}
+
+# Find the link clock's tree
+# Its buffers keep the tree builder's sizes, since a slower link tree would
+# delay the pixel outputs against pix_clk, whose branch is fixed, and they
+# had 0.100 ns of setup margin in r20-release.
+set link_tree [dict create]
+set nets [list [[[ord::get_db_block] findInst u_core.u_clock_reset.u_link_clock_mux.u_cell] findITerm X]]
+set nets [list [[lindex $nets 0] getNet]]
+while { $nets != {} } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm getIoType] != "INPUT" || [dict exists $link_tree [$inst getName]] } {
+      continue
+    }
+    set output [$inst findITerm [expr { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ? "GCLK" : "X" }]]
+    if { $output == "NULL" || [$output getNet] == "NULL" } {
+      continue
+    }
+    dict set link_tree [$inst getName] 1
+    lappend nets [$output getNet]
+  }
+}
+
+# Downsize the tree builder's buffers
+# The tree builder puts buf_16 everywhere below the taps, and at the full
+# clock a buf_16 draws 17 uW of internal power against 8.7 uW for a buf_8
+# (r20-release's power table), with twice the input capacitance. Every such
+# buffer of the core clock starts as a buf_4 and grows one size at a time,
+# parents and children together, until no load pin is slower than 0.12 ns at
+# the slow corner.
+set tree_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] == "sg13g2_buf_16" && ![$inst isDoNotTouch]
+       && ![dict exists $link_tree [$inst getName]] } {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    lappend tree_buffers $inst
+  }
+}
+for { set round 1 } { $round <= 4 } { incr round } {
+  estimate_parasitics -placement
+  set grown 0
+  foreach inst $tree_buffers {
+    if { [clock_net_slew $inst] > 0.120 } {
+      incr grown [upsize_clock_buffer $inst]
+    }
+  }
+  puts "Clock buffer sizing round $round: $grown buffers grown"
+  if { $grown == 0 } {
+    break
+  }
+}
+set sizes [dict create]
+foreach inst $tree_buffers {
+  dict incr sizes [[$inst getMaster] getName]
+}
+puts "Tree builder buffers of the core clock by size: $sizes; [dict size $link_tree] link clock cells kept"
+detailed_placement
+estimate_parasitics -placement
+
 # Drive slow clock pins from a buffer beside them
 # Some leaf nets still join pins far apart, such as the SRAMs' clock pins
 # and a clock gate. Pins slower than 120 ps at the slow corner, which keeps
@@ -165,9 +249,11 @@ proc clock_arrival { pins } {
 }
 
 # Bring early leaf nets up to within a window of a target arrival
-# Each early group of registers gets a buf_8 in front of it and then delay
+# Each early group of registers gets a buffer in front of it and then delay
 # cells ahead of that buffer, so that the registers keep a sharp clock edge.
-proc balance_leaves { pins target window } {
+# On the core clock the buffer is a buf_4, sized to its loads once every
+# group is balanced. The link clock keeps a buf_8, as its tree does.
+proc balance_leaves { pins target window { head_cell sg13g2_buf_4 } } {
   # cells by their delay at the slow corner, longest first
   set delay_cells {
     sg13g2_dlygate4sd3_1 0.60
@@ -194,7 +280,7 @@ proc balance_leaves { pins target window } {
     }
     set location [list [ord::dbu_to_microns [expr { int($sum_x / [llength $loads]) }]] \
       [ord::dbu_to_microns [expr { int($sum_y / [llength $loads]) }]]]
-    set head [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    set head [get_full_name [insert_buffer -buffer_cell $head_cell -load_pins $loads \
       -location $location -buffer_name clock_balance -net_name clock_balance]]
     incr cells
     for { set step 0 } { $step < 8 } { incr step } {
@@ -289,9 +375,30 @@ set latest 0.0
 foreach pin $port_pins {
   set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
 }
-lassign [balance_leaves $port_pins $latest 0.05] nets cells
+lassign [balance_leaves $port_pins $latest 0.05 sg13g2_buf_8] nets cells
 puts [format "Link clock balance: %d port registers, %d leaf nets with %d cells, to a late arrival of %.3f ns" \
   [llength $port_pins] $nets $cells $latest]
+
+# Size the balancing buffers to their loads
+set balance_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match clock_balance* [$inst getName]] && [[$inst getMaster] getName] == "sg13g2_buf_4" } {
+    lappend balance_buffers $inst
+  }
+}
+for { set round 1 } { $round <= 3 } { incr round } {
+  estimate_parasitics -placement
+  set grown 0
+  foreach inst $balance_buffers {
+    if { [clock_net_slew $inst] > 0.120 } {
+      incr grown [upsize_clock_buffer $inst]
+    }
+  }
+  puts "Balance buffer sizing round $round: $grown of [llength $balance_buffers] buffers grown"
+  if { $grown == 0 } {
+    break
+  }
+}
 
 # Time the ports against the built tree
 # SDC_FILE is unset in this stage, so the flow passes the path as CLOCK_TREE_SDC.
