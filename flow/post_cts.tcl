@@ -75,7 +75,8 @@ proc upsize_clock_buffer { inst } {
 # Its buffers keep the tree builder's sizes, since a slower link tree would
 # delay the pixel outputs against pix_clk, whose branch is fixed, and they
 # had 0.100 ns of setup margin in r20-release.
-set link_tree [dict create]
+set ::link_tree [dict create]
+set ::core_heads {}
 set nets [list [[[ord::get_db_block] findInst u_core.u_clock_reset.u_link_clock_mux.u_cell] findITerm X]]
 set nets [list [[lindex $nets 0] getNet]]
 while { $nets != {} } {
@@ -83,14 +84,14 @@ while { $nets != {} } {
   set nets [lrange $nets 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm getIoType] != "INPUT" || [dict exists $link_tree [$inst getName]] } {
+    if { [$iterm getIoType] != "INPUT" || [dict exists $::link_tree [$inst getName]] } {
       continue
     }
     set output [$inst findITerm [expr { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ? "GCLK" : "X" }]]
     if { $output == "NULL" || [$output getNet] == "NULL" } {
       continue
     }
-    dict set link_tree [$inst getName] 1
+    dict set ::link_tree [$inst getName] 1
     lappend nets [$output getNet]
   }
 }
@@ -105,7 +106,7 @@ while { $nets != {} } {
 set tree_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] == "sg13g2_buf_16" && ![$inst isDoNotTouch]
-       && ![dict exists $link_tree [$inst getName]] } {
+       && ![dict exists $::link_tree [$inst getName]] } {
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
     lappend tree_buffers $inst
   }
@@ -127,7 +128,7 @@ set sizes [dict create]
 foreach inst $tree_buffers {
   dict incr sizes [[$inst getMaster] getName]
 }
-puts "Tree builder buffers of the core clock by size: $sizes; [dict size $link_tree] link clock cells kept"
+puts "Tree builder buffers of the core clock by size: $sizes; [dict size $::link_tree] link clock cells kept"
 detailed_placement
 estimate_parasitics -placement
 
@@ -251,8 +252,12 @@ proc clock_arrival { pins } {
 # Bring early leaf nets up to within a window of a target arrival
 # Each early group of registers gets a buffer in front of it and then delay
 # cells ahead of that buffer, so that the registers keep a sharp clock edge.
-# On the core clock the buffer is a buf_4, sized to its loads once every
-# group is balanced. The link clock keeps a buf_8, as its tree does.
+# The buffer sits at the middle of the load pins. On the core clock it is
+# the smallest of buf_4, buf_8 and buf_16 that meets the slew rule, chosen
+# before its delay cells, and a leaf net of
+# the link clock's tree keeps a buf_8, as before. The macro balance also
+# reaches the link clock's SRAM ports, since all_registers returns both
+# clock pins of a two-port macro.
 proc balance_leaves { pins target window { head_cell sg13g2_buf_4 } } {
   # cells by their delay at the slow corner, longest first
   set delay_cells {
@@ -274,14 +279,27 @@ proc balance_leaves { pins target window { head_cell sg13g2_buf_4 } } {
     set sum_x 0.0
     set sum_y 0.0
     foreach load $loads {
-      lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      if { !$found } {
+        lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+      }
       set sum_x [expr { $sum_x + $x }]
       set sum_y [expr { $sum_y + $y }]
     }
     set location [list [ord::dbu_to_microns [expr { int($sum_x / [llength $loads]) }]] \
       [ord::dbu_to_microns [expr { int($sum_y / [llength $loads]) }]]]
-    set head [get_full_name [insert_buffer -buffer_cell $head_cell -load_pins $loads \
+    set cell $head_cell
+    set driver [[sta::sta_to_db_net [get_nets $net]] getFirstOutput]
+    if { $driver != "NULL" && [dict exists $::link_tree [[$driver getInst] getName]] } {
+      set cell sg13g2_buf_8
+    }
+    set head [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads \
       -location $location -buffer_name clock_balance -net_name clock_balance]]
+    if { $cell == "sg13g2_buf_4" } {
+      lappend ::core_heads $head
+      set head_inst [[ord::get_db_block] findInst $head]
+      while { [clock_net_slew $head_inst] > 0.120 && [upsize_clock_buffer $head_inst] } {}
+    }
     incr cells
     for { set step 0 } { $step < 8 } { incr step } {
       set deficit [expr { $target - [clock_arrival $loads] }]
@@ -379,25 +397,56 @@ lassign [balance_leaves $port_pins $latest 0.05 sg13g2_buf_8] nets cells
 puts [format "Link clock balance: %d port registers, %d leaf nets with %d cells, to a late arrival of %.3f ns" \
   [llength $port_pins] $nets $cells $latest]
 
-# Size the balancing buffers to their loads
-set balance_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match clock_balance* [$inst getName]] && [[$inst getMaster] getName] == "sg13g2_buf_4" } {
-    lappend balance_buffers $inst
-  }
+# Size the core clock's buffers again, heads included
+# A head can lengthen its parent's wire, so every buffer of the core clock's
+# tree is checked until none grows.
+set clock_buffers $tree_buffers
+foreach name $::core_heads {
+  lappend clock_buffers [[ord::get_db_block] findInst $name]
 }
-for { set round 1 } { $round <= 3 } { incr round } {
+for { set round 1 } { $round <= 10 } { incr round } {
   estimate_parasitics -placement
   set grown 0
-  foreach inst $balance_buffers {
+  foreach inst $clock_buffers {
     if { [clock_net_slew $inst] > 0.120 } {
       incr grown [upsize_clock_buffer $inst]
     }
   }
-  puts "Balance buffer sizing round $round: $grown of [llength $balance_buffers] buffers grown"
+  puts "Core clock buffer sizing after the balance, round $round: $grown of [llength $clock_buffers] buffers grown"
   if { $grown == 0 } {
     break
   }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Report the core SRAM clock pins against the registers' mean
+set mean [clock_arrival $core_pins]
+set early {}
+foreach pin $macro_pins {
+  if { "core_clk" in [get_name [get_property $pin clocks]] } {
+    lappend early [expr { $mean - [get_property $pin arrival_max_rise] }]
+  }
+}
+puts [format "Core SRAM clock pins before the registers' mean: %.3f to %.3f ns" \
+  [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+
+# Stop on a slow clock pin
+# Sign-off allows 150 ps at the typical corner, and a slow-corner estimate
+# above 0.15 ns leaves too little for the routed wires.
+set worst_slew 0.0
+set worst_pin {}
+foreach pin [concat [all_registers -clock_pins] \
+  [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] -filter "name == CLK"]] {
+  set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+  if { $slew > $worst_slew } {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "Worst clock pin slew: %.3f ns at %s" $worst_slew $worst_pin]
+if { $worst_slew > 0.150 } {
+  utl::error FLW 978 [format "Clock pin %s has a slew of %.3f ns at the slow corner." $worst_pin $worst_slew]
 }
 
 # Time the ports against the built tree
