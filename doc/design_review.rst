@@ -6,9 +6,12 @@ by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review of the plan added cases
 R2-1 to R2-4. Rows S-1 to S-4 are the cases of the ``status_clear`` register
-(configuration address 0x04) where a clear meets an error. Each row gives the
+(configuration address 0x04) where a clear meets an error. Rows P-1 to
+P-10 are the cases of release 3.0's power recovery, worked through the
+changed plan (sections Power at the workload and Clock tree) and the tree
+stage of trial t2, with the requirements alone beside it. Each row gives the
 failing case, its severity, the fix, and the test or run that covers it.
-Findings 1 to 9, R2-1 to R2-4 and S-1 to S-3 are serious.
+Findings 1 to 9, R2-1 to R2-4, S-1 to S-3 and P-5 are serious.
 
 The status column says whether the covering test or run exists and passes
 on the current design; where it does not, the finding is open.
@@ -244,3 +247,118 @@ on the current design; where it does not, the finding is open.
        low, writes of 0 with the flag set) and ``errors`` (a write of 0 among
        refused writes)
      - passes
+
+   * - P-1
+     - Full scan in shift mode. The change adds no clock gate and changes
+       no ``scan_en`` or test-enable net, but the core tree now arrives
+       later than the link tree. Shift hold on the 15 link-to-core crossing
+       endpoints falls from 0.229 to 0.158 ns at the fast corner, hold into
+       the lockup latch stays at 0.149 ns and the pixel outputs' shift setup
+       at 0.073 ns (tree-stage estimates).
+     - none
+     - None needed. The flow never times shift mode, so only sign-off guards
+       the smaller crossing margin.
+     - sign-off slack check, shift mode, every corner; scan shift simulation
+       (own checks)
+     - passes on t2's tree stage (estimate); release 3.0 sign-off to come
+
+   * - P-2
+     - Self-test at speed and the SRAM clock pins. Delay cells were chosen
+       against ``buf_4`` heads that the sizing then grew, so the SRAM clock
+       pins ended 0.167 to 0.381 ns before the registers' mean instead of
+       0.2 ns. The macro balance also gave ``buf_4`` heads to the link
+       clock's SRAM ports, which grew to ``buf_16``. Slew at the SRAM pins
+       (0.127 ns against 0.595 ns) and the two-cycle capture were met.
+     - minor
+     - Each head is sized to its loads before its delay cells are chosen,
+       and a leaf net of the link clock keeps a ``buf_8`` head. The tree
+       stage reports the core SRAM pins against the mean (0.198 to
+       0.292 ns before it in trial t3).
+     - tree stage report; sign-off clocks and slack checks in mbist mode;
+       self-test on the final netlist (own checks)
+     - fixed in the flow; trial t3's tree stage meets it
+
+   * - P-3
+     - Each reset alone in mid-traffic, with an access in the first cycle
+       after it. The change touches no synchronizer, reset net or bypass.
+       Removal at the fast corner moves from 0.404 to 0.397 ns and recovery
+       at the slow corner from 3.380 to 3.367 ns.
+     - none
+     - None needed.
+     - bench reset runs; sign-off slack check (recovery and removal)
+     - passes on t2's tree stage (estimate)
+
+   * - P-4
+     - Six-cycle refinement read-modify-write on the banks. With the bank
+       clocks early by up to 0.381 ns (P-2), setup into the banks is
+       1.823 ns, the read side 0.464 ns and hold at fast 0.073 ns at the
+       tree stage. The six cycles are a count in the RTL, which does not
+       change.
+     - none
+     - None needed.
+     - sign-off slack check; bench run ``throughput``
+     - passes on t2's tree stage (estimate)
+
+   * - P-5
+     - Clock-pin slew. A leaf buffer sized to ``buf_4`` was left driving two
+       refinement clock-gate copies and a 477 um wire to coefficient bank
+       5's balance head, which the macro balance had placed at the macro's
+       origin after the tree was sized. Those pins saw 0.21 ns at the slow
+       corner and 0.135 ns at typical, 15 ps inside sign-off's 150 ps before
+       routing. The first sizing also stopped after four rounds.
+     - serious
+     - Heads are placed at the middle of their load pins, every core clock
+       buffer is sized again after the balance until none grows, and the
+       tree stage stops on a clock pin above 0.15 ns at the slow corner
+       (trial t3: 0 buffers grown after the balance, worst clock pin
+       0.119 ns).
+     - tree stage check; sign-off clocks check (clock-pin slew at typical)
+     - fixed in the flow; trial t3's tree stage meets it
+
+   * - P-6
+     - Hold, on-chip variation and electrical limits on the resized tree.
+       Fast-corner hold is 0.073 ns at the tree stage before repair, the
+       longer tree adds about 0.01 to 0.02 ns of derate between branches,
+       and sizing adds no load, so fanout stays within 8.
+     - none
+     - None needed. The flow repairs hold to 0.1 ns at both corners.
+     - sign-off slack and electrical checks at every corner
+     - passes on t2's tree stage (estimate)
+
+   * - P-7
+     - Throughput of 320 cycles per tile. No RTL change and the same clock
+       period.
+     - none
+     - None needed.
+     - bench run ``throughput``
+     - passes
+
+   * - P-8
+     - Other targets: insertion (3.273 ns on estimates against 3.5 ns),
+       skew, port budgets, IR drop, decap, spares and utilization. The
+       pixel and receive ports stay on the kept link tree, utilization is
+       counted on the scan netlist and the macros, and the tree's cell area
+       falls by about 50,000 um2.
+     - none
+     - None needed.
+     - own checks (clock report, utilization, spares, decap); sign-off
+       clocks, slack and IR checks
+     - passes on t2's and t3's tree stages (estimate)
+
+   * - P-9
+     - The plan quoted trial t1's 6.1 mW saving, but t1 also sized the link
+       tree. The variant taken reads 33.75 mW of core power in t2 (5.35 mW
+       saved, 1.45 mW inside the goal).
+     - minor
+     - The plan quotes trial t3, the variant taken with P-2 and P-5 fixed:
+       33.42 mW at the tree stage.
+     - ``make power-estimate``; sign-off's ``core_power_mw`` goal
+     - fixed in the plan
+
+   * - P-10
+     - The plan gave 93 self-test registers on every edge (87 in the
+       breakdown) and 35 nets with the trunk's non-default rule (20).
+     - minor
+     - Both figures corrected.
+     - r21-breakdown; the tree stage's log
+     - fixed in the plan

@@ -444,13 +444,14 @@ release 2.2.
      - Decision
    * - Size each core clock tree buffer to its loads: ``buf_4`` first,
        one size up while a load pin is slower than 0.12 ns at the slow
-       corner. Balancing heads on the core clock start as ``buf_4`` too.
-     - 6.1 mW less at the tree stage, with every tree buffer resized
-       (trial t1, clock network 15.59 to 9.55 mW)
+       corner. Balancing heads on the core clock are sized the same way,
+       at the middle of their load pins.
+     - 5.7 mW less at the tree stage (trial t3, core 39.10 to 33.42 mW,
+       clock network 15.59 to 9.94 mW), 1.8 mW inside the goal
      - about 50,000 um2 less in the tree
      - taken for the core clock
    * - The same on the link clock's tree
-     - about 0.4 mW of the above
+     - about 0.7 mW more (trial t1, which sized both trees: 33.01 mW)
      - small
      - not taken: the pixel outputs had 0.100 ns of setup margin in shift
        mode, and a slower link tree moves them against the fixed pix_clk
@@ -466,7 +467,7 @@ release 2.2.
      - nothing to take: 450 of 75,861 ``pix_data`` transitions in the
        window fall in cycles with ``pix_valid`` low
    * - Clock gates on the self-test engines, idle in functional operation
-     - about 0.45 mW (93 registers on every edge)
+     - about 0.4 mW (87 registers on every edge)
      - two clock gates
      - not taken: an RTL change, with new self-test and scan cases to
        review, for a saving that the clock tree measure does not need
@@ -477,12 +478,17 @@ release 2.2.
    * - A non-default rule beyond the trunk
      - none
      - none
-     - nothing to take: only the 35 trunk and H-tree nets carry one
+     - nothing to take: only the 20 trunk and H-tree nets carry one
 
 Release 3.0 therefore changes no RTL, and its flip-flops, gates and SRAM
 accesses are those of release 2.2. The slower core tree moves the balance
 target about 0.16 ns later and needs more delay cells for the early leaves
-(626 against 448 in trial t1), which the estimate above includes.
+(632 against 448 in trial t3), which the estimate above includes. The
+trials t1 to t3 ran the tree stage on release 2.1's placement at eight
+threads, so that the activity of release 2.2's workload applies to every
+cell but the tree's own. The tree stage stops if a clock pin is slower than
+0.15 ns at the slow corner, and reports the SRAM clock pins against the
+registers' mean (0.198 to 0.292 ns before it in t3).
 
 Clock tree
 ~~~~~~~~~~

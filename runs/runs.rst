@@ -339,3 +339,30 @@ A dash means the run did not reach the stage that gives the figure.
      - 0 (ECO nets)
      - clean (1,069 pad-cell markers not counted)
      - 1,721 x 1,720
+   * - t1
+     - ee6bc58's tree stage, link tree sized too
+     - tree stage and global route on r19-release's placement, 8 threads: every tree buffer sized from buf_4 (1,604 buf_4, 122 buf_8, 19 buf_16), heads buf_4; core power 33.01 mW at the tree stage and 33.97 mW at global route (estimate), against 39.10 and 40.11 mW for r19-release's own stages
+     - +0.224 / +1.647 (tree, estimate); +0.11 after global route repair
+     - -
+     - +0.073 (tree); +0.10 after repair
+     - 0
+     - -
+     - 1,721 x 1,720
+   * - t2
+     - ee6bc58
+     - tree stage on r19-release's placement, 8 threads: core clock tree sized, link tree kept (89 cells); design review P-1 to P-10 worked on it
+     - +0.224 / +1.518 (tree, estimate)
+     - -
+     - +0.073 (tree)
+     - -
+     - -
+     - 1,721 x 1,720
+   * - t3
+     - 58ed74b
+     - tree stage on r19-release's placement, 8 threads: heads at their load pins and sized before their delay cells, sizing again after the balance (0 grown), worst clock pin 0.119 ns at slow; core power 33.42 mW (estimate), insertion 3.273 ns and skew 0.421 ns on estimates
+     - +0.216 / +1.479 (tree, estimate)
+     - -
+     - +0.098 (tree)
+     - -
+     - -
+     - 1,721 x 1,720
