@@ -39,6 +39,21 @@ repair_antennas $diode -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 
+# Repair timing again on the final global routes
+# The redesign and the diodes come after the flow's last timing repair, and
+# repair_antennas reroutes the nets that it protects. In r22-first, a
+# decoder-loop net that took a diode was rerouted and its load doubled to
+# 0.43 pF, and the worst setup slack on the global routes fell from +0.06 to
+# -0.26 ns after the flow's repair had run.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
 # Count what is left on the global routes
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
 puts "Antennas after global routing: $violations nets over the limits"
