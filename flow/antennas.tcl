@@ -45,9 +45,11 @@ global_connect
 # decoder-loop net that took a diode was rerouted and its load doubled to
 # 0.43 pF, and the worst setup slack on the global routes fell from +0.06 to
 # -0.26 ns after the flow's repair had run.
+# The order is the flow's own: repair_timing stops on inconsistent
+# parasitics (EST-0104) inside an incremental global route.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
