@@ -151,8 +151,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export SANETSCH_GRT_REDESIGN ?= 1
 # Each repair after detailed routing reroutes the whole chip (8 to 10
 # minutes); r04-route and r05-freeze left the same single net after five.
-# Two rounds here, and the routed repair stage repairs what is left.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Two rounds left one net over the limit in r22-first, so four are allowed.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 
 # Decap before detailed routing, and plain fill after it
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
