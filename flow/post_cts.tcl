@@ -72,9 +72,11 @@ proc upsize_clock_buffer { inst } {
 }
 
 # Find the link clock's tree
-# Its buffers keep the tree builder's sizes, since a slower link tree would
-# delay the pixel outputs against pix_clk, whose branch is fixed, and they
-# had 0.100 ns of setup margin in r20-release.
+# The buffers on the way to its port registers keep the tree builder's
+# sizes, since a slower branch there would delay the pixel outputs against
+# pix_clk, whose branch is fixed, and they had 0.100 ns of setup margin in
+# r20-release. The rest of the link tree is sized like the core clock's,
+# because its buf_16 cells still drew 2.2 mW in r22-first.
 set ::link_tree [dict create]
 set ::core_heads {}
 set nets [list [[[ord::get_db_block] findInst u_core.u_clock_reset.u_link_clock_mux.u_cell] findITerm X]]
@@ -96,17 +98,44 @@ while { $nets != {} } {
   }
 }
 
+# Mark the link tree's cells above the port registers
+set port_names {}
+foreach path [find_timing_paths -from [get_ports {rx_valid rx_data[*]}] -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_names [get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK
+}
+foreach path [find_timing_paths -to [get_ports {pix_valid pix_sot pix_data[*]}] -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_names [get_full_name [get_cells -of_objects [get_property $path startpoint]]]/CLK
+}
+set port_branch [dict create]
+foreach name [lsort -unique $port_names] {
+  set pin [get_pins -quiet $name]
+  if { $pin == {} } {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  while { $driver != "NULL" && [dict exists $::link_tree [[$driver getInst] getName]] } {
+    set inst [$driver getInst]
+    dict set port_branch [$inst getName] 1
+    set input [$inst findITerm [expr { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ? "CLK" : "A" }]]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+  }
+}
+puts "Link clock: [dict size $::link_tree] cells, [dict size $port_branch] of them above [llength [lsort -unique $port_names]] port registers"
+
 # Downsize the tree builder's buffers
 # The tree builder puts buf_16 everywhere below the taps, and at the full
 # clock a buf_16 draws 17 uW of internal power against 8.7 uW for a buf_8
 # (r20-release's power table), with twice the input capacitance. Every such
-# buffer of the core clock starts as a buf_4 and grows one size at a time,
-# parents and children together, until no load pin is slower than 0.12 ns at
-# the slow corner.
+# buffer off the port registers' branches starts as a buf_4 and grows one
+# size at a time, parents and children together, until no load pin is slower
+# than 0.12 ns at the slow corner.
 set tree_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] == "sg13g2_buf_16" && ![$inst isDoNotTouch]
-       && ![dict exists $::link_tree [$inst getName]] } {
+       && ![dict exists $port_branch [$inst getName]] } {
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
     lappend tree_buffers $inst
   }
@@ -128,7 +157,7 @@ set sizes [dict create]
 foreach inst $tree_buffers {
   dict incr sizes [[$inst getMaster] getName]
 }
-puts "Tree builder buffers of the core clock by size: $sizes; [dict size $::link_tree] link clock cells kept"
+puts "Tree builder buffers sized: $sizes; [dict size $port_branch] link clock cells above the port registers kept"
 detailed_placement
 estimate_parasitics -placement
 
