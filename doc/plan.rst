@@ -447,15 +447,20 @@ release 2.2.
        corner. Balancing heads on the core clock are sized the same way,
        at the middle of their load pins.
      - 5.7 mW less at the tree stage (trial t3, core 39.10 to 33.42 mW,
-       clock network 15.59 to 9.94 mW), 1.8 mW inside the goal
+       clock network 15.59 to 9.94 mW); sign-off measured 35.06 mW of
+       core power in r22-first, with the clock network at 9.79 mW and
+       1.0 mW more in placement and repair buffers than release 2.2
      - about 50,000 um2 less in the tree
      - taken for the core clock
-   * - The same on the link clock's tree
-     - about 0.7 mW more (trial t1, which sized both trees: 33.01 mW)
+   * - The same on the link clock's tree, off the branches to its port
+       registers
+     - 0.46 mW more at the tree stage (trial t4, 32.96 mW); the link
+       tree's ``buf_16`` cells drew 2.2 mW in r22-first, which kept them
      - small
-     - not taken: the pixel outputs had 0.100 ns of setup margin in shift
-       mode, and a slower link tree moves them against the fixed pix_clk
-       branch
+     - taken: the 30 of 89 link clock cells above the receive and pixel
+       port registers keep their sizes, since the pixel outputs had
+       0.100 ns of setup margin in shift mode and a slower branch there
+       moves them against the fixed pix_clk branch
    * - Memory enables only on real accesses
      - none
      - none
@@ -484,9 +489,9 @@ Release 3.0 therefore changes no RTL, and its flip-flops, gates and SRAM
 accesses are those of release 2.2. The slower core tree moves the balance
 target about 0.16 ns later and needs more delay cells for the early leaves
 (632 against 448 in trial t3), which the estimate above includes. The
-trials t1 to t3 ran the tree stage on release 2.1's placement at eight
-threads, so that the activity of release 2.2's workload applies to every
-cell but the tree's own. The tree stage stops if a clock pin is slower than
+trials t1 to t4 ran the tree stage on release 2.1's placement, so that the
+activity of release 2.2's workload applies to every cell but the tree's
+own. The tree stage stops if a clock pin is slower than
 0.15 ns at the slow corner, and reports the SRAM clock pins against the
 registers' mean (0.198 to 0.292 ns before it in t3).
 
@@ -517,9 +522,10 @@ builder clusters at most eight sinks per buffer (the kit's fanout limit).
 The skew target is 0.3 ns against the 0.6 ns cap. Each clock gate is copied
 for every tap region that holds its registers, and a region's share of more
 than 32 registers is split again, because the tree below a larger gate is a
-level deeper than the rest. From release 3.0 the tree builder's buffers on
-the core clock are sized to their loads after the tree is built, smallest
-first (section Power at the workload). After the tree, early leaf nets are delayed to
+level deeper than the rest. From release 3.0 the tree builder's buffers are
+sized to their loads after the tree is built, smallest first, except on the
+link clock's branches to its port registers (section Power at the
+workload). After the tree, early leaf nets are delayed to
 the registers' mean, and the SRAM clock pins to 0.2 ns before it, which
 moves slack from the memories' read paths to their write paths. In run
 r19-release (releases 2.1 and 2.2) this gave an insertion delay of 2.774 ns

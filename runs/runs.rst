@@ -366,3 +366,39 @@ A dash means the run did not reach the stage that gives the figure.
      - -
      - -
      - 1,721 x 1,720
+   * - t4
+     - 0c4fc4d's tree stage
+     - tree stage on r19-release's placement, 6 threads: also the link clock's buffers off the port registers' branches sized (30 of 89 kept); core power 32.96 mW (estimate)
+     - +0.216 / +1.532 (tree, estimate)
+     - -
+     - +0.099 (tree)
+     - -
+     - -
+     - 1,721 x 1,720
+   * - r22-first
+     - 58ed74b
+     - first release 3.0 run, clean checkout, ``make signoff``, 8 threads: routed, GDS, sign-off; core power 35.06 mW; setup and hold met; antenna fails on one net (Metal4 ratio 692) and electrical on transpose buffer 1's A_DIN[13] slew (0.656 ns) and commit buffer 0's B_DOUT[9] load (69.7 fF)
+     - met (sign-off slack check)
+     - 0
+     - met
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
+   * - r22-second
+     - 0e2c780
+     - second release 3.0 run: stopped at global route with EST-0104, the repair after the diodes run inside an incremental global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,721 x 1,720
+   * - r22-third
+     - 1d54a03
+     - third release 3.0 run, stopped in the tree stage for the fix of r22-first's electrical misses
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,721 x 1,720
