@@ -260,7 +260,8 @@ on the current design; where it does not, the finding is open.
        the smaller crossing margin.
      - sign-off slack check, shift mode, every corner; scan shift simulation
        (own checks)
-     - passes on t2's tree stage (estimate); release 3.0 sign-off to come
+     - passes in r22-first's sign-off (shift at fast: setup +0.156 ns,
+       hold +0.031 ns); scan shift simulation passes
 
    * - P-2
      - Self-test at speed and the SRAM clock pins. Delay cells were chosen
@@ -276,7 +277,9 @@ on the current design; where it does not, the finding is open.
        0.292 ns before it in trial t3).
      - tree stage report; sign-off clocks and slack checks in mbist mode;
        self-test on the final netlist (own checks)
-     - fixed in the flow; trial t3's tree stage meets it
+     - fixed; in r22-first the core SRAM pins arrive 0.192 to 0.285 ns
+       before the mean at the tree stage, and the self-test on its final
+       netlist passes
 
    * - P-3
      - Each reset alone in mid-traffic, with an access in the first cycle
@@ -286,7 +289,7 @@ on the current design; where it does not, the finding is open.
      - none
      - None needed.
      - bench reset runs; sign-off slack check (recovery and removal)
-     - passes on t2's tree stage (estimate)
+     - passes in r22-first's sign-off (slack check, recovery and removal)
 
    * - P-4
      - Six-cycle refinement read-modify-write on the banks. With the bank
@@ -297,7 +300,7 @@ on the current design; where it does not, the finding is open.
      - none
      - None needed.
      - sign-off slack check; bench run ``throughput``
-     - passes on t2's tree stage (estimate)
+     - passes in r22-first's sign-off (slack check)
 
    * - P-5
      - Clock-pin slew. A leaf buffer sized to ``buf_4`` was left driving two
@@ -313,7 +316,8 @@ on the current design; where it does not, the finding is open.
        (trial t3: 0 buffers grown after the balance, worst clock pin
        0.119 ns).
      - tree stage check; sign-off clocks check (clock-pin slew at typical)
-     - fixed in the flow; trial t3's tree stage meets it
+     - fixed; r22-first's worst clock pin was 0.120 ns at the tree stage
+       and 80.9 ps at typical at sign-off
 
    * - P-6
      - Hold, on-chip variation and electrical limits on the resized tree.
@@ -323,7 +327,9 @@ on the current design; where it does not, the finding is open.
      - none
      - None needed. The flow repairs hold to 0.1 ns at both corners.
      - sign-off slack and electrical checks at every corner
-     - passes on t2's tree stage (estimate)
+     - passes in r22-first's sign-off (hold +0.044 ns in func and
+       +0.031 ns in shift at fast); its electrical misses are two SRAM data
+       pins, not clock nets
 
    * - P-7
      - Throughput of 320 cycles per tile. No RTL change and the same clock
@@ -331,7 +337,7 @@ on the current design; where it does not, the finding is open.
      - none
      - None needed.
      - bench run ``throughput``
-     - passes
+     - passes (304.6 cycles in r22-first's bench run)
 
    * - P-8
      - Other targets: insertion (3.273 ns on estimates against 3.5 ns),
@@ -343,7 +349,8 @@ on the current design; where it does not, the finding is open.
      - None needed.
      - own checks (clock report, utilization, spares, decap); sign-off
        clocks, slack and IR checks
-     - passes on t2's and t3's tree stages (estimate)
+     - passes in r22-first (insertion 2.836 ns, skew 0.303 ns, IR drop
+       0.26%, decap 70.0%, spares 2.22%, utilization 54.0%)
 
    * - P-9
      - The plan quoted trial t1's 6.1 mW saving, but t1 also sized the link
@@ -353,7 +360,7 @@ on the current design; where it does not, the finding is open.
      - The plan quotes trial t3, the variant taken with P-2 and P-5 fixed:
        33.42 mW at the tree stage.
      - ``make power-estimate``; sign-off's ``core_power_mw`` goal
-     - fixed in the plan
+     - fixed in the plan; sign-off measured 35.06 mW in r22-first
 
    * - P-10
      - The plan gave 93 self-test registers on every edge (87 in the

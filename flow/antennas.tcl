@@ -39,25 +39,6 @@ repair_antennas $diode -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 
-# Repair again on the final global routes
-# The diodes come after the flow's last repairs, and repair_antennas
-# reroutes the nets that it protects. In r22-first, a decoder-loop net that
-# took a diode was rerouted and its load doubled to 0.43 pF, so the worst
-# setup slack on the global routes fell from +0.06 to -0.26 ns, and a diode
-# on a buf_2's net to transpose buffer 1's A_DIN[13] left that pin at
-# 0.656 ns of slew at sign-off (limit 0.595 ns). The order is the flow's
-# own: repair_timing stops on inconsistent parasitics (EST-0104) inside an
-# incremental global route.
-estimate_parasitics -global_routing
-repair_design_helper
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
 # Count what is left on the global routes
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
 puts "Antennas after global routing: $violations nets over the limits"

@@ -125,6 +125,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CLOCK_TREE_SDC = $(SANETSCH_SDC)
+# The tree's buffers are sized to their loads after the tree; the link
+# clock's tree is left as built unless SANETSCH_LINK_SIZING=1, which sizes
+# it too off the branches to its port registers (tried at the tree stage)
+export SANETSCH_LINK_SIZING ?= 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1

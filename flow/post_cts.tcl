@@ -72,11 +72,13 @@ proc upsize_clock_buffer { inst } {
 }
 
 # Find the link clock's tree
-# The buffers on the way to its port registers keep the tree builder's
-# sizes, since a slower branch there would delay the pixel outputs against
-# pix_clk, whose branch is fixed, and they had 0.100 ns of setup margin in
-# r20-release. The rest of the link tree is sized like the core clock's,
-# because its buf_16 cells still drew 2.2 mW in r22-first.
+# Its buffers keep the tree builder's sizes, since a slower link tree would
+# delay the pixel outputs against pix_clk, whose branch is fixed, and they
+# had 0.100 ns of setup margin in r20-release. With SANETSCH_LINK_SIZING=1
+# only the cells on the way to its port registers keep them, and the rest
+# is sized like the core clock's tree, because the link tree's buf_16 cells
+# drew 2.2 mW in r22-first. That was tried at the tree stage only (trial t4
+# and r22-third), so it is off.
 set ::link_tree [dict create]
 set ::core_heads {}
 set nets [list [[[ord::get_db_block] findInst u_core.u_clock_reset.u_link_clock_mux.u_cell] findITerm X]]
@@ -107,6 +109,10 @@ foreach path [find_timing_paths -to [get_ports {pix_valid pix_sot pix_data[*]}] 
   lappend port_names [get_full_name [get_cells -of_objects [get_property $path startpoint]]]/CLK
 }
 set port_branch [dict create]
+if { ![info exists ::env(SANETSCH_LINK_SIZING)] || $::env(SANETSCH_LINK_SIZING) != 1 } {
+  set port_branch $::link_tree
+  set port_names {}
+}
 foreach name [lsort -unique $port_names] {
   set pin [get_pins -quiet $name]
   if { $pin == {} } {
@@ -123,7 +129,11 @@ foreach name [lsort -unique $port_names] {
     set driver [[$input getNet] getFirstOutput]
   }
 }
-puts "Link clock: [dict size $::link_tree] cells, [dict size $port_branch] of them above [llength [lsort -unique $port_names]] port registers"
+if { $port_names == {} } {
+  puts "Link clock: [dict size $::link_tree] cells, kept as built"
+} else {
+  puts "Link clock: [dict size $::link_tree] cells, [dict size $port_branch] of them above [llength [lsort -unique $port_names]] port registers"
+}
 
 # Downsize the tree builder's buffers
 # The tree builder puts buf_16 everywhere below the taps, and at the full

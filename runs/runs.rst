@@ -402,3 +402,12 @@ A dash means the run did not reach the stage that gives the figure.
      - -
      - -
      - 1,721 x 1,720
+   * - t5
+     - main after r22-first (link tree sizing off)
+     - tree stage on r22-first's placement, 8 threads: the same database as r22-first's tree stage (sha1 78862fd1...)
+     - +0.189 / +1.130 (tree, estimate)
+     - -
+     - +0.102 (tree)
+     - -
+     - -
+     - 1,721 x 1,720

@@ -18,6 +18,25 @@ product change.
 
 ![Routed chip, run r19-release (the layout of releases 2.1 and 2.2)](runs/final.png)
 
+Release 2.2 is the released design. Release 3.0, a power recovery on the
+same die, pad ring and pinout, is **not yet signed off**. Its goal is the
+locked `core_power_mw` (sign-off's power less the pad cells') of at most
+35.2 mW at the bench's workload, 10% below release 2.2's 39.2 mW. The
+breakdown of release 2.2 (`runs/r21-breakdown.rst`) puts 14.9 mW of the
+core in the clock network, where the tree builder had used `buf_16` for
+every buffer below the taps. Release 3.0 changes no RTL. Its flow sizes
+each tree buffer to its loads after the tree is built, smallest first,
+except on the link clock's branches to its port registers (Sanetsch-RDD
+plan, section Power at the workload; design review rows P-1 to P-10). Its
+first full run, r22-first (commit 58ed74b, `runs/r22-first.rst`), measured
+35.06 mW of core power (clock network 14.9 to 9.8 mW), with setup and hold
+met in every mode and corner, DRC and LVS clean and IR drop at 0.26%, but
+sign-off failed on one antenna net and two SRAM pins (a slew and a load),
+so it is not a release. Two later runs stopped in global routing on
+`EST-0104` in the repair that was added after the antenna diodes, and
+there was no time left in the session for another full run. The flow on
+main is described in `runs/r22-first.rst`, section Flow on main.
+
 Release 2.2 is run r20-release (`runs/r20-release.rst`). It adds
 configuration register 0x04, `status_clear`, which clears `status_error`
 with one configuration write (Sanetsch-RDD interface, section
@@ -25,7 +44,7 @@ Configuration packet), as a metal-only ECO on release 2.1's layout: nine
 spare cells of two groups beside the configuration registers are wired by
 `flow/status_clear.tcl`, and only the 23 changed nets were routed. No cell
 was added, removed, resized or moved, and the clock tree and every other
-net's wires are release 2.1's. `make signoff` built it from a clean checkout
+net's wires are release 2.1's. `make signoff` (now `make signoff-2.2`) built it from a clean checkout
 of commit 62ff861: release 2.1's database rebuilt from its commit and
 checked by sha1, the changed RTL's synthesis, the ECO, its full sign-off
 with `--record`, the own checks, the hand-off views and the mask-change
@@ -70,6 +89,7 @@ come from r20-release unless the table names another run;
 | DRC on the merged GDS | clean | clean: the kit's KLayout rules with density pass on the merged GDS (3,725 s); 1,069 markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted by the command and come from the kit's cells as delivered (`runs/pad-drc.rst`) | r20-release |
 | Routing layers | Metal1 to Metal5 for signals | **open (tool row)**: the routing check counts the 67 signal bond-pad ports on TopMetal2; no routed wire lies above Metal5 (`scripts/check_floorplan.tcl` checks the flow's top routing layer) | r20-release |
 | Power, workload | (for IR) | 66.8 mW (the workload window, below the peak workload), of which 14.9 mW is clock | r20-release |
+| Core power, workload (power less pad cells) | at most 35.2 mW (goal) | 39.2 mW for release 2.2 (pending row: the baseline); 35.06 mW in r22-first, release 3.0's first run, which sign-off failed on one antenna net and two SRAM pins | r20-release, r22-first |
 | Self-test on the final netlist | passes on all 11 memories, fails on a faulty one | passes; a stuck bit in a memory is detected and the memory named (own check) | r20-release own checks |
 | Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass (bench 16 items in 12 runs, run `status_clear` included; coverage 99.3% lines, 98.6% branches; mutants 26 of 30 and 19 of 20; gate simulation 24 of 24; equivalence and rtl against the changed RTL; crossings 14 of 14) | r20-release |
 
@@ -84,6 +104,17 @@ come from r20-release unless the table names another run;
   (interface, integration notes, reference model, bench run `status_clear`,
   a unit testbench, design review rows S-1 to S-4) and its metal-only ECO
   with sign-off's `frozen` check on base layers and placement.
+- Open for release 3.0, in `signoff/pending`: r22-first's antenna net and
+  its two SRAM pin misses (transpose buffer 1's `A_DIN[13]` slew, commit
+  buffer 0's `B_DOUT[9]` load), and release 2.2's own core power against
+  the new goal (its baseline). A repair after the antenna diodes in the
+  global-route hook either stopped with `EST-0104` or lost setup in three
+  trials and was taken out (`runs/r22-first.rst`, section Runs after
+  r22-first). The core power of r22-first is 0.14 mW inside the goal, so
+  the link clock's tree (2.5 mW, sized off its port branches with
+  `SANETSCH_LINK_SIZING=1`, tried at the tree stage only) is the next
+  measure; the self-test engines' clock gates (about 0.4 mW, an RTL
+  change) are weighed in the plan and not taken.
 - Open, in `signoff/pending`: the routing check's top-layer item for both
   configurations, `sanetsch` (release 2.1) and `sanetsch_eco` (release 2.2)
   (a `tool:` row: it counts the 67 signal bond-pad ports on TopMetal2). It
@@ -137,9 +168,11 @@ come from r20-release unless the table names another run;
   SRAM views with limits a quarter tighter (`SANETSCH_FLOW_SRAM_VIEWS=1`:
   electrical passed but setup missed by 0.073 ns), rows closer to the
   macros' pinless edges (`SANETSCH_MACRO_MARGIN`: hold, clock-pin and SRAM
-  pin misses), smaller clock tree buffers (`SANETSCH_CTS_BUFFERS`: higher
-  insertion and skew). Each of these trials ran before the flow repeated,
-  so each result is one draw of a flow that varied from run to run.
+  pin misses), smaller clock tree buffers chosen by the tree builder
+  (`SANETSCH_CTS_BUFFERS`: higher insertion and skew; release 3.0's flow
+  sizes the built tree's buffers instead). Each of these trials ran before
+  the flow repeated, so each result is one draw of a flow that varied from
+  run to run.
 - The flow leaves the pixel outputs out of its timing repair
   (`flow/post_cts.tcl`): with the slow and fast corners in one session, its
   view of the forwarded pix_clk mixes their latencies and shows misses of
@@ -187,8 +220,11 @@ kit in `$PDK_ROOT`. `make model` also installs `rumur` from Debian.
 | `make metal-eco` | The metal-only ECO on release 2.1's database, into the variant `metal`: `flow/status_clear.tcl` on spares, the changed nets routed around every other net, the flow's final stage (database, netlist, DEF, extraction), the merged GDS with seal ring and fill. About 15 minutes. |
 | `make mask-change` | Lists the GDS layers that differ between release 2.1's merged GDS and the ECO's, with the changed area per layer, and fails on any front-end layer (`build/metal_eco/mask_change.rst`). |
 | `make eco` | The routed repair on sign-off's extraction of `base`, into the variant `eco` (not part of `make signoff`; see Status). |
-| `make handoff` | Writes the hand-off views of the final database of `base` into `build/handoff/`; `make signoff` writes release 2.2's from `metal`. |
-| `make signoff` | Builds release 2.2 from a clean checkout: `make start`, the changed RTL's synthesis (sign-off's reference for equivalence), `make metal-eco`, the full sign-off of `signoff/sanetsch_eco.toml` (`SIGNOFF_ARGS="--record -j 12"` for a release), the own checks on the ECO's database, the spare report of release 2.1's, the hand-off views and the mask-change report. |
+| `make handoff` | Writes the hand-off views of the final database of `base` into `build/handoff/`; `make signoff-2.2` writes release 2.2's from `metal`. |
+| `make signoff` | Builds release 3.0 from a clean checkout: the full flow at 8 threads, the full sign-off of `signoff/sanetsch.toml` (`SIGNOFF_ARGS="--record -j 12"` for a release), the own checks, the hand-off views and the power breakdown. |
+| `make signoff-2.2` | Builds release 2.2 from a clean checkout at 5 threads: `make start`, the changed RTL's synthesis (sign-off's reference for equivalence), `make metal-eco`, the full sign-off of `signoff/sanetsch_eco.toml`, the own checks on the ECO's database, the spare report of release 2.1's, the hand-off views and the mask-change report. Commit 0efbb92's `make signoff` is the same sequence. |
+| `make power-breakdown` | Breaks a sign-off run's power down by group, unit, clock part, clock gate, SRAM and pad group (`POWER_SIGNOFF`, default `build/signoff/sanetsch`) into `build/power/breakdown.rst`. |
+| `make power-estimate` | Estimates a stage's power at the workload (`POWER_STAGE`, default `5_1_grt`) from a sign-off run's activity (`POWER_ACTIVITY`). |
 
 Release 2.1 is still built whole by its own sequence: `git checkout 8772e3d`
 (whose `rtl/`, `flow/` and `constraints/` are commit 39b9694's) and
@@ -207,5 +243,5 @@ Release 2.1 is still built whole by its own sequence: `git checkout 8772e3d`
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
 | `flow/` | ORFS configuration and hook scripts (fences, flow-only SRAM views, row margins and tree buffers present but off by default), and the metal ECO stage with its patch |
 | `scripts/` | CI driver, the project's own checks, the release 2.1 start, the mask-change report and measurement scripts |
-| `signoff/` | sign-off configurations (`sanetsch.toml` for the flow's own layout and release 2.1, `sanetsch_eco.toml` for release 2.2), locked limits, pending items |
+| `signoff/` | sign-off configurations (`sanetsch.toml` for the flow's own layout, release 3.0's runs and release 2.1, `sanetsch_eco.toml` for release 2.2), locked limits, pending items |
 | `runs/` | run table and run records |
