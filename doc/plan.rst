@@ -457,10 +457,12 @@ release 2.2.
      - 0.46 mW more at the tree stage (trial t4, 32.96 mW); the link
        tree's ``buf_16`` cells drew 2.2 mW in r22-first, which kept them
      - small
-     - taken: the 30 of 89 link clock cells above the receive and pixel
-       port registers keep their sizes, since the pixel outputs had
-       0.100 ns of setup margin in shift mode and a slower branch there
-       moves them against the fixed pix_clk branch
+     - tried, and off (``SANETSCH_LINK_SIZING=1``): the 30 of 89 link
+       clock cells above the receive and pixel port registers keep their
+       sizes, since the pixel outputs had 0.100 ns of setup margin in
+       shift mode and a slower branch there moves them against the fixed
+       pix_clk branch; it ran only to global route, whose first report
+       read -0.11 ns of setup against r22-first's -0.01 ns
    * - Memory enables only on real accesses
      - none
      - none
@@ -524,8 +526,7 @@ for every tap region that holds its registers, and a region's share of more
 than 32 registers is split again, because the tree below a larger gate is a
 level deeper than the rest. From release 3.0 the tree builder's buffers are
 sized to their loads after the tree is built, smallest first, except on the
-link clock's branches to its port registers (section Power at the
-workload). After the tree, early leaf nets are delayed to
+link clock's tree (section Power at the workload). After the tree, early leaf nets are delayed to
 the registers' mean, and the SRAM clock pins to 0.2 ns before it, which
 moves slack from the memories' read paths to their write paths. In run
 r19-release (releases 2.1 and 2.2) this gave an insertion delay of 2.774 ns
