@@ -244,6 +244,33 @@ global route's first report, where the worst setup slack read -0.11 ns
 against r22-first's -0.01 ns at the same point. It is off
 (``SANETSCH_LINK_SIZING=1`` turns it on).
 
+Routed repair on r22-first
+--------------------------
+
+``make eco`` (``flow/eco.sh base eco 6``) ran in r22-first's checkout on
+its final database, with sign-off's extraction. It repaired one slew and
+one capacitance net and 11 fanout nets with 22 buffers, gave 41
+core-to-link endpoints a delay cell, legalized 71 cells (the farthest moved
+53.5 um) and routed 116 nets. The router's second pass changed no net with
+a non-default rule in part, so the opens on the trunk nets seen in
+r09-release did not recur, and its antenna rounds left no net over the
+limits. Sign-off on the variant, for parasitics, antenna, electrical,
+slack, clocks, routing and power only, gave::
+
+   PASS  antenna      1 of 1 items passed
+   FAIL  electrical   25 of 28 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_commit_buffer[0].u_macro/B_DOUT[9] 69.71 fF (at most 64)
+   PASS  slack        60 of 60 items passed
+   PASS  clocks       21 of 21 items passed
+   PASS  power        4 of 4 items passed
+   OPEN  routing      5 of 6 items passed
+
+The antenna net and transpose buffer 1's slew are mended, setup is
++0.044 ns and hold +0.035 ns, and the core draws 35.07 mW. Commit buffer
+0's ``B_DOUT[9]`` still drives 69.7 fF, which the stage's repair did not
+take up. The other checks (DRC, LVS, IR, the function checks) were not run
+on the variant, and the stage is still outside ``make signoff``.
+
 Flow on main
 ------------
 
@@ -251,9 +278,12 @@ The flow on main is r22-first's with two changes that have not run to the
 end: detailed routing may take four antenna rounds instead of two, and the
 link tree sizing sits behind ``SANETSCH_LINK_SIZING``, off. Run t5 built
 main's tree stage from r22-first's placement at eight threads, and its
-database is r22-first's to the bit (sha1 78862fd1f281...). The two SRAM pin misses and the
-antenna net have no fix in the flow yet. The routed repair stage (``make
-eco``) was started on r22-first's database to see whether it mends them.
+database is r22-first's to the bit (sha1 78862fd1f281...). The two SRAM
+pin misses and the antenna net have no fix in the flow yet, and the routed
+repair above mends two of the three. Run r6 routed r22-first's global-route
+database again with four antenna rounds, to see whether they clear the
+antenna net, and had not finished when the session ended (two nets over the
+limits after its first route, as in r22-first).
 
 Not checked
 -----------

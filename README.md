@@ -34,8 +34,11 @@ met in every mode and corner, DRC and LVS clean and IR drop at 0.26%, but
 sign-off failed on one antenna net and two SRAM pins (a slew and a load),
 so it is not a release. Two later runs stopped in global routing on
 `EST-0104` in the repair that was added after the antenna diodes, and
-there was no time left in the session for another full run. The flow on
-main is described in `runs/r22-first.rst`, section Flow on main.
+there was no time left in the session for another full run. The routed
+repair stage (`make eco`, outside `make signoff`) on r22-first's database
+mended the antenna net and the slew but not the load, with setup, hold,
+clocks and power still met (core 35.07 mW). The flow on main is described
+in `runs/r22-first.rst`, section Flow on main.
 
 Release 2.2 is run r20-release (`runs/r20-release.rst`). It adds
 configuration register 0x04, `status_clear`, which clears `status_error`
