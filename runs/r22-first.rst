@@ -282,7 +282,7 @@ database is r22-first's to the bit (sha1 78862fd1f281...). The two SRAM
 pin misses and the antenna net have no fix in the flow yet, and the routed
 repair above mends two of the three. Run r6 routed r22-first's global-route
 database again with four antenna rounds, to see whether they clear the
-antenna net, and had not finished when the session ended (two nets over the
+antenna net, and had not finished when this record was written (two nets over the
 limits after its first route, as in r22-first).
 
 Not checked

@@ -411,6 +411,15 @@ A dash means the run did not reach the stage that gives the figure.
      - -
      - -
      - 1,721 x 1,720
+   * - r22-fourth
+     - 0c4fc4d
+     - fourth release 3.0 run (restarted from 3347630 to take in the link tree sizing), 8 threads: stopped at global route with EST-0104 in repair_design after repair_antennas
+     - -0.11 at global route's first report (flow)
+     - -
+     - +0.10
+     - 0
+     - -
+     - 1,721 x 1,720
    * - r22-eco
      - 58ed74b (``make eco`` in r22-first's checkout)
      - routed repair on r22-first's database with sign-off's extraction, 6 threads: 22 buffers, 41 delay cells, 116 nets routed, no trunk opens; sign-off of parasitics, antenna, electrical, slack, clocks, routing and power: antenna and slew mended, commit buffer 0's B_DOUT[9] still 69.7 fF; core power 35.07 mW
@@ -422,7 +431,7 @@ A dash means the run did not reach the stage that gives the figure.
      - 1,721 x 1,720
    * - r6
      - e48f377's detailed routing
-     - r22-first's global-route database routed again with four antenna rounds, 8 threads; unfinished at the end of the session
+     - r22-first's global-route database routed again with four antenna rounds, 8 threads; unfinished when the record was written
      - -
      - -
      - -

@@ -25,17 +25,17 @@ locked `core_power_mw` (sign-off's power less the pad cells') of at most
 breakdown of release 2.2 (`runs/r21-breakdown.rst`) puts 14.9 mW of the
 core in the clock network, where the tree builder had used `buf_16` for
 every buffer below the taps. Release 3.0 changes no RTL. Its flow sizes
-each tree buffer to its loads after the tree is built, smallest first,
-except on the link clock's branches to its port registers (Sanetsch-RDD
+each core clock tree buffer to its loads after the tree is built,
+smallest first, and leaves the link clock's tree as built (Sanetsch-RDD
 plan, section Power at the workload; design review rows P-1 to P-10). Its
 first full run, r22-first (commit 58ed74b, `runs/r22-first.rst`), measured
 35.06 mW of core power (clock network 14.9 to 9.8 mW), with setup and hold
 met in every mode and corner, DRC and LVS clean and IR drop at 0.26%, but
 sign-off failed on one antenna net and two SRAM pins (a slew and a load),
 so it is not a release. Two later runs stopped in global routing on
-`EST-0104` in the repair that was added after the antenna diodes, and
-there was no time left in the session for another full run. The routed
-repair stage (`make eco`, outside `make signoff`) on r22-first's database
+`EST-0104` in the repair that was added after the antenna diodes, which
+is taken out again, and no full run of main's flow has been made since.
+The routed repair stage (`make eco`, outside `make signoff`) on r22-first's database
 mended the antenna net and the slew but not the load, with setup, hold,
 clocks and power still met (core 35.07 mW). The flow on main is described
 in `runs/r22-first.rst`, section Flow on main.
