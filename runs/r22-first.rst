@@ -281,9 +281,10 @@ main's tree stage from r22-first's placement at eight threads, and its
 database is r22-first's to the bit (sha1 78862fd1f281...). The two SRAM
 pin misses and the antenna net have no fix in the flow yet, and the routed
 repair above mends two of the three. Run r6 routed r22-first's global-route
-database again with four antenna rounds, to see whether they clear the
-antenna net, and had not finished when this record was written (two nets over the
-limits after its first route, as in r22-first).
+database again with four antenna rounds at eight threads: two nets were
+over the limits after the first route and one after the first round, as
+in r22-first, and none after the second round. Its database was not signed
+off.
 
 Not checked
 -----------

@@ -431,10 +431,10 @@ A dash means the run did not reach the stage that gives the figure.
      - 1,721 x 1,720
    * - r6
      - e48f377's detailed routing
-     - r22-first's global-route database routed again with four antenna rounds, 8 threads; unfinished when the record was written
+     - r22-first's global-route database routed again with four antenna rounds, 8 threads: 2 nets over the antenna limits after the first route, 1 after the first round, 0 after the second; not signed off
      - -
      - -
      - -
      - 0
-     - -
+     - 0 router markers
      - 1,721 x 1,720
