@@ -37,8 +37,8 @@ TRANSPOSE_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 TRANSPOSE_VIEWS := $(foreach c,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(BUILD)/views/$(TRANSPOSE_SRAM)_$(c).lib)
 
 # Copies of the SRAM views with limits a quarter tighter than the kit's
-# (flow/sram_flow_view.py), read by the flow's repair only with
-# SANETSCH_FLOW_SRAM_VIEWS=1; sign-off keeps the kit's views
+# (flow/sram_flow_view.py), read by the flow's repair unless
+# SANETSCH_FLOW_SRAM_VIEWS=0 (flow/config.mk); sign-off keeps the kit's views
 SRAM_CORNERS := slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
 PDK_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 FLOW_SRAM_VIEWS := $(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist $(TRANSPOSE_SRAM),\

@@ -47,12 +47,24 @@ SANETSCH_SRAM_TYP_LIBS = $(foreach m,$(PDK_SRAMS),$(PDK_SRAM_DIR)/lib/$(m)_typ_1
                          $(VIEW_DIR)/$(PLATFORM_SRAM)_typ_1p20V_25C.lib
 # Copies of these views with the SRAM pin limits a quarter tighter
 # (flow/sram_flow_view.py, written by make views) were tried for the flow's
-# repair in runs r10 to r12, together with the fences below, and are off:
+# repair in runs r10 to r12, together with the fences below, and were off:
 # the SRAM pins over their limits at sign-off moved to other SRAM pins and
 # got worse (up to 1.955 ns against 0.595 ns in r12-release); the views'
-# own effect was not measured apart from the fences'.
-# SANETSCH_FLOW_SRAM_VIEWS=1 repairs against them.
+# own effect was not measured apart from the fences'. Without fences (sv1)
+# they took every SRAM pin inside its limits at sign-off, with setup at
+# -0.073 ns on the payload FIFO's read data.
+# The flow repairs against them again since release 3.0's first run
+# (r22-first) left two SRAM pins over the kit's limits: commit buffer 0's
+# B_DOUT[9] drove 69.7 fF against 64 fF on a 261 um route (212 um on
+# Metal3) that the fitted layer values put near 51 fF at slow, inside
+# repair's 20% margin, where sign-off's extraction of that crowded channel
+# gave 0.25 fF/um against the fitted 0.19; and transpose buffer 1's
+# A_DIN[13] reached 0.656 ns against 0.595 ns. A quarter off the limit,
+# with repair's 20% margin on top, covers an extraction up to 1.6 times
+# the estimate.
+# SANETSCH_FLOW_SRAM_VIEWS=0 repairs against the kit's views.
 # Sign-off and the hand-off views read the kit's views above either way.
+SANETSCH_FLOW_SRAM_VIEWS ?= 1
 ifeq ($(SANETSCH_FLOW_SRAM_VIEWS),1)
 FLOW_SRAMS = $(PDK_SRAMS) $(PLATFORM_SRAM)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(FLOW_SRAMS),$(VIEW_DIR)/flow/$(m)_slow_1p08V_125C.lib)

@@ -4,10 +4,10 @@
 Usage: sram_flow_view.py INPUT OUTPUT
 
 Generator of build/views/flow/*.lib (make views); the files it writes are
-not committed. Only the flow's repair reads them, and only with
-SANETSCH_FLOW_SRAM_VIEWS=1 (flow/config.mk: tried in runs r10 to r12 and
-off); sign-off, the routed repair stage and the hand-off views read the
-kit's views.
+not committed. Only the flow's repair reads them, unless
+SANETSCH_FLOW_SRAM_VIEWS=0 (flow/config.mk: tried in runs r10 to r12 and
+sv1, off until release 3.0); sign-off, the routed repair stage and the
+hand-off views read the kit's views.
 
 Routes to SRAM pins run round the macros and came out of detailed routing
 longer than their estimates: in r09-release four SRAM input pins reached up
