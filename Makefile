@@ -87,13 +87,14 @@ finish: views
 gds: finish
 
 # Repair the routed database on sign-off's extraction (flow/eco.tcl), then
-# run the flow's final report and GDS stages on it: base to eco. Part of
-# make signoff since release 3.0: its second run's flow (r23-base) left one
-# register clock pin at 215 ps against 150 ps at typical, whose leaf net the
-# router took 1.2 mm round a macro, and the stage gives such a pin a buffer
-# of its own. Its trials up to r09-release left opens on the clock trunk and
-# H-tree nets (runs/r09-release.rst); since then it routes each such net
-# that the router changed in part again in full, and r22-eco had none.
+# run the flow's final report and GDS stages on it: base to eco. Not part of
+# make signoff. In r23-eco, on r23-base's database, it gave the one register
+# clock pin over 150 ps at typical (its leaf net routed 1.2 mm round a
+# macro) a buffer of its own and sign-off passed the clocks, but setup on
+# the decoder loop fell from +0.110 to -0.032 ns at slow. Its trials up to
+# r09-release left opens on the clock trunk and H-tree nets
+# (runs/r09-release.rst); it now routes each such net that the router
+# changed in part again in full, and r22-eco and r23-eco had none.
 eco: finish
 	bash flow/eco.sh base eco $(NUM_CORES)
 
@@ -125,14 +126,13 @@ metal-eco: views
 	bash flow/metal_eco.sh $(NUM_CORES)
 
 # Release 3.0 from a clean checkout: the full flow at the release thread
-# count, the routed repair stage, sign-off of its database (variant eco),
-# the own checks, the hand-off views and the power breakdown;
-# SIGNOFF_ARGS="--record -j 12" renews runs/signoff.csv
+# count, sign-off, the own checks, the hand-off views and the power
+# breakdown; SIGNOFF_ARGS="--record -j 12" renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: eco
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_ARGS) ; status=$$? ; \
-	VARIANT=eco bash scripts/own_checks.sh || status=1 ; \
-	bash scripts/handoff.sh eco || status=1 ; \
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) ; status=$$? ; \
+	bash scripts/own_checks.sh || status=1 ; \
+	bash scripts/handoff.sh || status=1 ; \
 	$(MAKE) --no-print-directory power-breakdown || status=1 ; \
 	exit $$status
 

@@ -461,8 +461,11 @@ release 2.2.
        clock cells above the receive and pixel port registers keep their
        sizes, since the pixel outputs had 0.100 ns of setup margin in
        shift mode and a slower branch there moves them against the fixed
-       pix_clk branch; it ran only to global route, whose first report
-       read -0.11 ns of setup against r22-first's -0.01 ns
+       pix_clk branch. Run r23-link took it through routing beside
+       r23-base: 0.34 mW less core power (34.52 against 34.86 mW), but
+       hold missed by 0.045 ns in shift mode at the fast corner on the
+       self-test handshake from the link domain into the core's
+       synchronizer, which r23-base met by 0.049 ns
    * - Memory enables only on real accesses
      - none
      - none
@@ -486,6 +489,16 @@ release 2.2.
      - none
      - none
      - nothing to take: only the 20 trunk and H-tree nets carry one
+   * - Repair against the flow-only SRAM views (pin limits a quarter
+       inside the kit's), for r22-first's two SRAM pin misses, not for
+       power
+     - not estimated apart: placement repair inserted 870 buffers
+       against 578, and the tree stage's estimate read 33.72 mW against
+       r22-first's 34.29 mW on a new placement with its own tree
+     - cells 678,941 um2 against r22-first's 672,527 um2
+     - taken (r23-base: every SRAM pin inside its limits, core power
+       34.86 mW against r22-first's 35.06 mW, since the new placement's
+       tree and link tree drew less)
 
 Release 3.0 therefore changes no RTL, and its flip-flops, gates and SRAM
 accesses are those of release 2.2. The slower core tree moves the balance

@@ -438,3 +438,30 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers
      - 1,721 x 1,720
+   * - r23-base
+     - 3afc518 (flow-only SRAM views on)
+     - clean checkout, 8 threads, ``make signoff --record``: routed, GDS, full sign-off, own checks 7 of 7, hand-off: SIGNOFF FAIL on one register clock pin (215 ps at typical) and on three pending rows that no longer had misses under them; 0 SRAM pins over their limits, 0 antenna nets; core power 34.86 mW
+     - +0.110 (sign-off, func, slow)
+     - 0
+     - +0.049 (shift, fast)
+     - 0
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720
+   * - r23-link
+     - 23cfc45 (r23-base's commit with ``SANETSCH_LINK_SIZING=1``, not on main)
+     - clean checkout, 8 threads, side by side with r23-base: routed, GDS; sign-off stopped in DRC once r23-base was chosen: hold -0.045 ns in shift at fast (``mbist_link.acknowledge`` into the core's synchronizer, 10 endpoints), the same clock pin at 249 ps and one more; core power 34.52 mW
+     - +0.15 at global route (flow)
+     - -
+     - -0.045 (shift, fast)
+     - 0
+     - 0 router markers
+     - 1,721 x 1,720
+   * - r23-eco
+     - acba681 (``make signoff`` with the routed repair stage, in r23-base's checkout)
+     - routed repair on r23-base's database, 8 threads: 2 slow clock pins given a buffer, 41 delay cells, 117 nets routed, no trunk opens; full sign-off: SIGNOFF FAIL on setup only; clocks, antenna, electrical and goals pass; core power 34.91 mW
+     - -0.032 (sign-off, func, slow)
+     - -0.044
+     - +0.051
+     - 0
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720

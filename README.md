@@ -32,13 +32,16 @@ first full run, r22-first (commit 58ed74b, `runs/r22-first.rst`), measured
 35.06 mW of core power (clock network 14.9 to 9.8 mW), with setup and hold
 met in every mode and corner, DRC and LVS clean and IR drop at 0.26%, but
 sign-off failed on one antenna net and two SRAM pins (a slew and a load),
-so it is not a release. Two later runs stopped in global routing on
-`EST-0104` in the repair that was added after the antenna diodes, which
-is taken out again, and no full run of main's flow has been made since.
-The routed repair stage (`make eco`, outside `make signoff`) on r22-first's database
-mended the antenna net and the slew but not the load, with setup, hold,
-clocks and power still met (core 35.07 mW). The flow on main is described
-in `runs/r22-first.rst`, section Flow on main.
+so it is not a release. The second run, r23-base (commit 3afc518,
+`runs/r23-base.rst`), repairs against flow-only SRAM views with limits a
+quarter inside the kit's and allows four antenna rounds: every SRAM pin
+and antenna passed, core power 34.86 mW, setup +0.110 ns and hold
++0.049 ns at worst, DRC and LVS clean, own checks 7 of 7, but sign-off
+failed on one register clock pin (215 ps against 150 ps at typical) whose
+leaf net the router took 1.2 mm round a macro. The routed repair stage on
+it (r23-eco) mended the pin and passed every check but setup (-0.032 ns
+on the decoder loop at slow, core 34.91 mW). Release 3.0 is therefore not
+signed off; the tree stage needs a fix for leaf nets across a macro.
 
 Release 2.2 is run r20-release (`runs/r20-release.rst`). It adds
 configuration register 0x04, `status_clear`, which clears `status_error`
@@ -92,7 +95,7 @@ come from r20-release unless the table names another run;
 | DRC on the merged GDS | clean | clean: the kit's KLayout rules with density pass on the merged GDS (3,725 s); 1,069 markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted by the command and come from the kit's cells as delivered (`runs/pad-drc.rst`) | r20-release |
 | Routing layers | Metal1 to Metal5 for signals | **open (tool row)**: the routing check counts the 67 signal bond-pad ports on TopMetal2; no routed wire lies above Metal5 (`scripts/check_floorplan.tcl` checks the flow's top routing layer) | r20-release |
 | Power, workload | (for IR) | 66.8 mW (the workload window, below the peak workload), of which 14.9 mW is clock | r20-release |
-| Core power, workload (power less pad cells) | at most 35.2 mW (goal) | 39.2 mW for release 2.2 (pending row: the baseline); 35.06 mW in r22-first, release 3.0's first run, which sign-off failed on one antenna net and two SRAM pins | r20-release, r22-first |
+| Core power, workload (power less pad cells) | at most 35.2 mW (goal) | 39.2 mW for release 2.2 (pending row: the baseline); 34.86 mW in r23-base and 34.91 mW in r23-eco, release 3.0's runs, which sign-off failed on one clock pin and on setup by 0.032 ns | r20-release, r23-base, r23-eco |
 | Self-test on the final netlist | passes on all 11 memories, fails on a faulty one | passes; a stuck bit in a memory is detected and the memory named (own check) | r20-release own checks |
 | Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass (bench 16 items in 12 runs, run `status_clear` included; coverage 99.3% lines, 98.6% branches; mutants 26 of 30 and 19 of 20; gate simulation 24 of 24; equivalence and rtl against the changed RTL; crossings 14 of 14) | r20-release |
 
@@ -107,17 +110,17 @@ come from r20-release unless the table names another run;
   (interface, integration notes, reference model, bench run `status_clear`,
   a unit testbench, design review rows S-1 to S-4) and its metal-only ECO
   with sign-off's `frozen` check on base layers and placement.
-- Open for release 3.0, in `signoff/pending`: r22-first's antenna net and
-  its two SRAM pin misses (transpose buffer 1's `A_DIN[13]` slew, commit
-  buffer 0's `B_DOUT[9]` load), and release 2.2's own core power against
-  the new goal (its baseline). A repair after the antenna diodes in the
+- Open for release 3.0, in `signoff/pending`: r23-base's slow register
+  clock pin, and release 2.2's own core power against the new goal (its
+  baseline). r22-first's antenna net and two SRAM pin misses are closed
+  in r23-base (flow-only SRAM views, four antenna rounds). A repair after the antenna diodes in the
   global-route hook either stopped with `EST-0104` or lost setup in three
   trials and was taken out (`runs/r22-first.rst`, section Runs after
-  r22-first). The core power of r22-first is 0.14 mW inside the goal, so
-  the link clock's tree (2.5 mW, sized off its port branches with
-  `SANETSCH_LINK_SIZING=1`, tried at the tree stage only) is the next
-  measure; the self-test engines' clock gates (about 0.4 mW, an RTL
-  change) are weighed in the plan and not taken.
+  r22-first). r23-base's core is 0.34 mW inside the goal. The link
+  clock's tree sized off its port branches (`SANETSCH_LINK_SIZING=1`,
+  run r23-link) saved another 0.34 mW but missed hold by 0.045 ns in
+  shift at fast, and is off; the self-test engines' clock gates (about
+  0.4 mW, an RTL change) are weighed in the plan and not taken.
 - Open, in `signoff/pending`: the routing check's top-layer item for both
   configurations, `sanetsch` (release 2.1) and `sanetsch_eco` (release 2.2)
   (a `tool:` row: it counts the 67 signal bond-pad ports on TopMetal2). It
@@ -169,7 +172,8 @@ come from r20-release unless the table names another run;
 - Tried and off by default (`runs/r10-fence.rst`, `runs/r12-release.rst`,
   `runs/r14-lanes.rst`): placement fences (`SANETSCH_FENCES=1`), flow-only
   SRAM views with limits a quarter tighter (`SANETSCH_FLOW_SRAM_VIEWS=1`:
-  electrical passed but setup missed by 0.073 ns), rows closer to the
+  electrical passed but setup missed by 0.073 ns in sv1; on again since
+  r23-base, where setup passed), rows closer to the
   macros' pinless edges (`SANETSCH_MACRO_MARGIN`: hold, clock-pin and SRAM
   pin misses), smaller clock tree buffers chosen by the tree builder
   (`SANETSCH_CTS_BUFFERS`: higher insertion and skew; release 3.0's flow
@@ -184,9 +188,8 @@ come from r20-release unless the table names another run;
   a time (worst +0.100 ns, shift, fast). The flow's view of that clock was
   not corrected.
 - The routed repair stage (`make eco`, `flow/eco.tcl`) is not part of
-  `make signoff`; its last trial (r14-fence, slew and capacitance repair
-  only) moved a new buffer 310 um in legalisation and lost setup, and was
-  stopped.
+  `make signoff`; in r23-eco it mended r23-base's slow clock pin with no
+  trunk opens but lost 0.142 ns of setup, a loss not traced yet.
 - The bench's workload window is below the requirements' peak workload (the
   link at 75.7%, the pixel port at 73.2%, the transform at 57.7% of full
   rate); the plan derives why the IR limit still holds with margin.
