@@ -216,6 +216,108 @@ foreach group $slow_groups {
 }
 puts "Slow clock pins given a buffer: $slow_pins in [llength $slow_groups] groups"
 
+# Drive far clock pins from a buffer beside them
+# The router goes round a macro where the placement estimate goes straight
+# across it. In r23-base a balancing head drove three registers beside it
+# and u_core.u_refine_unit.read_group[0] 395 um away behind a macro: the
+# estimate read that pin under 120 ps at the slow corner, the router took
+# the net 1.2 mm round the macro (0.215 pF), and sign-off read 215 ps at the
+# typical corner against 150. So a register or clock gate clock pin whose
+# two L-shaped routes from its driver both cross a macro that holds neither
+# end, or that lies more than 300 um from its driver, is grouped with such
+# pins of its net within 200 um, and each group gets a buf_8 among them.
+# It runs before the balance, which then sees the new buffers' delay, and
+# again after it, for the balancing heads' own nets.
+set ::macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc segment_crosses { x1 y1 x2 y2 box } {
+  lassign $box x_min y_min x_max y_max
+  return [expr { min($x1, $x2) < $x_max && max($x1, $x2) > $x_min && min($y1, $y2) < $y_max && max($y1, $y2) > $y_min }]
+}
+proc point_inside { x y box } {
+  lassign $box x_min y_min x_max y_max
+  return [expr { $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max }]
+}
+proc route_blocked { x1 y1 x2 y2 } {
+  set first 0
+  set second 0
+  foreach box $::macro_boxes {
+    if { [point_inside $x1 $y1 $box] || [point_inside $x2 $y2 $box] } {
+      continue
+    }
+    if { [segment_crosses $x1 $y1 $x2 $y1 $box] || [segment_crosses $x2 $y1 $x2 $y2 $box] } {
+      set first 1
+    }
+    if { [segment_crosses $x1 $y1 $x1 $y2 $box] || [segment_crosses $x1 $y2 $x2 $y2 $box] } {
+      set second 1
+    }
+  }
+  return [expr { $first && $second }]
+}
+proc buffer_far_clock_pins { stage } {
+  set groups {}
+  foreach pin [concat [all_registers -clock_pins] \
+    [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] -filter "name == CLK"]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [[$driver getInst] isDoNotTouch] || [$net isDoNotTouch] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if { !$found } {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+    }
+    if { abs($x - $driver_x) + abs($y - $driver_y) <= [ord::microns_to_dbu 300]
+         && ![route_blocked $driver_x $driver_y $x $y] } {
+      continue
+    }
+    set index 0
+    foreach group $groups {
+      lassign $group group_net group_x group_y
+      if { $group_net == [$net getName] && abs($x - $group_x) + abs($y - $group_y) < [ord::microns_to_dbu 200] } {
+        break
+      }
+      incr index
+    }
+    if { $index == [llength $groups] } {
+      lappend groups [list [$net getName] $x $y {}]
+    }
+    lset groups $index 3 end+1 [list $pin $x $y]
+  }
+  set far_pins 0
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach item [lindex $group 3] {
+      lassign $item pin x y
+      lappend pins $pin
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    puts "Far clock pins on [lindex $group 0]: [lmap pin $pins { get_full_name $pin }]"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_far -net_name clock_far \
+      -location [list [ord::dbu_to_microns [expr { int($sum_x / [llength $pins]) }]] \
+        [ord::dbu_to_microns [expr { int($sum_y / [llength $pins]) }]]]
+    incr far_pins [llength $pins]
+  }
+  puts "Far clock pins given a buffer $stage: $far_pins in [llength $groups] groups"
+}
+buffer_far_clock_pins "before the balance"
+
 # Split clock nets whose driver has more than eight loads
 # The tree builder left a root buffer of one gated net with 16 loads in
 # r04-route, and one inner buffer of a register tree in r05-freeze, over the
@@ -435,6 +537,8 @@ foreach pin $port_pins {
 lassign [balance_leaves $port_pins $latest 0.05 sg13g2_buf_8] nets cells
 puts [format "Link clock balance: %d port registers, %d leaf nets with %d cells, to a late arrival of %.3f ns" \
   [llength $port_pins] $nets $cells $latest]
+
+buffer_far_clock_pins "after the balance"
 
 # Size the core clock's buffers again, heads included
 # A head can lengthen its parent's wire, so every buffer of the core clock's

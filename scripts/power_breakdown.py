@@ -505,7 +505,7 @@ def breakdown(args):
             return "balancing heads"
         if name.startswith("clock_delay"):
             return "delay cells"
-        if name.startswith(("clock_edge", "clock_split", "clkload")):
+        if name.startswith(("clock_edge", "clock_far", "clock_split", "clkload")):
             return "other inserted buffers"
         if drives_registers(inst):
             return "leaf buffers"
