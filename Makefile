@@ -91,7 +91,9 @@ gds: finish
 # make signoff. In r23-eco, on r23-base's database, it gave the one register
 # clock pin over 150 ps at typical (its leaf net routed 1.2 mm round a
 # macro) a buffer of its own and sign-off passed the clocks, but setup on
-# the decoder loop fell from +0.110 to -0.032 ns at slow. Its trials up to
+# the decoder loop fell from +0.110 to -0.032 ns at slow, since its slew,
+# capacitance and fanout repair buffered the loop's context_one[1] net
+# (runs/r24-release.rst). Its trials up to
 # r09-release left opens on the clock trunk and H-tree nets
 # (runs/r09-release.rst); it now routes each such net that the router
 # changed in part again in full, and r22-eco and r23-eco had none.

@@ -9,9 +9,10 @@ R2-1 to R2-4. Rows S-1 to S-4 are the cases of the ``status_clear`` register
 (configuration address 0x04) where a clear meets an error. Rows P-1 to
 P-10 are the cases of release 3.0's power recovery, worked through the
 changed plan (sections Power at the workload and Clock tree) and the tree
-stage of trial t2, with the requirements alone beside it. Each row gives the
+stage of trial t2, with the requirements alone beside it; row P-11 is a
+fault that sign-off found in run r23-base. Each row gives the
 failing case, its severity, the fix, and the test or run that covers it.
-Findings 1 to 9, R2-1 to R2-4, S-1 to S-3 and P-5 are serious.
+Findings 1 to 9, R2-1 to R2-4, S-1 to S-3, P-5 and P-11 are serious.
 
 The status column says whether the covering test or run exists and passes
 on the current design; where it does not, the finding is open.
@@ -260,8 +261,8 @@ on the current design; where it does not, the finding is open.
        the smaller crossing margin.
      - sign-off slack check, shift mode, every corner; scan shift simulation
        (own checks)
-     - passes in r22-first's sign-off (shift at fast: setup +0.156 ns,
-       hold +0.031 ns); scan shift simulation passes
+     - passes in r24-release's sign-off (release 3.0; shift at fast:
+       setup +0.164 ns, hold +0.029 ns); scan shift simulation passes
 
    * - P-2
      - Self-test at speed and the SRAM clock pins. Delay cells were chosen
@@ -277,7 +278,7 @@ on the current design; where it does not, the finding is open.
        0.292 ns before it in trial t3).
      - tree stage report; sign-off clocks and slack checks in mbist mode;
        self-test on the final netlist (own checks)
-     - fixed; in r22-first the core SRAM pins arrive 0.192 to 0.285 ns
+     - fixed; in r24-release the core SRAM pins arrive 0.173 to 0.304 ns
        before the mean at the tree stage, and the self-test on its final
        netlist passes
 
@@ -289,7 +290,7 @@ on the current design; where it does not, the finding is open.
      - none
      - None needed.
      - bench reset runs; sign-off slack check (recovery and removal)
-     - passes in r22-first's sign-off (slack check, recovery and removal)
+     - passes in r24-release's sign-off (slack check, recovery and removal)
 
    * - P-4
      - Six-cycle refinement read-modify-write on the banks. With the bank
@@ -300,7 +301,7 @@ on the current design; where it does not, the finding is open.
      - none
      - None needed.
      - sign-off slack check; bench run ``throughput``
-     - passes in r22-first's sign-off (slack check)
+     - passes in r24-release's sign-off (slack check)
 
    * - P-5
      - Clock-pin slew. A leaf buffer sized to ``buf_4`` was left driving two
@@ -316,8 +317,8 @@ on the current design; where it does not, the finding is open.
        (trial t3: 0 buffers grown after the balance, worst clock pin
        0.119 ns).
      - tree stage check; sign-off clocks check (clock-pin slew at typical)
-     - fixed; r22-first's worst clock pin was 0.120 ns at the tree stage
-       and 80.9 ps at typical at sign-off
+     - fixed; r24-release's worst clock pin was 0.120 ns at the tree stage
+       and 94.2 ps at typical at sign-off
 
    * - P-6
      - Hold, on-chip variation and electrical limits on the resized tree.
@@ -327,9 +328,9 @@ on the current design; where it does not, the finding is open.
      - none
      - None needed. The flow repairs hold to 0.1 ns at both corners.
      - sign-off slack and electrical checks at every corner
-     - passes in r22-first's sign-off (hold +0.044 ns in func and
-       +0.031 ns in shift at fast); its electrical misses are two SRAM data
-       pins, not clock nets
+     - passes in r24-release's sign-off (hold +0.058 ns in func and
+       +0.029 ns in shift at fast; 0 slew, capacitance and fanout pins
+       over)
 
    * - P-7
      - Throughput of 320 cycles per tile. No RTL change and the same clock
@@ -337,7 +338,7 @@ on the current design; where it does not, the finding is open.
      - none
      - None needed.
      - bench run ``throughput``
-     - passes (304.6 cycles in r22-first's bench run)
+     - passes (304.6 cycles in r24-release's bench run)
 
    * - P-8
      - Other targets: insertion (3.273 ns on estimates against 3.5 ns),
@@ -349,8 +350,8 @@ on the current design; where it does not, the finding is open.
      - None needed.
      - own checks (clock report, utilization, spares, decap); sign-off
        clocks, slack and IR checks
-     - passes in r22-first (insertion 2.836 ns, skew 0.303 ns, IR drop
-       0.26%, decap 70.0%, spares 2.22%, utilization 54.0%)
+     - passes in r24-release (insertion 3.035 ns, skew 0.457 ns, IR drop
+       0.29%, decap 70.0%, spares 2.23%, utilization 54.0%)
 
    * - P-9
      - The plan quoted trial t1's 6.1 mW saving, but t1 also sized the link
@@ -360,7 +361,7 @@ on the current design; where it does not, the finding is open.
      - The plan quotes trial t3, the variant taken with P-2 and P-5 fixed:
        33.42 mW at the tree stage.
      - ``make power-estimate``; sign-off's ``core_power_mw`` goal
-     - fixed in the plan; sign-off measured 35.06 mW in r22-first
+     - fixed in the plan; sign-off measured 34.98 mW in r24-release
 
    * - P-10
      - The plan gave 93 self-test registers on every edge (87 in the
@@ -369,3 +370,20 @@ on the current design; where it does not, the finding is open.
      - Both figures corrected.
      - r21-breakdown; the tree stage's log
      - fixed in the plan
+
+   * - P-11
+     - Clock-pin slew behind a macro. The tree builder put
+       ``u_refine_unit.read_group[0]`` on a leaf net with three registers
+       395 um away across a macro, and the balancing head sat among those
+       three. The tree stage's estimate, a straight Steiner tree, read the
+       pin under 120 ps at the slow corner; the router took the net 1.2 mm
+       round the macro (0.215 pF), and sign-off read 215 ps at typical
+       against 150 ps (r23-base).
+     - serious
+     - The tree stage gives a register or clock gate clock pin a ``buf_8``
+       of its own where both L-shaped routes from its driver cross a macro
+       that holds neither end, or where it lies over 300 um from its
+       driver, before the balance and again after it (12 pins in 11 groups
+       in trial t6 and r24-release).
+     - sign-off clocks check (clock-pin slew at typical); tree stage log
+     - fixed; r24-release: 0 of 5,163 clock pins over 150 ps, 94.2 ps worst

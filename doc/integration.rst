@@ -9,16 +9,17 @@ The core clock, reset, test and status pins are on the south side. You
 find the function of every port in the Sanetsch-RDD interface specification
 and the position of every bond pad in the Sanetsch-RDD pinout.
 
-Sign-off of release 2.2, run r20-release, passes every check but one: the
-routing check's top-layer item counts the 67 signal bond-pad ports, a fault
-of the sign-off command (Open items at the end); release 2.1, r19-release,
-ended the same way. Release 2.2 keeps the layout of r19-release and changes
-only metal, where nine spare cells are wired for the ``status_clear``
-register, and its timing, clock, power and IR figures equal r19-release's.
-The port timing figures below (output pad delay, ``pix_clk``, receive port
-and pixel port) and the self-test were measured on r20-release, and the
-other figures on r19-release where they name it. The one routing remark
-that names r05-freeze describes an earlier layout of the same die.
+These notes describe release 3.0, run r24-release. Its sign-off passes
+every check but one: the routing check's top-layer item counts the 67
+signal bond-pad ports, a fault of the sign-off command (Open items at the
+end); releases 2.1 (r19-release) and 2.2 (r20-release) ended the same way.
+Release 3.0 keeps release 2.2's die, pad ring, pinout and function,
+``status_clear`` register included, and lowers the core's power at the
+bench's workload from 39.2 to 35.0 mW with a new layout whose clock tree
+buffers are sized to their loads. Because the layout is new, every timing,
+clock, scan and power figure below was measured on r24-release. The one
+routing remark that names r05-freeze describes an earlier layout of the
+same die.
 
 Supplies
 --------
@@ -59,8 +60,8 @@ TopMetal2 (horizontal, 5.0 um), both at a 75.6 um pitch, Metal1 rails on the
 rows and Metal5 straps over the SRAMs.
 
 Static IR drop at the power of the bench's workload (see Power), with the
-pads' own current left out, is 0.33% (3.95 mV) on VDD and 0.25% (2.99 mV) on
-VSS, against a limit of 1.6% (r19-release). The limit holds the specification's
+pads' own current left out, is 0.29% (3.43 mV) on VDD and 0.25% (2.95 mV) on
+VSS, against a limit of 1.6% (r24-release). The limit holds the specification's
 2% at 1.25 times that power (Sanetsch-RDD plan, section Power). IOVDD and
 IOVSS were not analysed.
 
@@ -75,21 +76,21 @@ bond pad, and most of the output timing below is that delay. A load above
 5 pF delays ``pix_clk`` and the pixel outputs alike, but a different load on
 ``pix_clk`` than on the data moves the clock inside the data window.
 
-.. list-table:: Output pad delay from the core pin to the bond pad with 5 pF (r20-release)
+.. list-table:: Output pad delay from the core pin to the bond pad with 5 pF (r24-release)
    :header-rows: 1
 
    * - Corner
      - The 33 outputs that switch
      - Pixel port (``pix_clk``, ``pix_valid``, ``pix_sot``, ``pix_data[23:0]``)
    * - slow
-     - 3.252 to 3.578 ns
-     - 3.252 to 3.479 ns
+     - 3.252 to 3.577 ns
+     - 3.252 to 3.517 ns
    * - typical
-     - 1.740 to 2.131 ns
-     - 1.740 to 2.082 ns
+     - 1.740 to 2.136 ns
+     - 1.740 to 2.097 ns
    * - fast
-     - 1.122 to 1.481 ns
-     - 1.122 to 1.464 ns
+     - 1.122 to 1.486 ns
+     - 1.122 to 1.465 ns
 
 Clocks
 ------
@@ -136,46 +137,48 @@ type. The constraints take both input clocks with a 50% duty cycle. Because
 ``pix_clk`` comes from the falling edge of ``rx_clk``, any duty-cycle error
 on ``rx_clk`` moves ``pix_clk`` against the pixel data by the same amount.
 
-.. list-table:: ``pix_clk`` rise after the falling edge of ``rx_clk``, pin to pin (r20-release, func mode)
+.. list-table:: ``pix_clk`` rise after the falling edge of ``rx_clk``, pin to pin (r24-release, func mode)
    :header-rows: 1
 
    * - Corner
      - Delay
      - Early to late arrival
    * - slow
-     - 7.921 ns
-     - 7.509 to 8.333 ns
+     - 7.837 ns
+     - 7.429 to 8.245 ns
    * - typical
-     - 4.896 ns
-     - 4.642 to 5.151 ns
+     - 4.845 ns
+     - 4.593 to 5.097 ns
    * - fast
-     - 3.359 ns
-     - 3.184 to 3.534 ns
+     - 3.328 ns
+     - 3.154 to 3.501 ns
 
 The delay is taken midway between the early and the late arrival, which the
 5% on-chip variation of the constraints sets apart. It is counted from the
 edge at the ``rx_clk`` pad, after the ``sg13g2_buf_4`` that the constraints
 take as the board driver.
 
-.. list-table:: Clock tree figures (r19-release, slow corner)
+.. list-table:: Clock tree figures (r24-release, slow corner)
    :header-rows: 1
 
    * - Figure
      - Value
    * - ``core_clk`` insertion delay from the pad pin to the latest register
        clock pin
-     - 2.774 ns (limit 3.5 ns)
+     - 3.035 ns (limit 3.5 ns)
    * - ``core_clk`` skew over the register clock pins
-     - 0.417 ns (limit 0.6 ns)
+     - 0.457 ns (limit 0.6 ns)
    * - ``core_clk`` insertion delay over the register and SRAM clock pins
-     - 2.207 to 2.774 ns
+     - 2.436 to 3.035 ns
    * - ``core_clk`` skew over the register and SRAM clock pins
-     - 0.567 ns
+     - 0.599 ns
 
 The ``core_clk`` figures were measured by ``scripts/clock_report.tcl`` on the
 final database with sign-off's slow extraction. The earliest SRAM clock pin
-(coefficient bank 4) arrives 0.567 ns ahead of the latest register, which
-is the refine unit's ``g_fill[0].word[25]``. The SRAM clock pins are set 0.2 ns
+(transpose buffer 1) arrives 0.599 ns ahead of the latest register, which
+is the refine unit's ``bank_din[92]``, one of 12 register clock pins that
+the tree stage drives from a buffer of their own because they lie far from
+their leaf buffer or behind a macro. The SRAM clock pins are set 0.2 ns
 before the registers' mean on purpose, because that moves slack from the
 memories' read paths to their write paths.
 
@@ -249,7 +252,7 @@ interface specification gives against the rising edge of ``rx_clk`` at the
 pins (Sanetsch-RDD interface, section Ports). The table gives the slack at
 the pins with the worst input of each check.
 
-.. list-table:: Receive port slack at the pins (r20-release, func mode)
+.. list-table:: Receive port slack at the pins (r24-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -258,20 +261,20 @@ the pins with the worst input of each check.
      - Hold slack
      - Worst hold input
    * - slow
-     - 2.986 ns
-     - ``rx_data[15]``
-     - 1.172 ns
-     - ``rx_data[8]``
+     - 2.693 ns
+     - ``rx_data[12]``
+     - 1.072 ns
+     - ``rx_data[7]``
    * - typical
-     - 3.881 ns
-     - ``rx_data[15]``
-     - 1.065 ns
-     - ``rx_data[8]``
+     - 3.745 ns
+     - ``rx_data[12]``
+     - 0.984 ns
+     - ``rx_data[7]``
    * - fast
-     - 4.358 ns
-     - ``rx_data[6]``
-     - 1.027 ns
-     - ``rx_data[8]``
+     - 4.299 ns
+     - ``rx_data[12]``
+     - 0.945 ns
+     - ``rx_data[14]``
 
 ``rx_afull`` rises when the payload FIFO holds 472 or more of its 512 32-bit
 words, which leaves 40 words or 80 link words of room. Of those, 64 link
@@ -292,7 +295,7 @@ setup and 50 ps of hold uncertainty and 5% on-chip variation. Route
 ``pix_clk`` and the pixel lines with equal length and load, because any skew
 between them on the board comes out of the slack below.
 
-.. list-table:: Pixel output slack at the pins (r20-release, func mode)
+.. list-table:: Pixel output slack at the pins (r24-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -301,20 +304,20 @@ between them on the board comes out of the slack below.
      - Hold slack
      - Worst hold output
    * - slow
-     - 1.501 ns
-     - ``pix_data[20]``
-     - 1.193 ns
-     - ``pix_data[2]``
+     - 1.597 ns
+     - ``pix_data[23]``
+     - 1.235 ns
+     - ``pix_data[6]``
    * - typical
-     - 1.252 ns
-     - ``pix_data[20]``
-     - 2.004 ns
-     - ``pix_data[2]``
+     - 1.325 ns
+     - ``pix_data[23]``
+     - 2.046 ns
+     - ``pix_data[6]``
    * - fast
-     - 1.096 ns
-     - ``pix_data[20]``
-     - 2.493 ns
-     - ``pix_data[2]``
+     - 1.160 ns
+     - ``pix_data[23]``
+     - 2.528 ns
+     - ``pix_data[6]``
 
 ``pix_data[31:24]`` are tied low in the netlist and carry no timing.
 
@@ -343,7 +346,7 @@ rate is not covered by the constraints.
    * - ``scan_out[1:0]``
      - valid from 20 ns after the edge until the next rising edge
 
-.. list-table:: Scan chains (r19-release)
+.. list-table:: Scan chains (r24-release)
    :header-rows: 1
 
    * - Chain
@@ -361,7 +364,7 @@ rate is not covered by the constraints.
      - ``scan_out[1]``, south 13
      - 2,547
      - 2,271 of the core domain, one lockup latch, then 276 of the link
-       domain, ending on ``pixel_port.pix_data[0]``
+       domain, ending on ``payload_fifo.write_gray[2]``
 
 Both chains are non-inverting. A load takes 2,548 shift cycles, 101.9 us at
 25 MHz. The core part of each chain runs from south to north in horizontal
@@ -376,7 +379,7 @@ to cover the skew between the two clock trees, and it adds no shift cycle.
 
 Outside scan test each ``scan_out`` follows the last flip-flop of its chain,
 which is 0 in reset. On chain 1 that flip-flop is
-``u_core.u_payload_fifo.write_gray[7]``, so ``scan_out[1]`` changes while
+``u_core.u_payload_fifo.write_gray[2]``, so ``scan_out[1]`` changes while
 packets arrive. You can leave both outputs unconnected in the system.
 
 Self-test
@@ -408,7 +411,7 @@ On the final netlist the self-test was run by ``scripts/mbist_sim``, a
 zero-delay simulation with the kit's functional SRAM models and no SDF. With
 an 8.47 ns core clock and a 10 ns link clock the test took 76,341 core
 cycles, or 647 us, from ``mbist_start`` to ``mbist_done``, and
-``mbist_fail`` stayed 0 (r20-release's own checks, on the ECO's netlist). In
+``mbist_fail`` stayed 0 (r24-release's own checks). In
 three further runs a stuck bit was placed in coefficient bank 4, transpose
 buffer 1 and commit buffer 0 in turn, and each raised ``mbist_fail`` after
 the same number of cycles.
@@ -421,41 +424,60 @@ failing memory.
 Power
 -----
 
-Sign-off puts the power at the bench's workload at 66.8 mW (r19-release). The
-workload is the bench's sustained run, with refinement and transform
-alongside lossless decode, the payload streaming and the pixel port busy. It
-stays below the peak workload of the specification, so the figure stands for
-that run and not for the peak (Sanetsch-RDD plan, section Power). The figure
-is for the typical corner (1.20 V, 25 C) in func mode, with activity from a
-zero-delay simulation between 6.6 us and 147.5 us of the run, so glitch power
-is left out.
+Sign-off puts the power at the bench's workload at 61.6 mW (r24-release),
+of which the core draws 35.0 mW and the pad cells 26.6 mW. The workload is
+the bench's sustained run, with refinement and transform alongside
+lossless decode, the payload streaming and the pixel port busy. It stays
+below the peak workload of the specification, so the figure stands for
+that run and not for the peak (Sanetsch-RDD plan, section Power). The
+figure is for the typical corner (1.20 V, 25 C) in func mode, with activity
+from a zero-delay simulation between 6.6 us and 147.5 us of the run, so
+glitch power is left out.
 
-.. list-table:: Power at the workload (r19-release)
+.. list-table:: Power at the workload (r24-release; release 2.2 in r20-release)
    :header-rows: 1
 
    * - Part
-     - Power
+     - Release 3.0
+     - Release 2.2
    * - clock network
+     - 9.6 mW
      - 14.9 mW
    * - flip-flops
      - 7.5 mW
+     - 7.5 mW
    * - combinational logic
+     - 6.1 mW
      - 5.0 mW
    * - SRAMs
+     - 11.7 mW
      - 11.8 mW
+   * - core, the parts above
+     - 35.0 mW
+     - 39.2 mW
    * - pad cells
+     - 26.6 mW
      - 27.6 mW
    * - total
+     - 61.6 mW
      - 66.8 mW
    * - of which leakage
      - 0.035 mW
+     - 0.035 mW
+
+Most of the pad cells' power is the 5 pF board loads of the pixel port:
+19.2 mW in ``pix_data`` and 7.2 mW in ``pix_clk``, ``pix_valid`` and
+``pix_sot``. A lighter board load lowers it in proportion. ``pix_data``
+changes in few cycles with ``pix_valid`` low (450 of its 75,861
+transitions in the workload's RTL bench run, r21-breakdown), so there is
+little to save by holding it there.
 
 Open items
 ----------
 
-This item fails sign-off on runs r19-release (release 2.1) and r20-release
-(release 2.2) and stands as an entry in each sign-off configuration's
-pending list.
+This item fails sign-off on runs r19-release (release 2.1), r20-release
+(release 2.2) and r24-release (release 3.0) and stands as an entry in each
+sign-off configuration's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +487,7 @@ pending list.
      - Cause and what it means for you
    * - routing layers (``routing:top_layer``)
      - exactly 67 nets above Metal5, each the port of a signal bond pad
-       (r19-release, r20-release)
+       (r19-release, r20-release, r24-release)
      - A fault of the sign-off command. Each of the 67 is a 70 x 70 um pin on
        TopMetal2 where the kit's pad cell takes the bond wire, and the
        command's own list names them at the bond-pad centres. Its routing
@@ -476,5 +498,5 @@ pending list.
        in place of this item.
 
 Setup at the slow corner, slew and capacitance, which r09-release missed
-(-0.198 ns on the decoder loop, six SRAM pins), pass in r19-release and
-r20-release.
+(-0.198 ns on the decoder loop, six SRAM pins), pass in r19-release,
+r20-release and r24-release.

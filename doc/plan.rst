@@ -449,7 +449,9 @@ release 2.2.
      - 5.7 mW less at the tree stage (trial t3, core 39.10 to 33.42 mW,
        clock network 15.59 to 9.94 mW); sign-off measured 35.06 mW of
        core power in r22-first, with the clock network at 9.79 mW and
-       1.0 mW more in placement and repair buffers than release 2.2
+       1.0 mW more in placement and repair buffers than release 2.2. In
+       release 3.0 (r24-release) the clock network draws 9.60 mW against
+       14.95 mW and the core 34.98 mW against 39.16 mW
      - about 50,000 um2 less in the tree
      - taken for the core clock
    * - The same on the link clock's tree, off the branches to its port
@@ -499,6 +501,17 @@ release 2.2.
      - taken (r23-base: every SRAM pin inside its limits, core power
        34.86 mW against r22-first's 35.06 mW, since the new placement's
        tree and link tree drew less)
+   * - A ``buf_8`` of its own for each register or clock gate clock pin
+       whose two L-shaped routes from its driver both cross a macro, or
+       that lies over 300 um from it, at the tree stage before the balance
+       and again after it; for r23-base's one clock pin at 215 ps behind a
+       1.2 mm detour, not for power
+     - 12 pins in 11 groups on r23-base's placement (trial t6)
+     - 12 ``buf_8``
+     - taken (r24-release: every clock pin inside 150 ps at typical,
+       94.2 ps worst; clock network 0.11 mW above r23-base's, core
+       34.98 mW; the latest register arrival rose from 2.916 to
+       3.035 ns)
 
 Release 3.0 therefore changes no RTL, and its flip-flops, gates and SRAM
 accesses are those of release 2.2. The slower core tree moves the balance
@@ -544,7 +557,8 @@ the registers' mean, and the SRAM clock pins to 0.2 ns before it, which
 moves slack from the memories' read paths to their write paths. In run
 r19-release (releases 2.1 and 2.2) this gave an insertion delay of 2.774 ns
 and a skew of 0.417 ns over the register clock pins (0.567 ns with the SRAM
-clock pins) on sign-off's slow extraction. The link tree spans from the west pads to the
+clock pins) on sign-off's slow extraction; in r24-release (release 3.0)
+3.035 ns and 0.457 ns (0.599 ns with the SRAM clock pins). The link tree spans from the west pads to the
 northeast corner and is balanced over all port registers.
 
 Budgets

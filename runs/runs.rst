@@ -465,3 +465,21 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers; DRC clean
      - 1,721 x 1,720
+   * - t6
+     - cfad977's tree stage (far clock pins given a buffer)
+     - r23-base's placement (the same sha1 as r24-release's), tree stage and global route at 8 and 6 threads: 12 far clock pins in 11 groups given a ``buf_8``, ``read_group[0]`` among them (0.035 ns at slow on the global routes, a trial-only report); worst clock pin on the global routes 0.186 ns at slow (payload FIFO read gate); its tree-stage database is r24-release's to the bit (sha1 d69e67ff...)
+     - +0.206 (post-tree, flow)
+     - -
+     - +0.099 (post-tree, flow)
+     - 0
+     - -
+     - 1,721 x 1,720
+   * - r24-release
+     - cfad977's flow; sign-off at 0e04aed (the stale clock pending row removed)
+     - clean checkout, 8 threads, ``make signoff --record``: routed, GDS, full sign-off, own checks, hand-off, breakdown: **SIGNOFF OPEN**, only the bond-pad ``tool:`` row open; every clock pin inside 150 ps (94.2 ps worst); core power 34.975 mW. Release 3.0. A first sign-off at cfad977 on the same database was stopped before its DRC ended, once its clocks check had failed only on the stale pending row
+     - +0.117 (sign-off, func, slow)
+     - 0
+     - +0.029 (shift, fast)
+     - 0
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720

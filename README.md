@@ -5,99 +5,90 @@ in IHP SG13G2 at a 118 MHz core clock. It takes packets from a host network
 processor on a 16-bit forwarded-clock link, rebuilds 16x16 tiles of 24-bit
 pixels from arithmetic-coded lossless packets or from bit-plane refinements of
 a 5/3 wavelet picture, and sends them in arrival order on a source-synchronous
-pixel port. It has 28,969 standard cells at synthesis (sign-off's
-synth_cells figure, 29,036, also counts the 67 signal pad cells; neither
-counts the 20 supply pads or the eleven SRAMs; for release 2.2 it reads
-28,682, from the changed RTL's synthesis, which serves only as the
-equivalence reference, while the chip keeps release 2.1's cells) and eleven
-SRAM macros inside a pad ring of 87 pads, on a 2,452 um square die. The die
-was sized once from the netlist frozen at the plan's RTL freeze
-(Sanetsch-RDD plan, section "RTL freeze"), and it never grows. The RTL changes since are listed there: one
-with sign-off reports as its reason, and the `status_clear` register, a
-product change.
+pixel port. Release 3.0 has 28,615 standard cells at synthesis (sign-off's
+synth_cells figure, 28,682, also counts the 67 signal pad cells; neither
+counts the 20 supply pads or the eleven SRAMs) and eleven SRAM macros
+inside a pad ring of 87 pads, on a 2,452 um square die. The die was sized
+once from the netlist frozen at the plan's RTL freeze (Sanetsch-RDD plan,
+section "RTL freeze"), and it never grows. The RTL changes since are
+listed there: one with sign-off reports as its reason, and the
+`status_clear` register, a product change.
 
-![Routed chip, run r19-release (the layout of releases 2.1 and 2.2)](runs/final.png)
+![Routed chip, run r24-release (release 3.0)](runs/final.png)
 
-Release 2.2 is the released design. Release 3.0, a power recovery on the
-same die, pad ring and pinout, is **not yet signed off**. Its goal is the
-locked `core_power_mw` (sign-off's power less the pad cells') of at most
-35.2 mW at the bench's workload, 10% below release 2.2's 39.2 mW. The
-breakdown of release 2.2 (`runs/r21-breakdown.rst`) puts 14.9 mW of the
-core in the clock network, where the tree builder had used `buf_16` for
-every buffer below the taps. Release 3.0 changes no RTL. Its flow sizes
-each core clock tree buffer to its loads after the tree is built,
-smallest first, and leaves the link clock's tree as built (Sanetsch-RDD
-plan, section Power at the workload; design review rows P-1 to P-10). Its
-first full run, r22-first (commit 58ed74b, `runs/r22-first.rst`), measured
-35.06 mW of core power (clock network 14.9 to 9.8 mW), with setup and hold
-met in every mode and corner, DRC and LVS clean and IR drop at 0.26%, but
-sign-off failed on one antenna net and two SRAM pins (a slew and a load),
-so it is not a release. The second run, r23-base (commit 3afc518,
-`runs/r23-base.rst`), repairs against flow-only SRAM views with limits a
-quarter inside the kit's and allows four antenna rounds: every SRAM pin
-and antenna passed, core power 34.86 mW, setup +0.110 ns and hold
-+0.049 ns at worst, DRC and LVS clean, own checks 7 of 7, but sign-off
-failed on one register clock pin (215 ps against 150 ps at typical) whose
-leaf net the router took 1.2 mm round a macro. The routed repair stage on
-it (r23-eco) mended the pin and passed every check but setup (-0.032 ns
-on the decoder loop at slow, core 34.91 mW). Release 3.0 is therefore not
-signed off; the tree stage needs a fix for leaf nets across a macro.
+Release 3.0 is the released design: run r24-release (`runs/r24-release.rst`),
+the flow of commit cfad977 and the sign-off of commit 0e04aed, whose only
+change is to `signoff/pending`. It is a power recovery on release 2.2's
+die, pad ring, pinout and RTL. `make signoff SIGNOFF_ARGS="--record -j 12"`
+built it from a clean checkout at eight threads: the flow, the full
+sign-off, the own checks, the hand-off views and the power breakdown. The
+verdict is **SIGNOFF OPEN**: 27 checks pass, and the one open item is the
+routing check's top-layer item (the `tool:` row below), as in releases 2.1
+and 2.2. Only SIGNOFF PASS is signed off, so the design is **not signed
+off**. The core draws 34.975 mW at the bench's workload (the locked goal
+`core_power_mw` is at most 35.2 mW), 10.7% below release 2.2's 39.163 mW;
+the clock network fell from 14.948 to 9.602 mW, since the flow sizes each
+core clock tree buffer to its loads after the tree is built
+(`runs/r24-power-compare.rst` sets both releases' breakdowns side by
+side). Every other target is held: setup +0.117 ns and hold +0.029 ns at
+their worst, insertion 3.035 ns and skew 0.457 ns, clock-pin slew 94.2 ps,
+IR drop 0.29%, DRC and LVS clean, own checks 7 of 7.
 
-Release 2.2 is run r20-release (`runs/r20-release.rst`). It adds
-configuration register 0x04, `status_clear`, which clears `status_error`
-with one configuration write (Sanetsch-RDD interface, section
-Configuration packet), as a metal-only ECO on release 2.1's layout: nine
-spare cells of two groups beside the configuration registers are wired by
-`flow/status_clear.tcl`, and only the 23 changed nets were routed. No cell
-was added, removed, resized or moved, and the clock tree and every other
-net's wires are release 2.1's. `make signoff` (now `make signoff-2.2`) built it from a clean checkout
-of commit 62ff861: release 2.1's database rebuilt from its commit and
-checked by sha1, the changed RTL's synthesis, the ECO, its full sign-off
-with `--record`, the own checks, the hand-off views and the mask-change
-report. The verdict is **SIGNOFF OPEN**: 28 checks pass, among them
-`frozen` against release 2.1's database (0 cells added, removed, resized or
-moved; 23 nets rerouted) and `equiv` and `rtl` against the changed RTL, and
-the one open item is the routing check's top-layer item (the `tool:` row
-below). Only SIGNOFF PASS is signed off, so the design is **not signed
-off**. The own checks pass 7 of 7 on the ECO's database and the hand-off
-views were written. Every timing, clock, power and IR figure equals
-release 2.1's, and the new paths into `status_error` have +4.612 ns of
-setup and +0.296 ns of hold at their worst corners. The masks to remake
-are Metal1 to Metal5 and Via1 to Via4; no front-end layer changed.
+Release 3.0 took four runs. r22-first missed one antenna net and two SRAM
+pins; r23-base mended those with four antenna rounds and flow-only SRAM
+views with limits a quarter inside the kit's, but left one register clock
+pin at 215 ps behind a 1.2 mm detour round a macro; r24-release gives such
+far clock pins a buffer of their own at the tree stage. Run r23-link (the
+link clock's tree sized too) saved 0.34 mW more but missed hold, and the
+routed repair stage on r23-base (r23-eco) lost setup; neither is in the
+release.
 
-![Status clear ECO: new metal in red around spare groups 37 (top) and 36 (bottom), r20-release](runs/eco.png)
+Release 2.2 (run r20-release, `runs/r20-release.rst`, commit 0efbb92) is
+the previous release. It adds configuration register 0x04,
+`status_clear`, which clears `status_error` with one configuration write
+(Sanetsch-RDD interface, section Configuration packet), as a metal-only
+ECO on release 2.1's layout: nine spare cells of two groups beside the
+configuration registers are wired by `flow/status_clear.tcl`, and only
+the 23 changed nets were routed. Its verdict was SIGNOFF OPEN with the same
+tool row, and its figures equal release 2.1's; `make signoff-2.2`
+rebuilds it. Release 3.0 carries the same RTL as a new synthesis and
+layout, so its cells, tree and wires are new.
+
+![Status clear ECO of release 2.2: new metal in red around spare groups 37 (top) and 36 (bottom), r20-release](runs/eco.png)
 
 Release 2.1 is run r19-release (`runs/r19-release.rst`), commit 39b9694's
 files; `make start` rebuilds its database to the same sha1. Figures below
-come from r20-release unless the table names another run;
-`runs/signoff.csv` holds the recorded figures of both releases.
+come from r24-release unless the table names another run;
+`runs/signoff.csv` holds the recorded figures of release 3.0
+(configuration `sanetsch`) and release 2.2 (`sanetsch_eco`); release 2.1's
+are in its commit's copy.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner | 8.47 ns, slack at least 0 | +0.208 ns in func and mbist; worst over all modes and corners +0.100 ns (shift, fast, a pixel output) | r20-release |
-| Link and pixel clocks | 10 ns | met in every mode and corner | r20-release |
-| Hold, every mode | at least 0 | met: +0.065 ns at fast, +0.117 ns at typical, +0.193 ns at slow | r20-release |
-| Scan shift and capture | 40 ns | met | r20-release |
+| Core clock setup, slow corner | 8.47 ns, slack at least 0 | +0.117 ns in func and mbist (coefficient bank 3 to the transform); worst over all modes and corners +0.117 ns | r24-release |
+| Link and pixel clocks | 10 ns | met in every mode and corner (pixel outputs +0.164 ns at worst, shift, fast) | r24-release |
+| Hold, every mode | at least 0 | met: +0.029 ns at fast (shift, the self-test handshake into the core's synchronizer; +0.058 ns in func), +0.109 ns at typical, +0.218 ns at slow | r24-release |
+| Scan shift and capture | 40 ns | met | r24-release |
 | Picture tile time | at most 320 core cycles | 304.6 cycles (pixel port bound; transform alone 266) | bench run `throughput` |
-| Core utilization | 54% | 54.0% (scan netlist and macros, 527,119 um2 of cells); 60.3% with tree, repair, antenna and spare cells | r20-release own checks |
-| Core clock insertion from the pad | at most 3.5 ns | 2.774 ns on sign-off's slow extraction | r20-release |
-| Core clock skew | at most 0.6 ns | 0.417 ns over the register clock pins (0.567 ns with the SRAM clock pins, r19-release), on sign-off's slow extraction; sign-off's clock_skew_ns figure, the spread of its sink arrivals over both trees in shift mode with the lockup latch's falling edge, reads 1.123 ns | r20-release |
-| Static IR drop, VDD and VSS | at most 1.6% at the workload's power | 0.33% on VDD (3.95 mV), 0.25% on VSS (2.99 mV) | r20-release |
-| Spare cells | 2% of cell area, every flop within 150 um | 2.12% (2.11% unused after the ECO), farthest 124.1 um from a group; from a group with a nand2 or a nor2 left, 164.4 um and 188.6 um | r20-release own checks |
-| Decap | at least 60% of free row space | 70.0% | r20-release |
-| Electrical limits | none over | 0 slew, 0 capacitance, 0 fanout pins | r20-release |
-| Clock-pin slew, typical | at most 150 ps | 96.8 ps worst | r20-release |
-| Global routing overflow | 0 | 0 (the ECO's 23 nets in its scratch session too) | r20-release |
-| Router markers and antennas | 0 | 0 markers, 0 antenna nets (the ECO router's check and antenna report of its 23 nets: 0 and 0) | r20-release |
-| LVS on the merged GDS | clean | clean (23 of 23 items) | r20-release |
-| DRC on the merged GDS | clean | clean: the kit's KLayout rules with density pass on the merged GDS (3,725 s); 1,069 markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted by the command and come from the kit's cells as delivered (`runs/pad-drc.rst`) | r20-release |
-| Routing layers | Metal1 to Metal5 for signals | **open (tool row)**: the routing check counts the 67 signal bond-pad ports on TopMetal2; no routed wire lies above Metal5 (`scripts/check_floorplan.tcl` checks the flow's top routing layer) | r20-release |
-| Power, workload | (for IR) | 66.8 mW (the workload window, below the peak workload), of which 14.9 mW is clock | r20-release |
-| Core power, workload (power less pad cells) | at most 35.2 mW (goal) | 39.2 mW for release 2.2 (pending row: the baseline); 34.86 mW in r23-base and 34.91 mW in r23-eco, release 3.0's runs, which sign-off failed on one clock pin and on setup by 0.032 ns | r20-release, r23-base, r23-eco |
-| Self-test on the final netlist | passes on all 11 memories, fails on a faulty one | passes; a stuck bit in a memory is detected and the memory named (own check) | r20-release own checks |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass (bench 16 items in 12 runs, run `status_clear` included; coverage 99.3% lines, 98.6% branches; mutants 26 of 30 and 19 of 20; gate simulation 24 of 24; equivalence and rtl against the changed RTL; crossings 14 of 14) | r20-release |
+| Core utilization | 54% | 54.0% (scan netlist and macros, 526,056 um2 of cells); 59.2% with tree, repair, antenna and spare cells | r24-release own checks |
+| Core clock insertion from the pad | at most 3.5 ns | 3.035 ns on sign-off's slow extraction | r24-release |
+| Core clock skew | at most 0.6 ns | 0.457 ns over the register clock pins (0.599 ns with the SRAM clock pins), on sign-off's slow extraction; sign-off's clock_skew_ns figure, the spread of its sink arrivals over both trees in shift mode with the lockup latch's falling edge, reads 1.212 ns | r24-release |
+| Static IR drop, VDD and VSS | at most 1.6% at the workload's power | 0.29% on VDD (3.43 mV), 0.25% on VSS (2.95 mV) | r24-release |
+| Spare cells | 2% of cell area, every flop within 150 um | 2.23%, farthest 125.7 um from a group | r24-release own checks |
+| Decap | at least 60% of free row space | 70.0% | r24-release |
+| Electrical limits | none over | 0 slew, 0 capacitance, 0 fanout pins | r24-release |
+| Clock-pin slew, typical | at most 150 ps | 94.2 ps worst | r24-release |
+| Global routing overflow | 0 | 0 | r24-release |
+| Router markers and antennas | 0 | 0 markers, 0 antenna nets | r24-release |
+| LVS on the merged GDS | clean | clean (23 of 23 items) | r24-release |
+| DRC on the merged GDS | clean | clean: the kit's KLayout rules with density pass on the merged GDS (3,683 s); 1,069 markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted by the command and come from the kit's cells as delivered (`runs/pad-drc.rst`, release 2.1) | r24-release |
+| Routing layers | Metal1 to Metal5 for signals | **open (tool row)**: the routing check counts the 67 signal bond-pad ports on TopMetal2; no routed wire lies above Metal5 (`scripts/check_floorplan.tcl` checks the flow's top routing layer) | r24-release |
+| Core power, workload (power less pad cells) | at most 35.2 mW (goal) | 34.975 mW (release 2.2: 39.163 mW, the recovery's baseline, listed in `signoff/pending` for `sanetsch_eco`) | r24-release |
+| Power, workload | (for IR) | 61.6 mW (the workload window, below the peak workload), of which 9.6 mW clock and 26.6 mW pad cells | r24-release |
+| Self-test on the final netlist | passes on all 11 memories, fails on a faulty one | passes; a stuck bit in a memory is detected and the memory named (own check) | r24-release own checks |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass (bench 16 items in 12 runs; coverage 99.3% lines, 98.6% branches; mutants 26 of 30 and 19 of 20; gate simulation 24 of 24; equivalence and rtl; crossings 14 of 14) | r24-release |
 
 ## Status
 
@@ -109,23 +100,33 @@ come from r20-release unless the table names another run;
   GDS and the hand-off views; for release 2.2 the `status_clear` register
   (interface, integration notes, reference model, bench run `status_clear`,
   a unit testbench, design review rows S-1 to S-4) and its metal-only ECO
-  with sign-off's `frozen` check on base layers and placement.
-- Open for release 3.0, in `signoff/pending`: r23-base's slow register
-  clock pin, and release 2.2's own core power against the new goal (its
-  baseline). r22-first's antenna net and two SRAM pin misses are closed
-  in r23-base (flow-only SRAM views, four antenna rounds). A repair after the antenna diodes in the
+  with sign-off's `frozen` check on base layers and placement; for release
+  3.0 the power recovery (core 34.975 mW against the 35.2 mW goal, the
+  plan's section Power at the workload, design review rows P-1 to P-11)
+  with every other target held.
+- Release 2.2's own core power against the new goal stands in
+  `signoff/pending` for `sanetsch_eco` (39.2 mW, the recovery's baseline,
+  which a metal-only ECO cannot take). In release 3.0 the smallest
+  margins are hold +0.029 ns in shift at fast (the self-test handshake
+  from the link domain into the core's synchronizer), setup +0.117 ns at
+  slow and the core's 0.225 mW under the power goal. The far clock pin
+  buffers of the tree stage land about 0.1 ns after their groups, which
+  the balance does not take back, so the skew over the register and SRAM
+  clock pins is 0.599 ns, against 0.6 ns for the register pins that the
+  own check judges. The link clock's tree sized off its port branches
+  (`SANETSCH_LINK_SIZING=1`, run r23-link) saved another 0.34 mW but
+  missed hold by 0.045 ns in shift at fast, and is off; the self-test
+  engines' clock gates (about 0.4 mW, an RTL change) are weighed in the
+  plan and not taken. A repair after the antenna diodes in the
   global-route hook either stopped with `EST-0104` or lost setup in three
   trials and was taken out (`runs/r22-first.rst`, section Runs after
-  r22-first). r23-base's core is 0.34 mW inside the goal. The link
-  clock's tree sized off its port branches (`SANETSCH_LINK_SIZING=1`,
-  run r23-link) saved another 0.34 mW but missed hold by 0.045 ns in
-  shift at fast, and is off; the self-test engines' clock gates (about
-  0.4 mW, an RTL change) are weighed in the plan and not taken.
+  r22-first).
 - Open, in `signoff/pending`: the routing check's top-layer item for both
-  configurations, `sanetsch` (release 2.1) and `sanetsch_eco` (release 2.2)
-  (a `tool:` row: it counts the 67 signal bond-pad ports on TopMetal2). It
-  was tried again with signoff 1.6d in r09-release, r16-release,
-  r19-release and r20-release, with the same 67 ports.
+  configurations, `sanetsch` (release 3.0, and release 2.1 before it) and
+  `sanetsch_eco` (release 2.2) (a `tool:` row: it counts the 67 signal
+  bond-pad ports on TopMetal2). It was tried again with signoff 1.6d in
+  r09-release, r16-release, r19-release, r20-release, r23-base and
+  r24-release, with the same 67 ports.
 - The metal ECO (`make metal-eco`, `flow/metal_eco.sh`): the patch rewires
   the spares' pins in release 2.1's database and frees the changed nets'
   wires; a scratch session read from the patched DEF holds every other net
@@ -167,8 +168,9 @@ come from r20-release unless the table names another run;
   database at 5 threads (another thread count was not tried for the flow).
   The ECO stage gave the same database on release 2.1's database in a trial
   and in r20-release, and its router the same result at 4 and 5 threads.
-  The margins stay small: +0.100 ns setup on the pixel outputs in shift at
-  fast, +0.065 ns hold.
+  Release 3.0's flow at 8 threads repeated too: r24-release's placement is
+  r23-base's to the bit, and trial t6's tree stage on it is r24-release's
+  to the bit.
 - Tried and off by default (`runs/r10-fence.rst`, `runs/r12-release.rst`,
   `runs/r14-lanes.rst`): placement fences (`SANETSCH_FENCES=1`), flow-only
   SRAM views with limits a quarter tighter (`SANETSCH_FLOW_SRAM_VIEWS=1`:
@@ -185,11 +187,14 @@ come from r20-release unless the table names another run;
   view of the forwarded pix_clk mixes their latencies and shows misses of
   about 2.5 ns that neither corner has alone. The pixel clock branch's
   delay cells set the window, and sign-off times the outputs one corner at
-  a time (worst +0.100 ns, shift, fast). The flow's view of that clock was
-  not corrected.
+  a time (worst +0.164 ns, shift, fast, in r24-release). The flow's view
+  of that clock was not corrected.
 - The routed repair stage (`make eco`, `flow/eco.tcl`) is not part of
   `make signoff`; in r23-eco it mended r23-base's slow clock pin with no
-  trunk opens but lost 0.142 ns of setup, a loss not traced yet.
+  trunk opens but lost 0.142 ns of setup. The loss is traced
+  (`runs/r24-release.rst`): its slew, capacitance and fanout repair, on a
+  view that finds misses where sign-off finds none, buffered the decoder
+  loop's `context_one[1]` net. The stage was left as it is.
 - The bench's workload window is below the requirements' peak workload (the
   link at 75.7%, the pixel port at 73.2%, the transform at 57.7% of full
   rate); the plan derives why the IR limit still holds with margin.
@@ -200,12 +205,11 @@ come from r20-release unless the table names another run;
   in a scratch copy of the bench (the bench may not reach inside the
   design, so they were not added; the self-test on the netlist and the scan
   shift simulation cover them) and where the others were argued equivalent.
-- The integration notes give r20-release's port timing (pad delay,
-  `pix_clk`, receive port, pixel outputs; `scripts/port_timing.tcl`, one
-  corner per session and one thread, since with more threads this OpenROAD
-  dropped the paths of 16 of the 17 receive inputs) and r19-release's
-  supply, clock tree, scan and power figures (r20-release's equal them),
-  and the self-test on r20-release's netlist.
+- The integration notes give release 3.0's figures from r24-release: port
+  timing (pad delay, `pix_clk`, receive port, pixel outputs;
+  `scripts/port_timing.tcl`, one corner per session and one thread, since
+  with more threads this OpenROAD dropped the paths of 16 of the 17
+  receive inputs), supply, clock tree, scan, self-test and power.
 
 ## Using it
 
@@ -227,11 +231,16 @@ kit in `$PDK_ROOT`. `make model` also installs `rumur` from Debian.
 | `make mask-change` | Lists the GDS layers that differ between release 2.1's merged GDS and the ECO's, with the changed area per layer, and fails on any front-end layer (`build/metal_eco/mask_change.rst`). |
 | `make eco` | The routed repair on sign-off's extraction of `base`, into the variant `eco` (not part of `make signoff`; see Status). |
 | `make handoff` | Writes the hand-off views of the final database of `base` into `build/handoff/`; `make signoff-2.2` writes release 2.2's from `metal`. |
-| `make signoff` | Builds release 3.0 from a clean checkout: the full flow at 8 threads, the full sign-off of `signoff/sanetsch.toml` (`SIGNOFF_ARGS="--record -j 12"` for a release), the own checks, the hand-off views and the power breakdown. |
+| `make signoff` | Builds release 3.0 from a clean checkout: the full flow at 8 threads, the full sign-off of `signoff/sanetsch.toml` (`SIGNOFF_ARGS="--record -j 12"` for a release), the own checks, the hand-off views and the power breakdown; about 1 h 40 min of flow and 1 h 30 min after it. |
 | `make signoff-2.2` | Builds release 2.2 from a clean checkout at 5 threads: `make start`, the changed RTL's synthesis (sign-off's reference for equivalence), `make metal-eco`, the full sign-off of `signoff/sanetsch_eco.toml`, the own checks on the ECO's database, the spare report of release 2.1's, the hand-off views and the mask-change report. Commit 0efbb92's `make signoff` is the same sequence. |
-| `make power-breakdown` | Breaks a sign-off run's power down by group, unit, clock part, clock gate, SRAM and pad group (`POWER_SIGNOFF`, default `build/signoff/sanetsch`) into `build/power/breakdown.rst`. |
+| `make power-breakdown` | Breaks a sign-off run's power down by group, unit, clock part, clock gate, SRAM and pad group (`POWER_SIGNOFF`, default `build/signoff/sanetsch`) into `build/power/breakdown.rst`; `scripts/power_compare.py` sets two such breakdowns side by side (`runs/r24-power-compare.rst`). |
 | `make power-estimate` | Estimates a stage's power at the workload (`POWER_STAGE`, default `5_1_grt`) from a sign-off run's activity (`POWER_ACTIVITY`). |
 
+Release 3.0 is rebuilt from a clean checkout of main by
+`make signoff SIGNOFF_ARGS="--record -j 12"` (r24-release ran it at
+commits cfad977 and 0e04aed, whose flow files are the same). Release 2.2
+is rebuilt by `make signoff-2.2` on main, or by `make signoff` at its
+commit 0efbb92.
 Release 2.1 is still built whole by its own sequence: `git checkout 8772e3d`
 (whose `rtl/`, `flow/` and `constraints/` are commit 39b9694's) and
 `make signoff`, which then rebuilds the chip, signs off
