@@ -299,12 +299,11 @@ synchronizer, the smallest margin of the release (r23-base: +0.049 ns).
        setup +1.160 ns and hold +1.235 ns at worst (func)
 
 The far-pin buffers of the tree stage were placed after the tree was
-built and before the balance. They put the 12 pins about 0.1 ns after
-their groups, which the balance does not take back, and they raised the
-latest register arrival from 2.916 ns (r23-base) to 3.035 ns, the skew
-with the SRAM clock pins to 0.599 ns, 1 ps under the limit that the own
-check applies to the register pins alone. That margin is listed as a
-weakness.
+built and before the balance, which evens out early leaf nets only and so
+does not take back their delay. The latest register arrival rose from
+2.916 ns (r23-base) to 3.035 ns at such a pin, and the skew with the SRAM
+clock pins to 0.599 ns, 1 ps inside 0.6 ns; the own check judges the
+register pins (0.457 ns). That margin is listed as a weakness.
 
 What failed on the way
 ----------------------

@@ -110,10 +110,11 @@ are in its commit's copy.
   margins are hold +0.029 ns in shift at fast (the self-test handshake
   from the link domain into the core's synchronizer), setup +0.117 ns at
   slow and the core's 0.225 mW under the power goal. The far clock pin
-  buffers of the tree stage land about 0.1 ns after their groups, which
-  the balance does not take back, so the skew over the register and SRAM
-  clock pins is 0.599 ns, against 0.6 ns for the register pins that the
-  own check judges. The link clock's tree sized off its port branches
+  buffers of the tree stage delay their pins, which the balance does not
+  take back: the latest register arrives at 3.035 ns against r23-base's
+  2.916 ns, and the skew is 0.457 ns over the register clock pins (the own
+  check's figure) and 0.599 ns with the SRAM clock pins, 1 ps inside
+  0.6 ns. The link clock's tree sized off its port branches
   (`SANETSCH_LINK_SIZING=1`, run r23-link) saved another 0.34 mW but
   missed hold by 0.045 ns in shift at fast, and is off; the self-test
   engines' clock gates (about 0.4 mW, an RTL change) are weighed in the
