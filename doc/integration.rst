@@ -12,7 +12,10 @@ and the position of every bond pad in the Sanetsch-RDD pinout.
 These notes describe release 3.0, run r24-release. Its sign-off passes
 every check but one: the routing check's top-layer item counts the 67
 signal bond-pad ports, a fault of the sign-off command (Open items at the
-end); releases 2.1 (r19-release) and 2.2 (r20-release) ended the same way.
+end). Because only a full pass counts as signed off, release 3.0 is not
+signed off; releases 2.1 (r19-release) and 2.2 (r20-release) ended the same
+way. The smallest margins and the limits of the figures are listed with the
+open items.
 Release 3.0 keeps release 2.2's die, pad ring, pinout and function,
 ``status_clear`` register included, and lowers the core's power at the
 bench's workload from 39.2 to 35.0 mW with a new layout whose clock tree
@@ -500,3 +503,47 @@ sign-off configuration's pending list.
 Setup at the slow corner, slew and capacitance, which r09-release missed
 (-0.198 ns on the decoder loop, six SRAM pins), pass in r19-release,
 r20-release and r24-release.
+
+Release 2.2's core power (39.2 mW) also stands in the pending list of its
+own sign-off configuration, against release 3.0's goal of 35.2 mW. It is
+the baseline that release 3.0 lowered, and it does not concern release
+3.0's layout.
+
+Smallest margins and limits of the figures
+------------------------------------------
+
+These pass sign-off in r24-release, but leave you little room or rest on
+an assumption.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - What it means for you
+   * - hold in scan shift at the fast corner
+     - +0.029 ns, the self-test handshake from the link domain into the
+       core's synchronizer
+     - the smallest margin of the chip; it is met at every corner
+   * - core clock skew with the SRAM clock pins
+     - 0.599 ns against 0.6 ns (0.457 ns over the register clock pins)
+     - the far clock pins' own buffers add delay that the balance does not
+       take back; timing at every corner includes it
+   * - core power at the workload
+     - 34.975 mW against the goal of 35.2 mW
+     - 0.225 mW of margin, at the bench's workload (see Power)
+   * - power and IR drop at the peak workload
+     - not measured
+     - the bench's workload stays below the peak workload; the IR limit at
+       the peak is derived from the measured drop (Sanetsch-RDD plan,
+       section Power)
+   * - pixel outputs
+     - +1.160 ns of setup at worst in func mode (fast corner, the table in
+       Pixel port timing); +0.164 ns in shift mode at the fast corner
+     - the flow leaves these outputs out of its repair, and only
+       sign-off's timing, one corner at a time, stands for them
+   * - transform lanes
+     - two per plane, fixed
+     - the tile time of 304.6 core cycles is for this design; the lane
+       count is not a parameter (Sanetsch-RDD plan, section Core and die
+       size)

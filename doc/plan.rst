@@ -318,6 +318,12 @@ flip-flops, with 0.525 mm2 of cells once every flip-flop has its scan twin.
 The cell count is 7% below the plan's 31,000 at L = 2, so L stays 2. The first
 core, 1,717 um square, was provisional.
 
+L is not a parameter of ``sanetsch_core``: the transform, the transpose
+buffers and ``color_convert`` are written for two lanes per plane and two
+pixels a cycle. The transpose buffers carry L = 2's rate and no more, and
+L = 1 would miss the tile time (576 cycles against 320), so no other value
+is of use on this die; none was built, and a change of L is an RTL change.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -560,6 +566,55 @@ and a skew of 0.417 ns over the register clock pins (0.567 ns with the SRAM
 clock pins) on sign-off's slow extraction; in r24-release (release 3.0)
 3.035 ns and 0.457 ns (0.599 ns with the SRAM clock pins). The link tree spans from the west pads to the
 northeast corner and is balanced over all port registers.
+
+The flow leaves the pixel outputs out of its timing repair
+(``flow/post_cts.tcl``). With the slow and fast corners in one session, its
+view of the forwarded ``pix_clk`` mixes the two corners' latencies and shows
+misses of about 2.5 ns that neither corner has alone. The delay cells of the
+pixel clock's branch set the output window, and sign-off times the outputs
+one corner at a time (worst +0.164 ns, shift mode, fast corner, in
+r24-release). The flow's view of that clock was not corrected, so a change
+that slows the pixel outputs is seen only at sign-off.
+
+Flow settings tried and off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Result
+     - Record
+   * - ``SANETSCH_FENCES=1``: placement fences for the decoder loop and the
+       refinement unit's job queue
+     - the loop left the failing paths, but the bank write data missed
+       setup by 1.0 to 2.0 ns after routing
+     - ``runs/r10-fence.rst``, ``runs/r12-release.rst``
+   * - ``SANETSCH_MACRO_MARGIN``: rows closer to the macros' pinless edges
+     - hold, clock-pin and SRAM pin misses
+     - ``runs/r14-lanes.rst``
+   * - ``SANETSCH_CTS_BUFFERS``: smaller buffers chosen by the tree builder
+     - higher insertion and skew; release 3.0 sizes the built tree's
+       buffers instead
+     - ``runs/r14-lanes.rst``
+   * - ``SANETSCH_FLOW_SRAM_VIEWS=1``: repair against SRAM views whose pin
+       limits are a quarter inside the kit's
+     - off in sv1, where setup missed by 0.073 ns; on by default since
+       r23-base, where setup passed and every SRAM pin came inside its
+       limits
+     - ``runs/r14-lanes.rst``, ``runs/r23-base.rst``
+   * - ``SANETSCH_LINK_SIZING=1``: the link clock's tree sized off its port
+       branches
+     - 0.34 mW less, hold -0.045 ns in shift at fast (r23-link)
+     - ``runs/r23-base.rst``; section Power at the workload
+   * - A slew and capacitance repair after the antenna diodes in the
+       global-route hook
+     - stopped with ``EST-0104`` or lost setup in three trials; taken out
+     - ``runs/r22-first.rst``, section Runs after r22-first
+
+The first four trials ran before the flow repeated from run to run
+(``runs/r18-repeat.rst``), so each of their results is one draw of a flow
+that varied.
 
 Budgets
 -------

@@ -40,7 +40,8 @@ What ran
     session had held each other net's wires but not its patches (the
     small rectangles that the router adds at pins), and had held the
     clock nets at their drawn width without their rule's extra spacing.
-    Commit 671217a holds both.
+    Commit 671217a holds both: the patches, and the 791 non-default-rule
+    clock nets widened by their rule's extra spacing.
   - Trial 2 (commit 671217a's stage): every check that trial 1 ran
     passed, and ``gatesim`` (24 of 24, the ``status_clear`` run on the
     final netlist included), ``clocks`` (21 of 21) and ``slack`` (60 of
@@ -149,7 +150,7 @@ flag, and the four tie nets of the two groups. The scratch routing session held 
 special wiring and routed these 23 on Metal2 to Metal5: 2,050 um of wire
 (Metal2 676 um, Metal3 955, Metal4 404, Metal5 3) and 216 vias, 0
 violations in the router's check and 0 antenna violations, copied into
-the patched database and compared shape by shape (``ECO splice: 23 nets
+the patched database by wire encoding and compared shape by shape (``ECO splice: 23 nets
 copied, 2049.9 um of wire``). Routed wire over the chip: 2.602 m (r19-release
 2.601 m), 282,247 vias (282,185).
 

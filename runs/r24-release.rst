@@ -294,7 +294,9 @@ synchronizer, the smallest margin of the release (r23-base: +0.049 ns).
      - written (GDS, LEF, netlists, the three modes' SDC, Liberty and SPEF
        at three corners)
    * - port timing (``scripts/port_timing.tcl``, 86 of 86 slack lines equal
-       to sign-off's at each corner)
+       to sign-off's at each corner; one corner a session and one thread,
+       since with more threads this OpenROAD dropped the paths of 16 of
+       the 17 receive inputs)
      - receive setup +2.693 ns and hold +0.945 ns at worst; pixel outputs
        setup +1.160 ns and hold +1.235 ns at worst (func)
 

@@ -483,3 +483,12 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers; DRC clean
      - 1,721 x 1,720
+   * - r25-repeat
+     - 0bb6eef (release 3.0's flow and sign-off files)
+     - clean checkout with an empty HOME, 8 threads, ``make signoff --record``, nothing else on the machine (87 min in all): ``4_cts.odb`` and ``6_final.odb`` r24-release's to the bit (d69e67ff..., 09434b1a...), ``runs/signoff.csv`` unchanged; **SIGNOFF OPEN**, 28 passed (the lock check among them), only the bond-pad ``tool:`` row open, tried again; own checks 7 of 7, hand-off written, breakdown equal to r24-release's
+     - +0.117 (sign-off, func, slow)
+     - 0
+     - +0.029 (shift, fast)
+     - 0
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720
