@@ -27,7 +27,7 @@ names another run.
 | Link and pixel clocks | 10 ns | met in every mode and corner (pixel outputs +0.164 ns at worst, shift, fast) | r24-release |
 | Hold, every mode | at least 0 | +0.029 ns at fast (shift; +0.058 ns in func), +0.109 ns at typical, +0.218 ns at slow | r24-release |
 | Scan shift and capture | 40 ns | met | r24-release |
-| Picture tile time | at most 320 core cycles | 304.6 cycles, bound by the pixel port (the transform alone 266; bench run `throughput`) | r24-release |
+| Picture tile time | at most 320 core cycles | 304.6 cycles (bench run `throughput`), set by the pixel port's 257 beats a tile (Sanetsch-RDD plan, section Budgets) | r24-release |
 | Core utilization | 54% | 54.0% (scan netlist and macros); 59.2% with tree, repair, antenna and spare cells | r24-release own checks |
 | Core clock insertion from the pad | at most 3.5 ns | 3.035 ns (sign-off's slow extraction) | r24-release |
 | Core clock skew | at most 0.6 ns | 0.457 ns over the register clock pins, 0.599 ns with the SRAM clock pins; sign-off's `clock_skew_ns`, the spread over both trees in shift mode with the lockup latch's falling edge, reads 1.212 ns | r24-release |
