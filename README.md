@@ -79,15 +79,17 @@ Known weaknesses, with the file and section that hold their detail:
   peak is derived, not measured (Sanetsch-RDD plan, section Power).
 - The routed repair stage (`make eco`) is outside `make signoff`; on r23-base
   it lost setup (`runs/r24-release.rst`, section What failed on the way).
-- Mutant survivors: the parser's two conditions, the pixel-side valid flag
-  that reset release hides, the clock gate's test pin and the self-test
-  compare (`runs/r07-release.rst`, section Mutants and the self-test;
-  `runs/r08-closure.rst`, section Mutants); the `status_clear` mutant and
-  the cases that only the unit testbench reaches (`runs/r20-release.rst`,
-  section What is open).
+- Mutant survivors: the parser's two conditions and the pixel-side valid
+  flag that reset release hides are argued equivalent
+  (`runs/r07-release.rst`, section Mutants and the self-test); the clock
+  gate's test pin and the self-test compare are caught only by the scan
+  shift simulation and the self-test on the netlist (`runs/r08-closure.rst`,
+  section Mutants); the `status_clear` mutant and the cases that only the
+  unit testbench reaches (`runs/r20-release.rst`, section What is open).
 - L, the transform's lanes per plane, is fixed at 2 in the RTL and is not a
-  parameter; no other value was built (Sanetsch-RDD plan, section Core and
-  die size).
+  parameter, since the transpose buffers carry L = 2's rate and synthesis
+  came 7% under the planned cells; no other value was built (Sanetsch-RDD
+  plan, section Core and die size).
 - Release 2.2 only: the spares that its ECO used leave a nand2 or nor2 up to
   188.6 um from a flop (`runs/r20-release.rst`, section Spares before and after).
 - The flow repeats at 8 threads (r25-repeat rebuilt r24-release's database
