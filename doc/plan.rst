@@ -567,6 +567,25 @@ clock pins) on sign-off's slow extraction; in r24-release (release 3.0)
 3.035 ns and 0.457 ns (0.599 ns with the SRAM clock pins). The link tree spans from the west pads to the
 northeast corner and is balanced over all port registers.
 
+The core clock's skew figure counts every register clock pin that
+``core_clk`` reaches, gated or not, and every SRAM clock pin on ``core_clk``:
+each port's functional clock pin and its BIST clock pin, which shares the
+port's clock net (22 pins on the 11 macros). It is measured from the pad pin
+on sign-off's slow extraction, midway between the early and late arrival.
+The SRAM pins are built to arrive 0.2 ns before the registers' mean: in
+r05-freeze they arrived 0.5 to 0.9 ns before the latest register, their read
+paths had 0.5 ns and more to spare and the coefficient banks' inputs missed
+by up to 0.3 ns, so the offset moves slack from the read side to the write
+side. They count in the figure with that offset, so the registers' own skew
+has to stay within the cap less the offset. Clock gate clock pins are not
+counted: a gate's clock pin is a node of the tree, ahead of its registers by
+the gated branch below it (1.060 ns over the register and gate clock pins in
+r24-release), and its enable is timed by the gate cell's own setup and hold
+checks in sign-off's timing. ``scripts/clock_report.tcl`` judges this
+figure and the insertion delay against the specification's caps (0.6 ns and
+3.5 ns) with a PASS or FAIL line, and prints the registers' skew, the SRAM
+pins' offsets and the latest register pins beside them.
+
 The flow leaves the pixel outputs out of its timing repair
 (``flow/post_cts.tcl``). With the slow and fast corners in one session, its
 view of the forwarded ``pix_clk`` mixes the two corners' latencies and shows

@@ -1,5 +1,13 @@
 # Core clock insertion delay and skew
 
+# The skew figure counts the sinks that the plan names (section Clock
+# tree): every register clock pin that core_clk reaches, gated or not, and
+# every SRAM clock pin on core_clk, the BIST clock pins among them, since
+# each shares its port's clock net. The SRAM pins are built to arrive 0.2 ns
+# before the registers' mean and count with that offset. Clock gate clock
+# pins are nodes of the tree, ahead of their registers by the gated
+# branch, and are reported without being judged.
+
 # Usage, from the project root:
 #   CTS_DB=build/flow/results/ihp-sg13g2/sanetsch/base/4_cts.odb \
 #     openroad -exit -no_splash scripts/clock_report.tcl
@@ -187,13 +195,9 @@ puts "Clock gates: [llength $gate_pins] clock pins"
 puts "Macros: [llength $macro_pins] clock pins on [array size reached_macros] of [llength $macro_cells] macros"
 
 # Report the sinks with the clock gates and macros
-# These figures are not judged. The limits below hold on the register clock
-# pins alone, and a note is printed for every macro pin that lies further
-# than the skew limit ahead of the latest register.
 foreach { label set_pins } [list \
-  "registers and macros" [concat $pins $macro_pins] \
-  "registers and clock gates" [concat $pins $gate_pins] \
-  "every sink" [concat $pins $gate_pins $macro_pins]] {
+  "registers and SRAM clock pins" [concat $pins $macro_pins] \
+  "registers and clock gates, not judged" [concat $pins $gate_pins]] {
   lassign [spread [latencies $set_pins]] low average high early_pin late_pin
   puts [format "Insertion over %s (%d pins): min %.3f ns, mean %.3f ns, max %.3f ns, skew %.3f ns" \
     $label [llength $set_pins] $low $average $high [expr { $high - $low }]]
@@ -201,27 +205,39 @@ foreach { label set_pins } [list \
   puts "  latest   $late_pin"
 }
 if { $macro_pins != {} } {
-  puts "Macro clock pins: insertion from the pad pin, and spread to the latest register"
+  puts "SRAM clock pins: insertion from the pad pin, and ahead of the registers' mean and the latest register"
   foreach item [latencies $macro_pins] {
     lassign $item latency name
-    set spread [expr { $maximum - $latency }]
-    set note [expr { $spread > $max_skew ? [format "NOTE  %.3f ns over the skew limit" [expr { $spread - $max_skew }]] : "" }]
-    puts [format "  %-48s %.3f ns  %.3f ns  %s" $name $latency $spread $note]
+    puts [format "  %-48s %.3f ns  %.3f ns  %.3f ns" $name $latency [expr { $mean - $latency }] [expr { $maximum - $latency }]]
   }
+}
+puts "Latest register clock pins"
+foreach item [lrange [latencies $pins] end-9 end] {
+  lassign $item latency name
+  puts [format "  %-64s %.3f ns" $name $latency]
 }
 
 # Judge against the limits
+# The skew judged is the plan's: the register and SRAM clock pins together;
+# the registers alone are reported beside it.
+if { $macro_pins == {} && $macro_cells != {} } {
+  fail "core_clk reaches no SRAM clock pin"
+}
+lassign [spread [latencies [concat $pins $macro_pins]]] sink_min sink_mean sink_max
+set sink_skew [expr { $sink_max - $sink_min }]
+puts [format "Register skew: %.3f ns over %d register clock pins" $skew [llength $pins]]
 set failures 0
 if { $direct_pins > 0 } {
   puts "FAIL  clock tree: the pad drives $direct_pins register clock pins directly"
   incr failures
 }
-foreach { item value limit } [list insertion $maximum $max_insertion skew $skew $max_skew] {
+foreach { item value limit } [list insertion $sink_max $max_insertion skew $sink_skew $max_skew] {
   set result [expr { $value <= $limit ? "PASS" : "FAIL" }]
   if { $result == "FAIL" } {
     incr failures
   }
-  puts [format "%-5s %-10s %.3f ns (limit %.3f ns)" $result $item $value $limit]
+  puts [format "%-5s %-10s %.3f ns over %d register and SRAM clock pins (limit %.3f ns)" \
+    $result $item $value [expr { [llength $pins] + [llength $macro_pins] }] $limit]
 }
 if { $failures > 0 } {
   exit 1
