@@ -228,6 +228,16 @@ puts "Slow clock pins given a buffer: $slow_pins in [llength $slow_groups] group
 # pins of its net within 200 um, and each group gets a buf_8 among them.
 # It runs before the balance, which then sees the new buffers' delay, and
 # again after it, for the balancing heads' own nets.
+# On the core clock the group's buf_8 takes its input from the net ahead of
+# the leaf buffer, so that it stands in place of that buffer and not behind
+# it. In r24-release, where it stood behind it, the twelve pins came one
+# buffer late and the balance, which only delays early leaf nets, could not
+# take that back: u_core.u_refine_unit.bank_din[92] was the latest register
+# at 3.035 ns against the registers' mean of 2.688 ns, and the skew over the
+# register and SRAM clock pins was 0.599 ns. The group stays behind its
+# driver where that is a clock gate or mux, which the group must not
+# bypass, where the group is all of the net's loads, and on the link
+# clock's tree, whose cells are kept as built (above).
 set ::macro_boxes {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -298,6 +308,7 @@ proc buffer_far_clock_pins { stage } {
     lset groups $index 3 end+1 [list $pin $x $y]
   }
   set far_pins 0
+  set ahead_groups 0
   foreach group $groups {
     set sum_x 0.0
     set sum_y 0.0
@@ -308,13 +319,51 @@ proc buffer_far_clock_pins { stage } {
       set sum_x [expr { $sum_x + $x }]
       set sum_y [expr { $sum_y + $y }]
     }
-    puts "Far clock pins on [lindex $group 0]: [lmap pin $pins { get_full_name $pin }]"
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_far -net_name clock_far \
+    set net [[ord::get_db_block] findNet [lindex $group 0]]
+    set ahead [far_pins_ahead $net [llength $pins]]
+    set buffer [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_far -net_name clock_far \
       -location [list [ord::dbu_to_microns [expr { int($sum_x / [llength $pins]) }]] \
-        [ord::dbu_to_microns [expr { int($sum_y / [llength $pins]) }]]]
+        [ord::dbu_to_microns [expr { int($sum_y / [llength $pins]) }]]]]]
+    if { $ahead != "NULL" } {
+      set input [[[ord::get_db_block] findInst $buffer] findITerm A]
+      $input disconnect
+      $input connect $ahead
+      incr ahead_groups
+      puts "Far clock pins on [lindex $group 0], driven from [$ahead getName]: [lmap pin $pins { get_full_name $pin }]"
+    } else {
+      puts "Far clock pins on [lindex $group 0]: [lmap pin $pins { get_full_name $pin }]"
+    }
     incr far_pins [llength $pins]
   }
-  puts "Far clock pins given a buffer $stage: $far_pins in [llength $groups] groups"
+  puts "Far clock pins given a buffer $stage: $far_pins in [llength $groups] groups, $ahead_groups of them driven from the net ahead of their leaf buffer"
+}
+
+# The net ahead of a far-pin group's leaf buffer, or NULL where the group
+# stays behind its driver: a driver that is no plain buffer (a clock gate or
+# mux), one of the link clock's tree, or a group that is all of its loads
+proc far_pins_ahead { net group_size } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return "NULL"
+  }
+  set inst [$driver getInst]
+  if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] || [dict exists $::link_tree [$inst getName]] } {
+    return "NULL"
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "INPUT" } {
+      incr loads
+    }
+  }
+  if { $loads <= $group_size } {
+    return "NULL"
+  }
+  set input [$inst findITerm A]
+  if { $input == "NULL" || [$input getNet] == "NULL" || [[$input getNet] getFirstOutput] == "NULL" } {
+    return "NULL"
+  }
+  return [$input getNet]
 }
 buffer_far_clock_pins "before the balance"
 
