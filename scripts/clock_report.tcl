@@ -192,6 +192,60 @@ foreach pin $macro_pins {
   set reached_macros([[[sta::sta_to_db_pin $pin] getInst] getName]) 1
 }
 puts "Clock gates: [llength $gate_pins] clock pins"
+
+# Count the core clock's tree cells from the pad down to its sinks
+# Buffers and delay cells are followed through their outputs and clock gates
+# through their gated clocks; anything else ends the walk, the link clock's
+# mux among them, so the link clock's tree is not counted.
+set tree_cells [dict create]
+set tree_area [dict create]
+set seen [dict create]
+set nets [list $pad_net]
+while { $nets != {} } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [dict exists $seen [$inst getName]] } {
+      continue
+    }
+    if { [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] } {
+      set output [$inst findITerm X]
+    } elseif { [string match sg13g2_*lgcp_* $master] } {
+      set output [$inst findITerm GCLK]
+    } else {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set area [expr { [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]] }]
+    dict incr tree_cells $master
+    dict set tree_area $master [expr { [dict exists $tree_area $master] ? [dict get $tree_area $master] + $area : $area }]
+    if { $output != "NULL" && [$output getNet] != "NULL" } {
+      lappend nets [$output getNet]
+    }
+  }
+}
+set buffer_count 0
+set buffer_area 0.0
+set gate_count 0
+set gate_area 0.0
+set types {}
+foreach master [lsort [dict keys $tree_cells]] {
+  lappend types "[string map {sg13g2_ {}} $master] [dict get $tree_cells $master]"
+  if { [string match sg13g2_*lgcp_* $master] } {
+    incr gate_count [dict get $tree_cells $master]
+    set gate_area [expr { $gate_area + [dict get $tree_area $master] }]
+  } else {
+    incr buffer_count [dict get $tree_cells $master]
+    set buffer_area [expr { $buffer_area + [dict get $tree_area $master] }]
+  }
+}
+puts [format "Core clock tree: %d buffers and delay cells, %.1f um2; %d clock gates, %.1f um2 (%s)" \
+  $buffer_count $buffer_area $gate_count $gate_area [join $types ", "]]
 puts "Macros: [llength $macro_pins] clock pins on [array size reached_macros] of [llength $macro_cells] macros"
 
 # Report the sinks with the clock gates and macros
