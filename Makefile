@@ -127,7 +127,7 @@ handoff: views
 metal-eco: views
 	bash flow/metal_eco.sh $(NUM_CORES)
 
-# Release 3.0 from a clean checkout: the full flow at the release thread
+# The release (3.1, r26-release) from a clean checkout: the full flow at the release thread
 # count, sign-off, the own checks, the hand-off views and the power
 # breakdown; SIGNOFF_ARGS="--record -j 12" renews runs/signoff.csv
 SIGNOFF_ARGS ?=

@@ -10,9 +10,10 @@ R2-1 to R2-4. Rows S-1 to S-4 are the cases of the ``status_clear`` register
 P-10 are the cases of release 3.0's power recovery, worked through the
 changed plan (sections Power at the workload and Clock tree) and the tree
 stage of trial t2, with the requirements alone beside it; row P-11 is a
-fault that sign-off found in run r23-base. Each row gives the
+fault that sign-off found in run r23-base, and row P-12 the margin of
+release 3.0's skew with the SRAM clock pins, which its clock report shows. Each row gives the
 failing case, its severity, the fix, and the test or run that covers it.
-Findings 1 to 9, R2-1 to R2-4, S-1 to S-3, P-5 and P-11 are serious.
+Findings 1 to 9, R2-1 to R2-4, S-1 to S-3, P-5, P-11 and P-12 are serious.
 
 The status column says whether the covering test or run exists and passes
 on the current design; where it does not, the finding is open.
@@ -386,4 +387,26 @@ on the current design; where it does not, the finding is open.
        driver, before the balance and again after it (12 pins in 11 groups
        in trial t6 and r24-release).
      - sign-off clocks check (clock-pin slew at typical); tree stage log
-     - fixed; r24-release: 0 of 5,163 clock pins over 150 ps, 94.2 ps worst
+     - fixed; r24-release: 0 of 5,163 clock pins over 150 ps, 94.2 ps worst;
+       r26-release: 79.8 ps worst, the far pins 18 to 24 ps
+   * - P-12
+     - Skew with the SRAM clock pins at the cap. The far-pin buffers of
+       P-11 stood behind their leaf buffers, so their pins came one stage
+       late, and the balance only delays early leaf nets: the refine unit's
+       ``bank_din[92]`` arrived at 3.035 ns, 0.107 ns after the latest
+       register without such a buffer, and the skew over the register and
+       SRAM clock pins was 0.599 ns on sign-off's slow extraction, 1 ps
+       inside 0.6 ns, while the own check judged the register pins alone
+       (0.457 ns) and printed the SRAM pins as notes (r24-release).
+     - serious
+     - The own check judges the plan's figure, the register and SRAM clock
+       pins together (plan, section Clock tree). On the core clock the
+       far-pin group's ``buf_8`` takes its input from the net ahead of the
+       leaf buffer, in its place; groups behind a clock gate or mux, groups
+       that are all of a net's loads and the link clock's tree keep the
+       old buffer.
+     - own check ``scripts/clock_report.tcl`` on sign-off's slow extraction
+       (seen to fail on r24-release's database with ``MAX_SKEW_NS=0.59``);
+       trial t1; r26-release
+     - fixed; r26-release: 0.519 ns over the register and SRAM clock pins,
+       0.370 ns over the registers, insertion 2.921 ns

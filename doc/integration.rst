@@ -9,20 +9,22 @@ The core clock, reset, test and status pins are on the south side. You
 find the function of every port in the Sanetsch-RDD interface specification
 and the position of every bond pad in the Sanetsch-RDD pinout.
 
-These notes describe release 3.0, run r24-release. Its sign-off passes
+These notes describe release 3.1, run r26-release. Its sign-off passes
 every check but one: the routing check's top-layer item counts the 67
 signal bond-pad ports, a fault of the sign-off command (Open items at the
-end). Because only a full pass counts as signed off, release 3.0 is not
-signed off; releases 2.1 (r19-release) and 2.2 (r20-release) ended the same
-way. The smallest margins and the limits of the figures are listed with the
-open items.
-Release 3.0 keeps release 2.2's die, pad ring, pinout and function,
-``status_clear`` register included, and lowers the core's power at the
+end). Because only a full pass counts as signed off, release 3.1 is not
+signed off; releases 2.1 (r19-release), 2.2 (r20-release) and 3.0
+(r24-release) ended the same way. The smallest margins and the limits of
+the figures are listed with the open items.
+Release 3.0 kept release 2.2's die, pad ring, pinout and function,
+``status_clear`` register included, and lowered the core's power at the
 bench's workload from 39.2 to 35.0 mW with a new layout whose clock tree
-buffers are sized to their loads. Because the layout is new, every timing,
-clock, scan and power figure below was measured on r24-release. The one
-routing remark that names r05-freeze describes an earlier layout of the
-same die.
+buffers are sized to their loads. Release 3.1 keeps release 3.0's
+placement and changes only where the tree stage drives far clock pins
+from, which takes the core clock's skew with the SRAM clock pins from
+0.599 to 0.519 ns. Its routing is new, so every timing, clock, scan and
+power figure below was measured on r26-release. The one routing remark
+that names r05-freeze describes an earlier layout of the same die.
 
 Supplies
 --------
@@ -63,8 +65,8 @@ TopMetal2 (horizontal, 5.0 um), both at a 75.6 um pitch, Metal1 rails on the
 rows and Metal5 straps over the SRAMs.
 
 Static IR drop at the power of the bench's workload (see Power), with the
-pads' own current left out, is 0.29% (3.43 mV) on VDD and 0.25% (2.95 mV) on
-VSS, against a limit of 1.6% (r24-release). The limit holds the specification's
+pads' own current left out, is 0.25% (3.05 mV) on VDD and 0.22% (2.66 mV) on
+VSS, against a limit of 1.6% (r26-release). The limit holds the specification's
 2% at 1.25 times that power (Sanetsch-RDD plan, section Power). IOVDD and
 IOVSS were not analysed.
 
@@ -79,20 +81,20 @@ bond pad, and most of the output timing below is that delay. A load above
 5 pF delays ``pix_clk`` and the pixel outputs alike, but a different load on
 ``pix_clk`` than on the data moves the clock inside the data window.
 
-.. list-table:: Output pad delay from the core pin to the bond pad with 5 pF (r24-release)
+.. list-table:: Output pad delay from the core pin to the bond pad with 5 pF (r26-release)
    :header-rows: 1
 
    * - Corner
      - The 33 outputs that switch
      - Pixel port (``pix_clk``, ``pix_valid``, ``pix_sot``, ``pix_data[23:0]``)
    * - slow
-     - 3.252 to 3.577 ns
+     - 3.252 to 3.581 ns
      - 3.252 to 3.517 ns
    * - typical
-     - 1.740 to 2.136 ns
+     - 1.740 to 2.138 ns
      - 1.740 to 2.097 ns
    * - fast
-     - 1.122 to 1.486 ns
+     - 1.122 to 1.487 ns
      - 1.122 to 1.465 ns
 
 Clocks
@@ -140,50 +142,70 @@ type. The constraints take both input clocks with a 50% duty cycle. Because
 ``pix_clk`` comes from the falling edge of ``rx_clk``, any duty-cycle error
 on ``rx_clk`` moves ``pix_clk`` against the pixel data by the same amount.
 
-.. list-table:: ``pix_clk`` rise after the falling edge of ``rx_clk``, pin to pin (r24-release, func mode)
+.. list-table:: ``pix_clk`` rise after the falling edge of ``rx_clk``, pin to pin (r26-release, func mode)
    :header-rows: 1
 
    * - Corner
      - Delay
      - Early to late arrival
    * - slow
-     - 7.837 ns
-     - 7.429 to 8.245 ns
+     - 7.909 ns
+     - 7.498 to 8.321 ns
    * - typical
-     - 4.845 ns
-     - 4.593 to 5.097 ns
+     - 4.888 ns
+     - 4.634 to 5.142 ns
    * - fast
-     - 3.328 ns
-     - 3.154 to 3.501 ns
+     - 3.354 ns
+     - 3.179 to 3.529 ns
 
 The delay is taken midway between the early and the late arrival, which the
 5% on-chip variation of the constraints sets apart. It is counted from the
 edge at the ``rx_clk`` pad, after the ``sg13g2_buf_4`` that the constraints
 take as the board driver.
 
-.. list-table:: Clock tree figures (r24-release, slow corner)
+.. list-table:: Clock tree figures (r26-release, slow corner; release 3.0 in r24-release)
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - ``core_clk`` insertion delay from the pad pin to the latest register
-       clock pin
-     - 3.035 ns (limit 3.5 ns)
-   * - ``core_clk`` skew over the register clock pins
-     - 0.457 ns (limit 0.6 ns)
-   * - ``core_clk`` insertion delay over the register and SRAM clock pins
-     - 2.436 to 3.035 ns
-   * - ``core_clk`` skew over the register and SRAM clock pins
+     - Release 3.1
+     - Release 3.0
+   * - ``core_clk`` insertion delay from the pad pin to the latest sink
+     - 2.921 ns (limit 3.5 ns)
+     - 3.035 ns
+   * - ``core_clk`` skew over the register and SRAM clock pins, the
+       figure judged against the limit
+     - 0.519 ns (limit 0.6 ns)
      - 0.599 ns
+   * - ``core_clk`` skew over the register clock pins
+     - 0.370 ns
+     - 0.457 ns
+   * - ``core_clk`` insertion delay over the register and SRAM clock pins
+     - 2.402 to 2.921 ns
+     - 2.436 to 3.035 ns
+   * - ``core_clk`` registers' mean
+     - 2.658 ns
+     - 2.688 ns
+   * - SRAM clock pins before the registers' mean
+     - -0.007 to 0.256 ns
+     - 0.038 to 0.252 ns
+   * - clock-pin slew at the typical corner, worst
+     - 79.8 ps (limit 150 ps)
+     - 94.2 ps
 
 The ``core_clk`` figures were measured by ``scripts/clock_report.tcl`` on the
-final database with sign-off's slow extraction. The earliest SRAM clock pin
-(transpose buffer 1) arrives 0.599 ns ahead of the latest register, which
-is the refine unit's ``bank_din[92]``, one of 12 register clock pins that
-the tree stage drives from a buffer of their own because they lie far from
-their leaf buffer or behind a macro. The SRAM clock pins are set 0.2 ns
-before the registers' mean on purpose, because that moves slack from the
-memories' read paths to their write paths.
+final database with sign-off's slow extraction, the slew by sign-off. The
+skew counts every register clock pin that ``core_clk`` reaches and the 22
+SRAM clock pins (functional and BIST) on the 11 macros; clock gate clock
+pins are nodes of the tree and are not counted (Sanetsch-RDD plan, section
+Clock tree). The earliest sink is transpose buffer 1's clock pin, and the
+latest a register of the refine unit's gated ``sum`` tree
+(``sum_address[3]``). The SRAM clock pins are set 0.2 ns before the
+registers' mean on purpose, because that moves slack from the memories'
+read paths to their write paths. In release 3.0 the latest register was
+one of 12 clock pins that the tree stage drives from a buffer of their
+own because they lie far from their leaf buffer or behind a macro; from
+release 3.1 that buffer stands in place of the leaf buffer and not behind
+it.
 
 Resets
 ------
@@ -255,7 +277,7 @@ interface specification gives against the rising edge of ``rx_clk`` at the
 pins (Sanetsch-RDD interface, section Ports). The table gives the slack at
 the pins with the worst input of each check.
 
-.. list-table:: Receive port slack at the pins (r24-release, func mode)
+.. list-table:: Receive port slack at the pins (r26-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -264,20 +286,20 @@ the pins with the worst input of each check.
      - Hold slack
      - Worst hold input
    * - slow
-     - 2.693 ns
-     - ``rx_data[12]``
-     - 1.072 ns
-     - ``rx_data[7]``
+     - 2.784 ns
+     - ``rx_data[15]``
+     - 1.271 ns
+     - ``rx_data[3]``
    * - typical
-     - 3.745 ns
-     - ``rx_data[12]``
-     - 0.984 ns
-     - ``rx_data[7]``
+     - 3.795 ns
+     - ``rx_data[15]``
+     - 1.120 ns
+     - ``rx_data[8]``
    * - fast
-     - 4.299 ns
-     - ``rx_data[12]``
-     - 0.945 ns
-     - ``rx_data[14]``
+     - 4.332 ns
+     - ``rx_data[15]``
+     - 1.037 ns
+     - ``rx_data[8]``
 
 ``rx_afull`` rises when the payload FIFO holds 472 or more of its 512 32-bit
 words, which leaves 40 words or 80 link words of room. Of those, 64 link
@@ -298,7 +320,7 @@ setup and 50 ps of hold uncertainty and 5% on-chip variation. Route
 ``pix_clk`` and the pixel lines with equal length and load, because any skew
 between them on the board comes out of the slack below.
 
-.. list-table:: Pixel output slack at the pins (r24-release, func mode)
+.. list-table:: Pixel output slack at the pins (r26-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -307,19 +329,19 @@ between them on the board comes out of the slack below.
      - Hold slack
      - Worst hold output
    * - slow
-     - 1.597 ns
+     - 1.517 ns
      - ``pix_data[23]``
-     - 1.235 ns
+     - 1.168 ns
      - ``pix_data[6]``
    * - typical
-     - 1.325 ns
+     - 1.284 ns
      - ``pix_data[23]``
-     - 2.046 ns
+     - 2.003 ns
      - ``pix_data[6]``
    * - fast
-     - 1.160 ns
+     - 1.141 ns
      - ``pix_data[23]``
-     - 2.528 ns
+     - 2.501 ns
      - ``pix_data[6]``
 
 ``pix_data[31:24]`` are tied low in the netlist and carry no timing.
@@ -349,7 +371,7 @@ rate is not covered by the constraints.
    * - ``scan_out[1:0]``
      - valid from 20 ns after the edge until the next rising edge
 
-.. list-table:: Scan chains (r24-release)
+.. list-table:: Scan chains (r26-release)
    :header-rows: 1
 
    * - Chain
@@ -414,7 +436,7 @@ On the final netlist the self-test was run by ``scripts/mbist_sim``, a
 zero-delay simulation with the kit's functional SRAM models and no SDF. With
 an 8.47 ns core clock and a 10 ns link clock the test took 76,341 core
 cycles, or 647 us, from ``mbist_start`` to ``mbist_done``, and
-``mbist_fail`` stayed 0 (r24-release's own checks). In
+``mbist_fail`` stayed 0 (r26-release's own checks). In
 three further runs a stuck bit was placed in coefficient bank 4, transpose
 buffer 1 and commit buffer 0 in turn, and each raised ``mbist_fail`` after
 the same number of cycles.
@@ -427,8 +449,8 @@ failing memory.
 Power
 -----
 
-Sign-off puts the power at the bench's workload at 61.6 mW (r24-release),
-of which the core draws 35.0 mW and the pad cells 26.6 mW. The workload is
+Sign-off puts the power at the bench's workload at 61.5 mW (r26-release),
+of which the core draws 34.9 mW and the pad cells 26.6 mW. The workload is
 the bench's sustained run, with refinement and transform alongside
 lossless decode, the payload streaming and the pixel port busy. It stays
 below the peak workload of the specification, so the figure stands for
@@ -437,34 +459,43 @@ figure is for the typical corner (1.20 V, 25 C) in func mode, with activity
 from a zero-delay simulation between 6.6 us and 147.5 us of the run, so
 glitch power is left out.
 
-.. list-table:: Power at the workload (r24-release; release 2.2 in r20-release)
+.. list-table:: Power at the workload (r26-release; release 3.0 in r24-release, release 2.2 in r20-release)
    :header-rows: 1
 
    * - Part
+     - Release 3.1
      - Release 3.0
      - Release 2.2
    * - clock network
-     - 9.6 mW
-     - 14.9 mW
+     - 9.56 mW
+     - 9.60 mW
+     - 14.95 mW
    * - flip-flops
-     - 7.5 mW
-     - 7.5 mW
+     - 7.50 mW
+     - 7.50 mW
+     - 7.50 mW
    * - combinational logic
-     - 6.1 mW
-     - 5.0 mW
+     - 6.12 mW
+     - 6.14 mW
+     - 4.96 mW
    * - SRAMs
-     - 11.7 mW
-     - 11.8 mW
+     - 11.74 mW
+     - 11.74 mW
+     - 11.76 mW
    * - core, the parts above
-     - 35.0 mW
-     - 39.2 mW
+     - 34.93 mW
+     - 34.98 mW
+     - 39.16 mW
    * - pad cells
-     - 26.6 mW
-     - 27.6 mW
+     - 26.62 mW
+     - 26.62 mW
+     - 27.65 mW
    * - total
-     - 61.6 mW
-     - 66.8 mW
+     - 61.55 mW
+     - 61.60 mW
+     - 66.81 mW
    * - of which leakage
+     - 0.035 mW
      - 0.035 mW
      - 0.035 mW
 
@@ -479,7 +510,7 @@ Open items
 ----------
 
 This item fails sign-off on runs r19-release (release 2.1), r20-release
-(release 2.2) and r24-release (release 3.0) and stands as an entry in each
+(release 2.2), r24-release (release 3.0) and r26-release (release 3.1) and stands as an entry in each
 sign-off configuration's pending list.
 
 .. list-table::
@@ -490,7 +521,7 @@ sign-off configuration's pending list.
      - Cause and what it means for you
    * - routing layers (``routing:top_layer``)
      - exactly 67 nets above Metal5, each the port of a signal bond pad
-       (r19-release, r20-release, r24-release)
+       (r19-release, r20-release, r24-release, r26-release)
      - A fault of the sign-off command. Each of the 67 is a 70 x 70 um pin on
        TopMetal2 where the kit's pad cell takes the bond wire, and the
        command's own list names them at the bond-pad centres. Its routing
@@ -502,7 +533,7 @@ sign-off configuration's pending list.
 
 Setup at the slow corner, slew and capacitance, which r09-release missed
 (-0.198 ns on the decoder loop, six SRAM pins), pass in r19-release,
-r20-release and r24-release.
+r20-release, r24-release and r26-release.
 
 Release 2.2's core power (39.2 mW) also stands in the pending list of its
 own sign-off configuration, against release 3.0's goal of 35.2 mW. It is
@@ -512,7 +543,7 @@ the baseline that release 3.0 lowered, and it does not concern release
 Smallest margins and limits of the figures
 ------------------------------------------
 
-These pass sign-off in r24-release, but leave you little room or rest on
+These pass sign-off in r26-release, but leave you little room or rest on
 an assumption.
 
 .. list-table::
@@ -521,25 +552,31 @@ an assumption.
    * - Item
      - Figure
      - What it means for you
-   * - hold in scan shift at the fast corner
-     - +0.029 ns, the self-test handshake from the link domain into the
-       core's synchronizer
+   * - setup at the slow corner
+     - +0.026 ns, coefficient bank 3's read data into the refine unit's
+       ``dout_word[93]`` over a routed net of 0.42 pF (release 3.0:
+       +0.117 ns)
      - the smallest margin of the chip; it is met at every corner
+   * - hold at the fast corner
+     - +0.044 ns, the commit unit's write data into commit buffer 1
+       (release 3.0: +0.029 ns, the self-test handshake, now +0.062 ns)
+     - met at every corner and in every mode
    * - core clock skew with the SRAM clock pins
-     - 0.599 ns against 0.6 ns (0.457 ns over the register clock pins)
-     - the far clock pins' own buffers add delay that the balance does not
-       take back; timing at every corner includes it
+     - 0.519 ns against 0.6 ns (0.370 ns over the register clock pins;
+       release 3.0: 0.599 and 0.457 ns)
+     - the SRAM clock pins arrive about 0.2 ns before the registers' mean
+       by design; timing at every corner includes it
    * - core power at the workload
-     - 34.975 mW against the goal of 35.2 mW
-     - 0.225 mW of margin, at the bench's workload (see Power)
+     - 34.927 mW against the goal of 35.2 mW
+     - 0.273 mW of margin, at the bench's workload (see Power)
    * - power and IR drop at the peak workload
      - not measured
      - the bench's workload stays below the peak workload; the IR limit at
        the peak is derived from the measured drop (Sanetsch-RDD plan,
        section Power)
    * - pixel outputs
-     - +1.160 ns of setup at worst in func mode (fast corner, the table in
-       Pixel port timing); +0.164 ns in shift mode at the fast corner
+     - +1.141 ns of setup at worst in func mode (fast corner, the table in
+       Pixel port timing); +0.145 ns in shift mode at the fast corner
      - the flow leaves these outputs out of its repair, and only
        sign-off's timing, one corner at a time, stands for them
    * - transform lanes

@@ -457,7 +457,8 @@ release 2.2.
        core power in r22-first, with the clock network at 9.79 mW and
        1.0 mW more in placement and repair buffers than release 2.2. In
        release 3.0 (r24-release) the clock network draws 9.60 mW against
-       14.95 mW and the core 34.98 mW against 39.16 mW
+       14.95 mW and the core 34.98 mW against 39.16 mW; in release 3.1
+       (r26-release) 9.56 mW and 34.93 mW
      - about 50,000 um2 less in the tree
      - taken for the core clock
    * - The same on the link clock's tree, off the branches to its port
@@ -517,7 +518,9 @@ release 2.2.
      - taken (r24-release: every clock pin inside 150 ps at typical,
        94.2 ps worst; clock network 0.11 mW above r23-base's, core
        34.98 mW; the latest register arrival rose from 2.916 to
-       3.035 ns)
+       3.035 ns). From release 3.1 (r26-release) the buffer takes its input
+       from the net ahead of the leaf buffer on the core clock, and the
+       latest register arrives at 2.921 ns (section Clock tree)
 
 Release 3.0 therefore changes no RTL, and its flip-flops, gates and SRAM
 accesses are those of release 2.2. The slower core tree moves the balance
@@ -564,8 +567,30 @@ moves slack from the memories' read paths to their write paths. In run
 r19-release (releases 2.1 and 2.2) this gave an insertion delay of 2.774 ns
 and a skew of 0.417 ns over the register clock pins (0.567 ns with the SRAM
 clock pins) on sign-off's slow extraction; in r24-release (release 3.0)
-3.035 ns and 0.457 ns (0.599 ns with the SRAM clock pins). The link tree spans from the west pads to the
-northeast corner and is balanced over all port registers.
+3.035 ns and 0.457 ns (0.599 ns with the SRAM clock pins); in r26-release
+(release 3.1) 2.921 ns and 0.370 ns (0.519 ns with the SRAM clock pins).
+The link tree spans from the west pads to the northeast corner and is
+balanced over all port registers.
+
+A register or clock gate clock pin that lies far from its leaf buffer, or
+behind a macro from it, gets a ``buf_8`` of its own among its group of such
+pins (section Power at the workload; 12 pins in 11 groups). In
+release 3.0 that buffer stood behind the leaf buffer, so its pins came one
+stage late, and the balance, which only delays early leaf nets, did not take
+that back: the latest register was such a pin at 3.035 ns, 0.107 ns after
+the latest of the others, and the skew with the SRAM clock pins was 0.599 ns.
+From release 3.1, on the core clock, the buffer takes its input from the net
+ahead of the leaf buffer and so stands in its place; it stays behind the
+leaf buffer where the driver is a clock gate or mux, where the group is all
+of the net's loads, and on the link clock's tree, whose cells are kept as
+built. In r26-release seven groups moved ahead, none of their pins is among
+the ten latest registers, and the skew with the SRAM clock pins is
+0.519 ns against the 0.55 ns that release 3.1 aims for. The latest
+registers are then the gated tree of the refine unit's ``u_sum_gate``
+copy 44 (2.920 ns), a level deeper below its gate than most, and the
+earliest sinks transpose buffer 1's clock pins (2.402 ns, 0.256 ns before
+the registers' mean).
+
 
 The core clock's skew figure counts every register clock pin that
 ``core_clk`` reaches, gated or not, and every SRAM clock pin on ``core_clk``:
@@ -591,8 +616,8 @@ The flow leaves the pixel outputs out of its timing repair
 view of the forwarded ``pix_clk`` mixes the two corners' latencies and shows
 misses of about 2.5 ns that neither corner has alone. The delay cells of the
 pixel clock's branch set the output window, and sign-off times the outputs
-one corner at a time (worst +0.164 ns, shift mode, fast corner, in
-r24-release). The flow's view of that clock was not corrected, so a change
+one corner at a time (worst +0.145 ns, shift mode, fast corner, in
+r26-release). The flow's view of that clock was not corrected, so a change
 that slows the pixel outputs is seen only at sign-off.
 
 Flow settings tried and off

@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = sanetsch
 export PLATFORM = ihp-sg13g2
 # The thread count is part of the result: placement repeats at any count,
 # but the clock tree stage and what follows repeat only at the same count.
-# Releases 2.1 and 2.2 used 5 (r14), release 3.0 and its trials 8.
+# Releases 2.1 and 2.2 used 5 (r14), releases 3.0 and 3.1 and their trials 8.
 export NUM_CORES ?= 8
 
 # Sources and constraints

@@ -492,3 +492,21 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers; DRC clean
      - 1,721 x 1,720
+   * - t1
+     - 9e66f82's tree stage (far clock pin groups driven from the net ahead of their leaf buffer)
+     - r24-release's placement (the same sha1), tree stage and global route at 8 threads: 7 of 11 far-pin groups moved ahead; skew over the register and SRAM clock pins 0.497 ns at the tree stage and 0.517 ns at global route (placement estimate; release 3.0's flow: 0.613 ns), register skew 0.339 and 0.359 ns, insertion 3.162 and 3.182 ns, no overflow; its tree-stage database is r26-release's to the bit (240c33a8...)
+     - +0.229 (post-tree, flow); +0.04 (global route)
+     - -
+     - +0.100 (post-tree, flow)
+     - 0
+     - -
+     - 1,721 x 1,720
+   * - r26-release
+     - 9e66f82
+     - clean checkout with an empty HOME, 8 threads, ``make signoff --record`` (97 min in all): **SIGNOFF OPEN**, 28 passed, only the bond-pad ``tool:`` row open, tried again; skew over the register and SRAM clock pins 0.519 ns (3.0: 0.599), register skew 0.370 ns, insertion 2.921 ns, clock-pin slew 79.8 ps, core power 34.927 mW; own checks 7 of 7, hand-off written, breakdown. Release 3.1
+     - +0.026 (sign-off, func, slow)
+     - 0
+     - +0.044 (func and shift, fast)
+     - 0
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720
