@@ -318,3 +318,7 @@ Not run
 The flow was not repeated from a second clean checkout for release 3.1;
 its tree stage equals trial t1's to the bit. The routed repair stage
 (``make eco``) was not run.
+Both were run later, on their own: r27-repeat rebuilt this release from a
+second clean checkout with the same databases and figures, and r26-eco ran
+the routed repair stage on this release's database, which lost setup
+(``runs/r27-repeat.rst``).

@@ -510,3 +510,21 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers; DRC clean
      - 1,721 x 1,720
+   * - r26-eco
+     - 85ae1f2 (``bash flow/eco.sh base eco 4``, the routed repair stage)
+     - routed repair on a copy of r26-release's final database, 4 threads: 15 fanout buffers on 12 nets, 12 cells sized up, 41 crossing delay cells, 111 nets routed again; sign-off's slack check fails (the decoder loop, ``context_one[1]`` to ``current_row[0]``, through fanout buffers that the stage added where it counts antenna diodes as fanout) and its parasitics check finds ``core_clk_trunk_1_net`` open; not released (``runs/r27-repeat.rst``)
+     - -0.041 (sign-off, func, slow)
+     - -0.071
+     - +0.044 (func and shift, fast)
+     - not printed (the stage's incremental global routes print no overflow figure)
+     - 0 router markers
+     - 1,721 x 1,720
+   * - r27-repeat
+     - 85ae1f2 (release 3.1's flow and sign-off files)
+     - clean checkout with an empty HOME, 8 threads, ``make signoff --record`` (108 min in all, r26-eco beside it at 4 threads): every flow database r26-release's to the bit but the global route's (``4_cts.odb`` 240c33a8..., ``6_final.odb`` 5184abc4...), the merged GDS's geometry equal, ``runs/signoff.csv`` unchanged; **SIGNOFF OPEN**, 28 passed, only the bond-pad ``tool:`` row open, tried again; own checks 7 of 7, hand-off views and breakdown equal to r26-release's
+     - +0.026 (sign-off, func, slow)
+     - 0
+     - +0.044 (func and shift, fast)
+     - 0
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720

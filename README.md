@@ -25,7 +25,7 @@ differ.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the lock check among them; routing is open on its `tool:` row only (release 3.0: the same, r24-release and r25-repeat) | r26-release |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the lock check among them; routing is open on its `tool:` row only (release 3.0: the same, r24-release and r25-repeat); the same again in r27-repeat, release 3.1 rebuilt | r26-release |
 | Core clock setup, slow corner | 8.47 ns, slack at least 0 | +0.026 ns (coefficient bank 3 to the refine unit's `dout_word[93]`, a long data net routed with 0.42 pF), the worst over every mode and corner (release 3.0: +0.117 ns) | r26-release |
 | Link and pixel clocks | 10 ns | met in every mode and corner (pixel outputs +0.145 ns at worst, shift, fast; release 3.0: +0.164 ns) | r26-release |
 | Hold, every mode | at least 0 | +0.044 ns at fast (commit unit into commit buffer 1, func and shift), +0.093 ns at typical, +0.175 ns at slow (release 3.0: +0.029 ns at fast) | r26-release |
@@ -79,7 +79,10 @@ Known weaknesses, with the file and section that hold their detail:
   the route came out at 0.42 pF against 0.25 pF in release 3.0 (+0.117 ns
   there); hold +0.044 ns at fast into commit buffer 1, where the flow's
   hold repair left one delay cell against two in release 3.0
-  (`runs/r26-release.rst`, section Setup and hold below release 3.0).
+  (`runs/r26-release.rst`, section Setup and hold below release 3.0). The
+  routed repair stage does not recover the setup margin: on release 3.1's
+  database (r26-eco) it read -0.041 ns at sign-off (`runs/r27-repeat.rst`,
+  section r26-eco).
 - Skew with the SRAM clock pins is 0.519 ns, 31 ps inside release 3.1's
   aim of 0.55 ns; it is now set by a gated tree of the refine unit that is
   a level deeper than most, against transpose buffer 1's clock pins
@@ -91,8 +94,13 @@ Known weaknesses, with the file and section that hold their detail:
   one corner at a time, times them (Sanetsch-RDD plan, section Clock tree).
 - The bench's workload is below the peak workload, so the IR limit at the
   peak is derived, not measured (Sanetsch-RDD plan, section Power).
-- The routed repair stage (`make eco`) is outside `make signoff`; on r23-base
-  it lost setup (`runs/r24-release.rst`, section What failed on the way).
+- The routed repair stage (`make eco`) is outside `make signoff`, and it
+  loses setup: on r23-base (-0.032 ns) and on release 3.1's database
+  (r26-eco, -0.041 ns) its design repair buffered the decoder loop's nets;
+  in r26-eco the fanout misses that it repaired exist only with antenna
+  diodes counted as fanout, as its timer counts them and sign-off does not,
+  and it also left `core_clk_trunk_1_net` open (`runs/r24-release.rst`, section
+  What failed on the way; `runs/r27-repeat.rst`, section r26-eco).
 - Mutant survivors: the parser's two conditions and the pixel-side valid
   flag that reset release hides are argued equivalent
   (`runs/r07-release.rst`, section Mutants and the self-test); the clock
@@ -108,9 +116,11 @@ Known weaknesses, with the file and section that hold their detail:
   188.6 um from a flop (`runs/r20-release.rst`, section Spares before and after).
 - The flow repeats at 8 threads (r25-repeat rebuilt r24-release's database
   to the bit) and at 5 (r19-release, r19b); other thread counts were not
-  tried (`runs/r25-repeat.rst`, section Repeatability). Release 3.1's flow
-  was run once to the end; its tree-stage database equals trial t1's
-  (`runs/r26-release.rst`, section Not run).
+  tried (`runs/r25-repeat.rst`, section Repeatability). Release 3.1 repeats
+  too: r27-repeat, from a second clean checkout, rebuilt every flow
+  database but the global route's to the bit, the merged GDS with the same
+  geometry, and sign-off, own checks, hand-off views and breakdown with the
+  same figures (`runs/r27-repeat.rst`, section Repeatability).
 
 ## Releases
 
@@ -121,7 +131,7 @@ Known weaknesses, with the file and section that hold their detail:
 | 2.1 | r19-release | 39b9694 (files), 8772e3d | a flow that repeats; only the `tool:` row open | `git checkout 8772e3d; make signoff` |
 | 2.2 | r20-release | 0efbb92 | `status_clear` as a metal-only ECO on release 2.1 | `make signoff-2.2` on main |
 | 3.0 | r24-release | cfad977 (flow), 0e04aed (sign-off) | power recovery: a new layout with sized clock buffers | `git checkout 326f1c5; make signoff SIGNOFF_ARGS="--record -j 12"` (release 3.0's flow and sign-off files, as rebuilt to the bit in r25-repeat) |
-| 3.1 | r26-release | 9e66f82 | clock margin: far clock pins' buffers driven from ahead of their leaf buffer | `make signoff SIGNOFF_ARGS="--record -j 12"` on a clean checkout of main |
+| 3.1 | r26-release | 9e66f82 | clock margin: far clock pins' buffers driven from ahead of their leaf buffer | `make signoff SIGNOFF_ARGS="--record -j 12"` on a clean checkout of main (rebuilt to the bit in r27-repeat) |
 
 `runs/runs.rst` lists every run, and `runs/signoff.csv` holds the recorded
 figures of release 3.1 (`sanetsch`) and release 2.2 (`sanetsch_eco`).
@@ -138,7 +148,7 @@ kit in `$PDK_ROOT`. `make model` also installs `rumur` from Debian.
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: the model's self-check, the configuration register unit test, `signoff --only lock,design,bench,coverage,mutants`, the flow to detailed placement, the placed-design check, `signoff --early` and the floorplan and scan check. |
-| `make signoff` | Builds release 3.1: the flow at 8 threads, the full sign-off (`SIGNOFF_ARGS="--record -j 12"` for a release), the own checks, the hand-off views and the power breakdown; 97 minutes on a 15-core machine (r26-release; 87 minutes for release 3.0 with nothing else running, r25-repeat). |
+| `make signoff` | Builds release 3.1: the flow at 8 threads, the full sign-off (`SIGNOFF_ARGS="--record -j 12"` for a release), the own checks, the hand-off views and the power breakdown; 97 minutes on a 15-core machine (r26-release; 108 minutes in r27-repeat with a 4-thread trial beside it; 87 minutes for release 3.0 with nothing else running, r25-repeat). |
 | `make signoff-2.2` | Builds release 2.2 at 5 threads: `make start`, the changed RTL's synthesis, `make metal-eco`, its sign-off, own checks, hand-off views and mask-change report. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | Runs the flow to that stage in `build/flow/`. |
 | `make own-checks` | Utilization, clock insertion and skew, spares, decap, scan shift, four-state reset and self-test on the final database. |
