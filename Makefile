@@ -44,7 +44,15 @@ PDK_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 FLOW_SRAM_VIEWS := $(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist $(TRANSPOSE_SRAM),\
   $(foreach c,$(SRAM_CORNERS),$(BUILD)/views/flow/$(m)_$(c).lib))
 
-views: $(TRANSPOSE_VIEWS) $(FLOW_SRAM_VIEWS)
+# Copies of the standard cells' slow and fast views for the routed repair
+# stage, with the antenna diode's fanout load at 0 (flow/eco_view.py)
+ECO_VIEWS := $(foreach c,slow_1p08V_125C fast_1p32V_m40C,$(BUILD)/views/eco/sg13g2_stdcell_$(c).lib)
+
+views: $(TRANSPOSE_VIEWS) $(FLOW_SRAM_VIEWS) $(ECO_VIEWS)
+
+$(BUILD)/views/eco/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib flow/eco_view.py
+	mkdir -p $(dir $@)
+	python3 flow/eco_view.py $< $@
 
 $(BUILD)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(dir $@)
@@ -86,17 +94,11 @@ finish: views
 
 gds: finish
 
-# Repair the routed database on sign-off's extraction (flow/eco.tcl), then
-# run the flow's final report and GDS stages on it: base to eco. Not part of
-# make signoff. In r23-eco, on r23-base's database, it gave the one register
-# clock pin over 150 ps at typical (its leaf net routed 1.2 mm round a
-# macro) a buffer of its own and sign-off passed the clocks, but setup on
-# the decoder loop fell from +0.110 to -0.032 ns at slow, since its slew,
-# capacitance and fanout repair buffered the loop's context_one[1] net
-# (runs/r24-release.rst). Its trials up to
-# r09-release left opens on the clock trunk and H-tree nets
-# (runs/r09-release.rst); it now routes each such net that the router
-# changed in part again in full, and r22-eco and r23-eco had none.
+# The routed repair stage (flow/eco.sh): sign-off's extraction and view of
+# the flow's final database (base), the stage's agreement with it, repair on
+# it, the changed nets routed with every other wire held, and the final
+# report and GDS, as the variant eco; where it finds nothing to repair, the
+# base's final files pass on unchanged. Part of make signoff.
 eco: finish
 	bash flow/eco.sh base eco $(NUM_CORES)
 
@@ -127,14 +129,15 @@ handoff: views
 metal-eco: views
 	bash flow/metal_eco.sh $(NUM_CORES)
 
-# The release (3.1, r26-release) from a clean checkout: the full flow at the release thread
-# count, sign-off, the own checks, the hand-off views and the power
-# breakdown; SIGNOFF_ARGS="--record -j 12" renews runs/signoff.csv
+# The release from a clean checkout: the full flow and the routed repair
+# stage at the release thread count, sign-off of the stage's database (the
+# variant eco, sign-off's default), the own checks, the hand-off views and
+# the power breakdown; SIGNOFF_ARGS="--record -j 12" renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: finish
+signoff: eco
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) ; status=$$? ; \
-	bash scripts/own_checks.sh || status=1 ; \
-	bash scripts/handoff.sh || status=1 ; \
+	VARIANT=eco bash scripts/own_checks.sh || status=1 ; \
+	bash scripts/handoff.sh eco || status=1 ; \
 	$(MAKE) --no-print-directory power-breakdown || status=1 ; \
 	exit $$status
 

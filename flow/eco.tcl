@@ -1,53 +1,28 @@
-# Routed repair (ECO) on the flow's finished database
+# Routed repair (ECO) on the flow's finished database, on sign-off's view
 #
 # Usage, from the project root (flow/eco.sh sets these):
 #   ECO_IN=build/flow/results/ihp-sg13g2/sanetsch/base \
-#   ECO_OUT=build/flow/results/ihp-sg13g2/sanetsch/eco \
-#   ECO_SPEF=build/eco_parasitics_eco/parasitics ECO_REPORTS=... \
-#     openroad -exit -threads 8 flow/eco.tcl
+#   ECO_WORK=build/eco ECO_SPEF=build/eco/signoff_in/parasitics \
+#   ECO_MACRO_PINS="..." openroad -exit -threads 8 flow/eco.tcl
 #
+# The stage times the routed database as sign-off does (flow/eco_view.tcl),
+# writes that view before repair, repairs only what misses there or lies
+# within the setup margin, and writes the repaired placement with the
+# changed nets' wires taken off (ECO_WORK/eco_patched.odb and .def, and
+# ECO_WORK/changed_nets.txt). flow/eco.sh routes those nets with every other
+# wire held. Where repair changes nothing it writes ECO_WORK/unchanged and no
+# database, and the input is passed on as it is.
 
-set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set eco_in $::env(ECO_IN)
-set eco_out $::env(ECO_OUT)
-set spef_dir $::env(ECO_SPEF)
-set pdk_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set view_dir [file join $project_dir build/views]
-
-# Read the views of the slow and fast corners, as the flow does
-define_corners slow fast
-set corner_files {
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
-foreach { corner files } $corner_files {
-  lassign $files stdcell io sram
-  read_liberty -corner $corner $platform_dir/lib/$stdcell.lib
-  read_liberty -corner $corner $pdk_lib/sg13g2_io/lib/$io.lib
-  foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-    read_liberty -corner $corner $pdk_lib/sg13g2_sram/lib/${macro}_$sram.lib
-  }
-  read_liberty -corner $corner $view_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_$sram.lib
-}
-
-read_db [file join $eco_in 6_final.odb]
+source [file join [file dirname [info script]] eco_view.tcl]
+set eco_work $::env(ECO_WORK)
 set block [ord::get_db_block]
-
-# Sign-off's functional constraints
-# Repair works on sign-off's view, with scan_en held low and the Liberty
-# limits, so that it changes only what sign-off fails. In the flow's view
-# (scan_en free, 1.0 ns transition, fanout of 8) the first trial on
-# r08-base repaired about 200 nets that sign-off passes, and moved their
-# cells. The pixel outputs are judged by sign-off one corner at a time,
-# since with both corners in one session the forwarded pix_clk mixes their
-# latencies (see the post-tree stage).
-unset -nocomplain ::env(SANETSCH_FLOW_SCAN)
-set ::clock_tree_built 1
-read_sdc [file join $project_dir constraints/sanetsch_func.sdc]
-set_propagated_clock [all_clocks]
-set_false_path -to [get_ports {pix_valid pix_sot pix_data[*]}]
 set_dont_use sg13g2_IOPad*
+
+# The view before repair, on sign-off's extraction alone
+eco_view_report before [file join $eco_work view_before_$eco_mode.tsv]
+if { [info exists ::env(ECO_VIEW_ONLY)] && $::env(ECO_VIEW_ONLY) == 1 } {
+  exit 0
+}
 
 # Route globally for the estimates of new and changed nets
 # Repair times a net that it creates or changes on the incremental global
@@ -67,46 +42,46 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $fill_cells fill cells taken out"
-
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
-read_spef -corner slow [file join $spef_dir slow_1p08V_125C.spef]
-read_spef -corner fast [file join $spef_dir fast_1p32V_m40C.spef]
-
-# Keep repair off the nets between the pads and the bond pads
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-    $net setDoNotTouch 1
-  }
-}
+eco_read_spef
 
 proc eco_report { label } {
   puts "ECO $label: worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
  worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns,\
  [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints"
-  puts "ECO $label: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count] pins over their limits"
   report_tns
 }
-eco_report before
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 8 -format end
-report_check_types -max_slew -max_capacitance -violators
-
-# Note each cell's master and place, to find what repair changes
+# Note each cell's master and place and each net's pins, to find what
+# repair changes
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
-# Nets of the cells that repair added, resized or moved
-proc changed_nets { before } {
+# Nets whose pins changed, or that reach a cell that repair added, resized
+# or moved
+proc changed_nets { before pins_before } {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if { [dict exists $before $name] } {
-      lassign [dict get $before $name] master location
-      if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
+      lassign [dict get $before $name] master location orient
+      if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation]
+           && $orient == [$inst getOrient] } {
         continue
       }
     }
@@ -115,6 +90,15 @@ proc changed_nets { before } {
       if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} } {
         dict set nets [$net getName] $net
       }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [net_pins $net] } {
+      dict set nets $name $net
     }
   }
   return [dict values $nets]
@@ -142,8 +126,9 @@ proc legalize_changed { before } {
       continue
     }
     if { [dict exists $before $name] } {
-      lassign [dict get $before $name] master location
-      if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
+      lassign [dict get $before $name] master location orient
+      if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation]
+           && $orient == [$inst getOrient] } {
         continue
       }
     }
@@ -222,7 +207,7 @@ proc legalize_changed { before } {
     if { ![dict exists $before $name] } {
       continue
     }
-    lassign [dict get $before $name] master location
+    lassign [dict get $before $name] master location orient
     lassign $location x0 y0
     lassign [$inst getLocation] x1 y1
     if { abs($x1 - $x0) + abs($y1 - $y0) <= [ord::microns_to_dbu 30] } {
@@ -231,11 +216,14 @@ proc legalize_changed { before } {
     if { $master != [[$inst getMaster] getName] } {
       $inst swapMaster [[ord::get_db] findMaster $master]
     }
+    $inst setOrient $orient
     $inst setLocation $x0 $y0
     $inst setDoNotTouch 1
     lappend ::eco_size_held $inst
+    lappend held $inst
     incr undone
   }
+  # The cells taken back are held in their old place and orientation too
   if { $undone > 0 } {
     foreach inst $held {
       $inst setPlacementStatus LOCKED
@@ -304,53 +292,43 @@ proc insert_clock_edges {} {
   puts "ECO: [llength $slow_groups] groups of slow clock pins given a buffer"
 }
 
-# Delay the data into the link domain from the core domain
-# In scan capture both domains take the test clock, and in r09-release the
-# link tree reached the payload FIFO's read pointer synchronizer 0.35 ns
-# after the core tree reached the read pointer, so shift mode missed hold by
-# up to 0.129 ns at fast, a check that the functional view does not make.
-# Their functional bound is the set_max_delay, so a delay cell in front of
-# each endpoint costs nothing there.
-proc insert_crossing_delays {} {
-  set loads {}
-  foreach path [find_timing_paths -from [get_clocks core_clk] -to [get_clocks link_clk] -path_delay max \
-    -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set endpoint [get_property $path endpoint]
-    if { [get_property $endpoint direction] == "input" } {
-      lappend loads [get_full_name $endpoint]
-    }
+# Clock pins over the stage's limit get a buffer of their own (none on
+# release 3.1's database), before the clock nets are held
+insert_clock_edges
+
+# Keep repair off the nets between the pads and the bond pads, and off the
+# clock nets, which stay as the tree stage built and the router routed them
+# (a clock pin over its slew limit is handled apart, by insert_clock_edges)
+set held_nets {}
+foreach net [$block getNets] {
+  if { ![$net isDoNotTouch] && ([$net getSigType] == "CLOCK" || [$net getNonDefaultRule] != "NULL"
+       || [llength [$net getBTerms]] > 0) && [$net getSigType] in {SIGNAL CLOCK} } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
   }
-  set loads [lsort -unique $loads]
-  foreach load $loads {
-    lassign [[[sta::sta_to_db_pin [get_pins $load]] getInst] getLocation] x y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $load] \
-      -buffer_name eco_crossing_delay -net_name eco_crossing_delay \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  }
-  puts "ECO: [llength $loads] core-to-link endpoints given a delay cell"
 }
+puts "ECO: [llength $held_nets] clock, non-default-rule and pad nets held from repair"
+
+eco_report before
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 8 -format end
 
 # Repair only what misses, in rounds
-# Repair works without margins on slew and capacitance, and with small
-# slack margins, so that it changes only the nets and paths that sign-off
-# fails and the rest keep their extraction. It removes no buffer, since the
-# functional view does not see the hold checks of scan capture. Each round
-# ends with the incremental global route of what it changed.
+# Repair works without margins on slew and capacitance, so that it changes
+# only the nets that sign-off fails. Setup is repaired up to the setup
+# margin (ECO_SETUP_MARGIN, 0.15 ns by default), since the release's target
+# is 0.1 ns at slow and a rerouted net reads a few tens of ps apart from
+# its estimate; hold up to 0.03 ns, the release's hold target. It removes no
+# buffer, since the functional view does not see the hold checks of scan
+# capture. Each round ends with the incremental global route of what it
+# changed.
 set ::eco_size_held {}
 set eco_rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2 }]
-# With ECO_DESIGN_ONLY=1 a round repairs slew, capacitance and fanout alone,
-# for a database whose timing sign-off already passes.
-set design_only [expr { [info exists ::env(ECO_DESIGN_ONLY)] && $::env(ECO_DESIGN_ONLY) == 1 }]
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.15 }]
 for { set round 1 } { $round <= $eco_rounds } { incr round } {
   repair_design -verbose
-  if { $round == 1 && !$design_only } {
-    insert_clock_edges
-    insert_crossing_delays
-  }
-  if { !$design_only } {
-    repair_timing -setup -setup_margin 0.03 -skip_gate_cloning -skip_buffer_removal -verbose
-    repair_timing -hold -hold_margin 0.03 -verbose
-  }
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
   global_route -start_incremental
   legalize_changed $before
   global_route -end_incremental
@@ -360,115 +338,78 @@ foreach inst $::eco_size_held {
   $inst setDoNotTouch 0
 }
 
-# Count the new, resized and moved cells
-set changed_cells 0
+# Count the new, resized and moved cells, and the nets to route again
+# (decap cells that the legalizer took out or moved are counted apart)
+set added {}
+set resized {}
+set moved {}
+set decaps_moved 0
+set names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] } {
-    lassign [dict get $before $name] master location
-    if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
-      continue
+  dict set names $name 1
+  set decap [string match sg13g2_decap_* [[$inst getMaster] getName]]
+  if { ![dict exists $before $name] } {
+    lappend added "$name [[$inst getMaster] getName]"
+    continue
+  }
+  lassign [dict get $before $name] master location orient
+  if { $master != [[$inst getMaster] getName] } {
+    lappend resized "$name $master [[$inst getMaster] getName]"
+  } elseif { $location != [$inst getLocation] || $orient != [$inst getOrient] } {
+    if { $decap } {
+      incr decaps_moved
+    } else {
+      lappend moved $name
     }
   }
-  incr changed_cells
 }
-puts "ECO: $changed_cells new, resized or moved cells"
+set decaps_removed 0
+dict for { name entry } $before {
+  if { ![dict exists $names $name] && [string match sg13g2_decap_* [lindex $entry 0]] } {
+    incr decaps_removed
+  }
+}
+set changed [changed_nets $before $pins_before]
+puts "ECO: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved;\
+ [llength $changed] nets to route again; $decaps_removed decap cells taken out and $decaps_moved moved"
+set out [open [file join $eco_work changed_cells.txt] w]
+foreach item $added { puts $out "added $item" }
+foreach item $resized { puts $out "resized $item" }
+foreach item $moved { puts $out "moved $item" }
+close $out
+if { [llength $added] + [llength $resized] + [llength $moved] == 0 && [llength $changed] == 0 } {
+  puts "ECO: nothing to repair; the input database is passed on unchanged"
+  close [open [file join $eco_work unchanged] w]
+  exit 0
+}
 
-# Route the changed nets again, keeping every other wire
-set rerouted 0
-foreach net [changed_nets $before] {
+# Give new nets names apart from cells; the rows are filled again once the
+# changed nets are routed (flow/eco_fill.tcl), so that antenna diodes find room
+source [file join $project_dir flow/unique_names.tcl]
+global_connect
+check_placement -verbose
+
+# The view after repair, on estimates for the changed nets
+eco_report after
+eco_view_report after [file join $eco_work view_after_$eco_mode.tsv]
+
+# Take the changed nets' wires off, for routing with every other wire held
+set changed [changed_nets $before $pins_before]
+set out [open [file join $eco_work changed_nets.txt] w]
+foreach net $changed {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    utl::error FLW 983 "Repair changed net [$net getName], which has a non-default rule."
+  }
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  puts $out [$net getName]
 }
-puts "ECO: $rerouted changed nets to route"
-global_connect
-
-# Detailed routing of the changed nets, then antenna repair
-# The router stopped with DRT-1231 (a pin without an access point) beside new
-# cells in r05-freeze's trial; should it stop so here, every signal wire is
-# taken off and the whole chip is routed again.
-set diode {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if { [$master getType] == "CORE_ANTENNACELL" } {
-      set diode [$master getName]
-    }
-  }
+close $out
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
-set route_args [list -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
-
-# Route, then route again in full each net with a non-default rule that the
-# router changed in part. In every trial up to eco8 the router rerouted a
-# stretch of a clock trunk or H-tree net beside a changed cell and wrote the
-# net back without the untouched rest of a long segment that crossed the
-# stretch's edge: core_clk_trunk_3_net lost its Metal5 run from x 1326.2 to
-# 1439.5 um at y 1150.4 um and core_clk_trunk_2_net its Metal4 run from
-# y 856.8 to 1087.0 um, leaving a stub at the edge and the net open, which
-# sign-off's parasitics check found on 11 to 15 such nets. A net routed from
-# its global route in full came out whole in every flow run.
-proc ndr_wire_entries {} {
-  set entries [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getNonDefaultRule] != "NULL" } {
-      set wire [$net getWire]
-      dict set entries [$net getName] [expr { $wire == "NULL" ? 0 : [$wire count] }]
-    }
-  }
-  return $entries
-}
-proc route_keeping_ndr_nets { route_args } {
-  set block [ord::get_db_block]
-  for { set pass 1 } { $pass <= 3 } { incr pass } {
-    set entries [ndr_wire_entries]
-    detailed_route {*}$route_args
-    set torn {}
-    dict for {name count} $entries {
-      set wire [[$block findNet $name] getWire]
-      if { $count != 0 && ($wire == "NULL" || [$wire count] != $count) } {
-        lappend torn [$block findNet $name]
-      }
-    }
-    puts "ECO: routing pass $pass changed [llength $torn] nets with a non-default rule in part"
-    if { [llength $torn] == 0 } {
-      return
-    }
-    foreach net $torn {
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  utl::error FLW 991 "The router still changed nets with a non-default rule in part after three passes."
-}
-
-if { [catch { route_keeping_ndr_nets $route_args } message] } {
-  puts "ECO: incremental detailed route stopped ($message); routing the whole chip"
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -congestion_iterations 30 -verbose
-  detailed_route {*}$route_args
-}
-set rounds 0
-while { [check_antennas] && $rounds < 2 } {
-  repair_antennas $diode
-  global_connect
-  route_keeping_ndr_nets $route_args
-  incr rounds
-}
-check_antennas -report_file $::env(ECO_REPORTS)/drt_antennas.log
-
-# Fill the rows again and give new nets names apart from cells
-source [file join $project_dir flow/unique_names.tcl]
-filler_placement {sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-# Judge the result on estimates for the new nets (sign-off extracts it all)
-eco_report after
-write_db [file join $eco_out 6_1_fill.odb]
+write_db [file join $eco_work eco_patched.odb]
+write_def [file join $eco_work eco_patched.def]

@@ -1,4 +1,5 @@
-# Metal-only ECO: route the changed nets around everything else
+# Metal-only ECO and routed repair stage: route the changed nets around
+# everything else
 
 import os
 import sys
@@ -28,7 +29,12 @@ design = Design(tech)
 design.readDef(out + "/eco_patched.def")
 block = design.getBlock()
 changed = set(open(out + "/changed_nets.txt").read().split())
-print(f"ECO route: {len(changed)} changed nets", flush=True)
+# Held nets that an earlier session released (ECO_RELEASE, below)
+released = set()
+if os.path.exists(out + "/released_nets.txt"):
+    released = set(open(out + "/released_nets.txt").read().split())
+    changed |= released
+print(f"ECO route: {len(changed)} changed nets, {len(released)} of them released held nets", flush=True)
 
 # List a wire's patches from its raw data, since the decoder gives no
 # rectangle to Python (opcode 14 holds the first offset, three operands the rest)
@@ -126,6 +132,19 @@ for net in block.getNets():
 print(f"ECO route: {held} nets held as special wires, {widened} of them widened to their non-default spacing", flush=True)
 
 # Route the changed nets on the flow's layers
+# With ECO_RELEASE=1 (the routed repair stage; off for the metal-only ECO),
+# a router marker between a changed net and a held signal net that has no
+# non-default rule and no port releases the held net: the session adds it to
+# released_nets.txt and stops with status 3, and flow/eco.sh runs it again,
+# where the released nets are routed with the changed ones. Clock and
+# non-default-rule nets are never released. With ECO_ANTENNA_DIODES=1 (the
+# routed repair stage) an antenna violation on a routed net gets diodes
+# from repair_antennas, with every other cell held in place, and the nets
+# are routed again; the new diodes are listed in eco_diodes.txt for the
+# splice.
+release = os.environ.get("ECO_RELEASE", "0") == "1"
+antenna_diodes = os.environ.get("ECO_ANTENNA_DIODES", "0") == "1"
+end_iter = os.environ.get("ECO_DROUTE_END_ITER", "")
 design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString("""
 set_global_routing_layer_adjustment Metal2 0.65
@@ -134,14 +153,67 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5
 """)
+for net in block.getNets():
+    if net.getName() in changed and net.getWire() is not None:
+        odb.dbWire.destroy(net.getWire())
 design.evalTclString(f"global_route -congestion_report_file {out}/eco_congestion.rpt -verbose")
-design.evalTclString(f"detailed_route -output_drc {out}/eco_route_drc.rpt  -verbose 1")
+limit = f" -droute_end_iter {end_iter}" if end_iter else ""
+design.evalTclString(f"detailed_route -output_drc {out}/eco_route_drc.rpt{limit} -verbose 1")
+if not os.path.exists(out + "/eco_route_drc.rpt"):
+    sys.exit("ECO ROUTE FAIL: the router wrote no marker report")
+report = open(out + "/eco_route_drc.rpt").readlines()
+markers = [line for line in report if line.startswith("violation type")]
+if markers and release:
+    found = set()
+    for line in report:
+        if line.strip().startswith("srcs:"):
+            found.update(source[4:] for source in line.split()[1:] if source.startswith("net:"))
+    candidates = []
+    for source in sorted(found):
+        net = block.findNet(source) or block.findNet(source.replace("\\", ""))
+        if net is None or net.getName() in changed or not net.isSpecial():
+            continue
+        if net.getSigType() != "SIGNAL" or net.getNonDefaultRule() is not None or net.getBTerms():
+            continue
+        candidates.append(net.getName())
+    print(f"ECO route: {len(markers)} router markers; {len(candidates)} held nets beside them to release", flush=True)
+    if candidates:
+        with open(out + "/released_nets.txt", "a") as listing:
+            listing.write("".join(f"{name}\n" for name in candidates))
+        sys.exit(3)
 
-# Stop on an antenna violation of a changed net, since a diode would be a new cell
+# Antenna check of the routed nets, and diodes where the stage allows them
 antenna_nets = design.evalTclString(f"check_antennas -report_file {out}/eco_antennas.rpt")
 if not antenna_nets.strip().isdigit():
     sys.exit(f"ECO ROUTE FAIL: check_antennas returned {antenna_nets!r}")
 print(f"ECO route: {antenna_nets} changed nets over an antenna ratio", flush=True)
+if int(antenna_nets) and antenna_diodes:
+    before = {inst.getName() for inst in block.getInsts()}
+    for inst in block.getInsts():
+        if inst.getPlacementStatus() in ("PLACED", "SUGGESTED"):
+            inst.setPlacementStatus("FIRM")
+    # One round of repair_antennas on the detailed routes at a time (the
+    # tool's advice), at most three rounds
+    for antenna_round in range(3):
+        design.evalTclString("repair_antennas sg13g2_antennanp -iterations 1")
+        design.evalTclString(f"detailed_route -output_drc {out}/eco_route_drc.rpt{limit} -verbose 1")
+        antenna_nets = design.evalTclString(f"check_antennas -report_file {out}/eco_antennas.rpt")
+        print(f"ECO route: antenna round {antenna_round + 1}: {antenna_nets} changed nets over an antenna ratio",
+              flush=True)
+        if not antenna_nets.strip().isdigit() or not int(antenna_nets):
+            break
+    if not antenna_nets.strip().isdigit():
+        sys.exit(f"ECO ROUTE FAIL: check_antennas returned {antenna_nets!r}")
+    diodes = [inst for inst in block.getInsts() if inst.getName() not in before]
+    for inst in diodes:
+        if inst.getMaster().getName() != "sg13g2_antennanp":
+            sys.exit(f"ECO ROUTE FAIL: antenna repair added {inst.getName()} of {inst.getMaster().getName()}")
+    with open(out + "/eco_diodes.txt", "w") as listing:
+        for inst in diodes:
+            net = inst.findITerm("A").getNet()
+            x, y = inst.getLocation()
+            listing.write(f"{inst.getName()} {net.getName()} {x} {y} {inst.getOrient()}\n")
+    print(f"ECO route: {len(diodes)} antenna diodes added", flush=True)
 if int(antenna_nets):
     sys.exit("ECO ROUTE FAIL: antenna violations on changed nets; reroute them on other layers")
 

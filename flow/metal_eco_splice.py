@@ -1,4 +1,5 @@
-# Metal-only ECO: copy the new routes into the patched database
+# Metal-only ECO and routed repair stage: copy the new routes into the
+# patched database
 
 import os
 import sys
@@ -125,6 +126,38 @@ def copy_wire(name):
         sys.exit(f"ECO SPLICE FAIL: net {name} differs from its route after the copy")
     return target.getWire().getLength()
 
+
+# With the routed repair stage: add the antenna diodes that the routing
+# session placed (eco_diodes.txt), and take off the old wires of the held
+# nets that it released and routed again (released_nets.txt)
+diodes = []
+if os.path.exists(out + "/eco_diodes.txt"):
+    diode_master = patched_db.findMaster("sg13g2_antennanp")
+    for line in open(out + "/eco_diodes.txt"):
+        name, net_name, x, y, orient = line.split()
+        if block.findInst(name) is not None:
+            sys.exit(f"ECO SPLICE FAIL: diode {name} is already in the patched database")
+        net = block.findNet(net_name)
+        if net is None or net_name not in changed:
+            sys.exit(f"ECO SPLICE FAIL: diode {name} on net {net_name}, which was not routed again")
+        inst = odb.dbInst_create(block, diode_master, name)
+        inst.setOrient(orient)
+        inst.setLocation(int(x), int(y))
+        inst.setPlacementStatus("PLACED")
+        inst.findITerm("A").connect(net)
+        diodes.append(name)
+released = []
+if os.path.exists(out + "/released_nets.txt"):
+    released = open(out + "/released_nets.txt").read().split()
+    for name in released:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            sys.exit(f"ECO SPLICE FAIL: released net {name} missing or without its old wire")
+        if net.getSigType() != "SIGNAL" or net.getNonDefaultRule() is not None:
+            sys.exit(f"ECO SPLICE FAIL: released net {name} is not a plain signal net")
+        odb.dbWire.destroy(net.getWire())
+    changed = changed + [name for name in released if name not in changed]
+print(f"ECO splice: {len(diodes)} antenna diodes added, {len(released)} released nets", flush=True)
 
 # Copy each changed net and compare its wire length with the routed one
 total = 0

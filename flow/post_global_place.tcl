@@ -29,6 +29,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A buffer for each far cluster of loads on the SRAMs' read data, with
+# SANETSCH_READ_CLUSTERS=1 (off by default: see flow/read_clusters.tcl)
+if { [info exists ::env(SANETSCH_READ_CLUSTERS)] && $::env(SANETSCH_READ_CLUSTERS) == 1 } {
+  source [file join [file dirname [info script]] read_clusters.tcl]
+}
+
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -29,6 +29,10 @@ step "reference model" python3 model/test_model.py
 # Test the configuration registers alone, where an error and a clear meet
 step "configuration register unit test" scripts/config_regs_sim
 
+# The routed repair stage's agreement check, on made-up inputs that it must
+# pass and fail
+step "routed repair agreement self-test" bash scripts/test_eco_agreement.sh
+
 # Check the lock, the design files, the bench, its coverage and its mutants
 step "signoff function" signoff run signoff/sanetsch.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 

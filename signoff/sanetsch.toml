@@ -4,11 +4,11 @@ include = "signoff/sanetsch.limits.toml"
 design = "design.json"
 patience = 4
 
-# the database to judge; -D stage=3_place judges the placed one while working,
-# and -D variant=eco the database of the routed repair stage (make eco)
+# the database to judge: the routed repair stage's (make eco); -D variant=base
+# judges the flow's own, and -D stage=3_place the placed one while working
 [vars]
 stage = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/sanetsch/base/1_2_yosys.v"
