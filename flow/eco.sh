@@ -17,7 +17,9 @@
 #     router finds in the way (released and routed again) and antenna
 #     diodes where a routed net needs them; then the rows are filled again
 #     (flow/eco_fill.tcl);
-#  5. the flow's final report and GDS stages, then the seal ring and fill.
+#  5. the flow's final report and GDS stages, then the seal ring and fill;
+#  6. a check that every wire but the changed and released nets' is as it
+#     was (flow/eco_wire_check.py).
 #
 # Usage, from the project root: bash flow/eco.sh IN OUT [THREADS]
 set -euo pipefail
@@ -132,4 +134,10 @@ make --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$PWD/flow/conf
 PDK=ihp-sg13g2 KLAYOUT_PATH=$pdk_root/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/finish_gds.py \
   -rd input="$results/$out/6_1_merged.gds" -rd output="$results/$out/6_final.gds"
 [ -s "$results/$out/6_final.gds" ] || fail "no merged GDS"
+
+# Every wire but the changed and released nets' is as it was
+ECO_BEFORE=$results/$in/6_final.odb ECO_AFTER=$results/$out/6_final.odb ECO_OUT=$eco \
+  openroad -python -exit flow/eco_wire_check.py > "$eco/wire_check.log" 2>&1 || true
+grep '^ECO wire check' "$eco/wire_check.log" || true
+grep -q '^ECO wire check: PASS' "$eco/wire_check.log" || fail "wires changed outside the routed nets (see $eco/wire_check.log)"
 echo "ECO round $in -> $out done"
