@@ -58,12 +58,16 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+# A net's pins, and whether it has a wire: repair can take a net's wire
+# off and leave its pins as they were (in trial t3 the nets of wire23974, a
+# buffer resized, moved and then taken back to its old size, place and
+# orientation, lost their wires and were found open by sign-off)
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  return [lsort $pins]
+  return [list [lsort $pins] [expr { [$net getWire] != "NULL" }]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -72,8 +76,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Nets whose pins changed, or that reach a cell that repair added, resized
-# or moved
+# Nets whose pins or wire changed, or that reach a cell that repair added,
+# resized or moved
 proc changed_nets { before pins_before } {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
