@@ -10,10 +10,13 @@ R2-1 to R2-4. Rows S-1 to S-4 are the cases of the ``status_clear`` register
 P-10 are the cases of release 3.0's power recovery, worked through the
 changed plan (sections Power at the workload and Clock tree) and the tree
 stage of trial t2, with the requirements alone beside it; row P-11 is a
-fault that sign-off found in run r23-base, and row P-12 the margin of
-release 3.0's skew with the SRAM clock pins, which its clock report shows. Each row gives the
-failing case, its severity, the fix, and the test or run that covers it.
-Findings 1 to 9, R2-1 to R2-4, S-1 to S-3, P-5, P-11 and P-12 are serious.
+fault that sign-off found in run r23-base, row P-12 the margin of
+release 3.0's skew with the SRAM clock pins, which its clock report shows,
+and row P-13 the routed repair stage, which lost setup where sign-off
+looked (run r26-eco). Each row gives the failing case, its severity, the
+fix, and the test or run that covers it.
+Findings 1 to 9, R2-1 to R2-4, S-1 to S-3, P-5, P-11, P-12 and P-13 are
+serious.
 
 The status column says whether the covering test or run exists and passes
 on the current design; where it does not, the finding is open.
@@ -410,3 +413,29 @@ on the current design; where it does not, the finding is open.
        trial t1; r26-release
      - fixed; r26-release: 0.519 ns over the register and SRAM clock pins,
        0.370 ns over the registers, insertion 2.921 ns
+   * - P-13
+     - The routed repair stage sees what sign-off does not, and breaks what
+       sign-off passes. On release 3.1's database (r26-eco) it read 12
+       fanout misses that exist only with antenna diodes counted as
+       fanout, and 41 slew and 33 capacitance misses on the pads' board
+       pins, which sign-off holds to their tables; its repair buffered the
+       decoder loop's ``context_one`` net for a fanout of 11 (5 loads and
+       6 diodes), and sign-off read setup -0.041 ns. Its detailed route of
+       the whole chip changed 312 clock nets in part and left
+       ``core_clk_trunk_1_net`` open. It stood outside ``make signoff``,
+       and release 3.1 kept +0.026 ns of setup at slow.
+     - serious
+     - The stage times as sign-off does (its own copy of the standard
+       cells' view with the diode's fanout load at 0, the pads' board pins
+       listed apart, one thread, check kinds apart) and stops unless
+       ``scripts/eco_agreement.py`` finds its view equal to sign-off's; it
+       repairs setup to a 0.15 ns margin, routes only the nets that it
+       changed with every other wire held, and checks that every other
+       wire is as it was. ``make signoff`` runs it and signs off its
+       result (plan, section Routed repair).
+     - ``scripts/eco_agreement.py`` (self-test in CI), ``flow/eco_wire_check.py``
+       (seen to fail on trial t3b's database: 2 of 39,082 nets differ);
+       trials t3, t3b, t3c; r29-release
+     - fixed; r29-release: the stage's view equal to sign-off's (42 items),
+       8 cells resized, 25 nets routed again, every other wire equal,
+       parasitics pass; setup +0.123 ns at slow, hold +0.044 ns

@@ -9,22 +9,28 @@ The core clock, reset, test and status pins are on the south side. You
 find the function of every port in the Sanetsch-RDD interface specification
 and the position of every bond pad in the Sanetsch-RDD pinout.
 
-These notes describe release 3.1, run r26-release. Its sign-off passes
+These notes describe release 3.2, run r29-release. Its sign-off passes
 every check but one: the routing check's top-layer item counts the 67
 signal bond-pad ports, a fault of the sign-off command (Open items at the
-end). Because only a full pass counts as signed off, release 3.1 is not
-signed off; releases 2.1 (r19-release), 2.2 (r20-release) and 3.0
-(r24-release) ended the same way. The smallest margins and the limits of
-the figures are listed with the open items.
+end). Because only a full pass counts as signed off, release 3.2 is not
+signed off; releases 2.1, 2.2, 3.0 and 3.1 ended the same way. The smallest
+margins and the limits of the figures are listed with the open items.
+
 Release 3.0 kept release 2.2's die, pad ring, pinout and function,
 ``status_clear`` register included, and lowered the core's power at the
 bench's workload from 39.2 to 35.0 mW with a new layout whose clock tree
-buffers are sized to their loads. Release 3.1 keeps release 3.0's
-placement and changes only where the tree stage drives far clock pins
-from, which takes the core clock's skew with the SRAM clock pins from
-0.599 to 0.519 ns. Its routing is new, so every timing, clock, scan and
-power figure below was measured on r26-release. The one routing remark
-that names r05-freeze describes an earlier layout of the same die.
+buffers are sized to their loads. Release 3.1 changed where the tree stage
+drives far clock pins from (skew with the SRAM clock pins 0.599 to
+0.519 ns). Release 3.2 keeps release 3.1's layout and repairs it on
+sign-off's extraction: 8 cells are larger, 25 nets are routed again and 6
+antenna diodes are added; the clock tree's cells and wires and every other
+wire are release 3.1's. Setup at the slow corner rose from +0.026 to
++0.123 ns. Figures named r29-release were measured on release 3.2. Tables
+named r26-release were measured on release 3.1 and not again; of them,
+sign-off's worst pixel and scan output slacks are equal in release 3.2 at
+every mode and corner, and the clock figures moved by 5 to 6 ps (the table
+in Clocks gives release 3.2's). The one routing remark that names
+r05-freeze describes an earlier layout of the same die.
 
 Supplies
 --------
@@ -163,34 +169,34 @@ The delay is taken midway between the early and the late arrival, which the
 edge at the ``rx_clk`` pad, after the ``sg13g2_buf_4`` that the constraints
 take as the board driver.
 
-.. list-table:: Clock tree figures (r26-release, slow corner; release 3.0 in r24-release)
+.. list-table:: Clock tree figures (r29-release, slow corner; release 3.1 in r26-release)
    :header-rows: 1
 
    * - Figure
+     - Release 3.2
      - Release 3.1
-     - Release 3.0
    * - ``core_clk`` insertion delay from the pad pin to the latest sink
-     - 2.921 ns (limit 3.5 ns)
-     - 3.035 ns
+     - 2.926 ns (limit 3.5 ns)
+     - 2.921 ns
    * - ``core_clk`` skew over the register and SRAM clock pins, the
        figure judged against the limit
-     - 0.519 ns (limit 0.6 ns)
-     - 0.599 ns
+     - 0.524 ns (limit 0.6 ns)
+     - 0.519 ns
    * - ``core_clk`` skew over the register clock pins
+     - 0.376 ns
      - 0.370 ns
-     - 0.457 ns
    * - ``core_clk`` insertion delay over the register and SRAM clock pins
+     - 2.402 to 2.926 ns
      - 2.402 to 2.921 ns
-     - 2.436 to 3.035 ns
    * - ``core_clk`` registers' mean
      - 2.658 ns
-     - 2.688 ns
+     - 2.658 ns
    * - SRAM clock pins before the registers' mean
      - -0.007 to 0.256 ns
-     - 0.038 to 0.252 ns
+     - -0.007 to 0.256 ns
    * - clock-pin slew at the typical corner, worst
      - 79.8 ps (limit 150 ps)
-     - 94.2 ps
+     - 79.8 ps
 
 The ``core_clk`` figures were measured by ``scripts/clock_report.tcl`` on the
 final database with sign-off's slow extraction, the slew by sign-off. The
@@ -449,8 +455,9 @@ failing memory.
 Power
 -----
 
-Sign-off puts the power at the bench's workload at 61.5 mW (r26-release),
-of which the core draws 34.9 mW and the pad cells 26.6 mW. The workload is
+Sign-off puts the power at the bench's workload at 61.5 mW (r29-release),
+of which the core draws 34.9 mW and the pad cells 26.6 mW (release 3.1:
+the same to 0.01 mW; the table below is release 3.1's). The workload is
 the bench's sustained run, with refinement and transform alongside
 lossless decode, the payload streaming and the pixel port busy. It stays
 below the peak workload of the specification, so the figure stands for
@@ -510,7 +517,7 @@ Open items
 ----------
 
 This item fails sign-off on runs r19-release (release 2.1), r20-release
-(release 2.2), r24-release (release 3.0) and r26-release (release 3.1) and stands as an entry in each
+(release 2.2), r24-release (release 3.0), r26-release (release 3.1) and r29-release (release 3.2) and stands as an entry in each
 sign-off configuration's pending list.
 
 .. list-table::
@@ -521,7 +528,7 @@ sign-off configuration's pending list.
      - Cause and what it means for you
    * - routing layers (``routing:top_layer``)
      - exactly 67 nets above Metal5, each the port of a signal bond pad
-       (r19-release, r20-release, r24-release, r26-release)
+       (r19-release, r20-release, r24-release, r26-release, r29-release)
      - A fault of the sign-off command. Each of the 67 is a 70 x 70 um pin on
        TopMetal2 where the kit's pad cell takes the bond wire, and the
        command's own list names them at the bond-pad centres. Its routing
@@ -533,7 +540,7 @@ sign-off configuration's pending list.
 
 Setup at the slow corner, slew and capacitance, which r09-release missed
 (-0.198 ns on the decoder loop, six SRAM pins), pass in r19-release,
-r20-release, r24-release and r26-release.
+r20-release, r24-release, r26-release and r29-release.
 
 Release 2.2's core power (39.2 mW) also stands in the pending list of its
 own sign-off configuration, against release 3.0's goal of 35.2 mW. It is
@@ -543,7 +550,7 @@ the baseline that release 3.0 lowered, and it does not concern release
 Smallest margins and limits of the figures
 ------------------------------------------
 
-These pass sign-off in r26-release, but leave you little room or rest on
+These pass sign-off in r29-release, but leave you little room or rest on
 an assumption.
 
 .. list-table::
@@ -553,22 +560,21 @@ an assumption.
      - Figure
      - What it means for you
    * - setup at the slow corner
-     - +0.026 ns, coefficient bank 3's read data into the refine unit's
-       ``dout_word[93]`` over a routed net of 0.42 pF (release 3.0:
-       +0.117 ns)
+     - +0.123 ns, coefficient bank 3's read data into the transform's
+       ``row_word[81]`` (release 3.1: +0.026 ns; release 3.0: +0.117 ns)
      - the smallest margin of the chip; it is met at every corner
    * - hold at the fast corner
      - +0.044 ns, the commit unit's write data into commit buffer 1
        (release 3.0: +0.029 ns, the self-test handshake, now +0.062 ns)
      - met at every corner and in every mode
    * - core clock skew with the SRAM clock pins
-     - 0.519 ns against 0.6 ns (0.370 ns over the register clock pins;
-       release 3.0: 0.599 and 0.457 ns)
+     - 0.524 ns against 0.6 ns (0.376 ns over the register clock pins;
+       release 3.1: 0.519 and 0.370 ns)
      - the SRAM clock pins arrive about 0.2 ns before the registers' mean
        by design; timing at every corner includes it
    * - core power at the workload
-     - 34.927 mW against the goal of 35.2 mW
-     - 0.273 mW of margin, at the bench's workload (see Power)
+     - 34.918 mW against the goal of 35.2 mW
+     - 0.282 mW of margin, at the bench's workload (see Power)
    * - power and IR drop at the peak workload
      - not measured
      - the bench's workload stays below the peak workload; the IR limit at

@@ -620,6 +620,99 @@ one corner at a time (worst +0.145 ns, shift mode, fast corner, in
 r26-release). The flow's view of that clock was not corrected, so a change
 that slows the pixel outputs is seen only at sign-off.
 
+Routed repair
+~~~~~~~~~~~~~
+
+``make signoff`` runs the routed repair stage (``make eco``,
+``flow/eco.sh``) on the flow's final database and signs off the database
+that the stage leaves (the variant ``eco``, sign-off's default). The stage
+exists for the last misses and the last margin, which only sign-off's
+extraction shows: in release 3.1 one long read-data net of coefficient bank
+3 routed at 0.42 pF and took setup from +0.117 ns (release 3.0) to
++0.026 ns. Its steps:
+
+1. sign-off extracts, times and checks the flow's database
+   (``signoff run --only parasitics,slack,electrical``);
+2. the stage times the same database in each mode (``func``, ``mbist``,
+   ``shift``) at the slow and fast corners, set up as sign-off sets up its
+   own timing (``flow/eco_view.tcl``), and stops unless its view agrees
+   with sign-off's (``scripts/eco_agreement.py``: each check kind's worst
+   slack within 1 ps, and the same count of slew, capacitance and fanout
+   misses);
+3. it repairs on that view (``flow/eco.tcl``): slew, capacitance and
+   fanout without margins, setup up to a margin of 0.15 ns, hold up to
+   0.03 ns, with the clock, non-default-rule and pad nets held and no
+   buffer removed; where it changes nothing, the flow's final files pass
+   on unchanged;
+4. it routes only the nets whose cells or pins it changed, with every other
+   net's wires held as fixed shapes (``flow/metal_eco_route.py``, as in
+   the metal-only ECO); a held signal net that the router finds in the way
+   is released and routed again, a routed net over an antenna ratio gets
+   diodes, and the new routes are spliced into the repaired database
+   before the rows are filled again;
+5. it writes the final database and merged GDS, and checks that every wire
+   but those of the nets it routed is as it was (``flow/eco_wire_check.py``),
+   so that the clock tree stays as the tree stage built it.
+
+The setup margin is 0.15 ns for a target of 0.10 ns, since a rerouted net
+reads a few tens of ps apart from its estimate: in r29-release the stage's
+estimate was +0.156 ns and sign-off read +0.123 ns. The view agrees with
+sign-off's by these means, each found as a difference on release 3.1's
+database (``runs/r29-release.rst``, section Stage and sign-off):
+
+- the standard cells' view that the stage reads gives the antenna diode a
+  fanout load of 0 (``flow/eco_view.py``), since sign-off sets diodes
+  aside in its fanout count; before, the stage counted 12 fanout misses
+  that exist only with the diodes counted;
+- the pads' board pins, which sign-off holds to their delay tables' range
+  (its macro pins), are listed apart; before, they were the stage's 41 slew
+  and 33 capacitance misses;
+- the stage times on one thread, as sign-off does; with eight threads its
+  fast-corner setup missed the worst path that sign-off finds
+  (``scan_in[0]`` into a payload FIFO flip-flop, 3.559 ns, read as
+  4.046 ns);
+- its worst slacks are kept apart by check kind (setup, hold, recovery,
+  removal, outputs), as sign-off reports them.
+
+Where it differs on purpose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Stage
+     - Sign-off
+     - Reason and figure
+   * - pixel outputs
+     - left out of the view
+     - timed one corner at a time
+     - with both corners in one session the forwarded ``pix_clk`` mixes
+       their latencies: on release 3.1's database the stage would read
+       -3.146 ns at slow in ``func`` where sign-off reads +1.517 ns
+   * - typical corner
+     - not loaded
+     - timed
+     - never the binding corner: release 3.1 has +1.284 ns of setup and
+       +0.093 ns of hold at typical, against +0.026 ns at slow and
+       +0.044 ns at fast
+   * - read data of the 256x48 SRAMs
+     - capacitance limit 0.064 pF, the value of the kit's own view of the
+       macro
+     - the SDC's limit, since the platform's view gives 6.4e-14 pF
+     - stricter on purpose, so that the stage never loads those pins
+       beyond the macro's characterised limit; none is over it on release
+       3.1's database
+   * - register clock pins
+     - a buffer of their own above 180 ps at slow
+     - 150 ps at typical
+     - stricter on purpose, since slew at slow is the larger; release 3.1
+       has none above it (79.8 ps worst at typical), and the stage leaves
+       the clock tree as built unless such a pin calls for it
+   * - minimum pulse width
+     - not judged
+     - judged
+     - repair does not change clock pins' pulses
+
 Flow settings tried and off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -655,6 +748,17 @@ Flow settings tried and off
        global-route hook
      - stopped with ``EST-0104`` or lost setup in three trials; taken out
      - ``runs/r22-first.rst``, section Runs after r22-first
+   * - ``SANETSCH_READ_CLUSTERS=1``: after global placement, a buffer for
+       each far cluster of loads on the SRAMs' read data
+       (``flow/read_clusters.tcl``)
+     - trial t4 (coefficient banks and payload FIFO): the coefficient
+       banks' paths gained up to 0.44 ns at sign-off (``dout_word[93]``
+       +0.026 to +0.463 ns), but the payload FIFO's lost up to 0.14 ns
+       (setup +0.026 ns) and the new layout missed shift-mode hold by
+       0.084 ns; on the coefficient banks alone (trial t5, four threads,
+       no routed repair) setup +0.134 ns and hold +0.047 ns; off until a
+       release run takes it
+     - ``runs/r29-release.rst``, section Setup at its causes
 
 The first four trials ran before the flow repeated from run to run
 (``runs/r18-repeat.rst``), so each of their results is one draw of a flow

@@ -6,13 +6,16 @@
 # one sg13g2_buf_4 (place19857) on coefficient bank 3's A_DOUT[29] for all
 # four, its net routed with 0.42 pF, and the near load, refine unit
 # dout_word[93], saw a 0.886 ns slew and the release's worst setup slack
-# (+0.026 ns at slow). Here each read data net of a coefficient bank or the
-# payload FIFO whose loads fall into clusters (loads within
+# (+0.026 ns at slow). Here each read data net of a coefficient bank whose
+# loads fall into clusters (loads within
 # SANETSCH_CLUSTER_REACH_UM, 150 um, of one another) gets a buffer for each
 # cluster whose nearest load lies over SANETSCH_CLUSTER_FAR_UM (250 um) from
 # the pin, placed at the cluster's middle, where the net also has a nearer
 # cluster; the nearest cluster stays on the pin. Nets with one cluster are
-# left to design repair.
+# left to design repair. Trial t4 took the payload FIFO's read data in as
+# well: the coefficient banks' paths gained up to 0.44 ns at sign-off, but
+# the payload FIFO's lost up to 0.14 ns (held_data[6] +0.169 to +0.026 ns),
+# so it is left out.
 
 proc sram_read_clusters {} {
   set block [ord::get_db_block]
@@ -22,7 +25,7 @@ proc sram_read_clusters {} {
   set nets 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![[$inst getMaster] isBlock] || !([string match *coef_bank* $name] || [string match *payload_fifo* $name]) } {
+    if { ![[$inst getMaster] isBlock] || ![string match *coef_bank* $name] } {
       continue
     }
     foreach pin [$inst getITerms] {

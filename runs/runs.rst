@@ -528,3 +528,66 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers; DRC clean
      - 1,721 x 1,720
+   * - r28-rebuild
+     - 759f4cc (release 3.1's flow)
+     - ``make finish`` in a clean checkout with an empty HOME, 8 threads, as the start of the trials: every flow database r26-release's to the bit (``3_place.odb`` 669fef77..., ``4_cts.odb`` 240c33a8..., ``5_route.odb`` f04c01ae..., ``6_final.odb`` 5184abc4...); no sign-off
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - not judged
+     - 1,721 x 1,720
+   * - t3
+     - f8f1a55's stage, uncommitted first (``bash flow/eco.sh base eco 8`` on a copy of r26-release's database)
+     - the new routed repair stage: view agrees with sign-off's (42 items, after the check kinds were named as sign-off names them; the first try failed with 13 differences); 8 cells resized, 19 nets routed again, 4 held nets released, 6 antenna diodes; sign-off (parasitics, slack, electrical, clocks, antenna, routing, corners): two nets open at ``wire23974``, taken back without its orientation; not released (``runs/r29-release.rst``)
+     - +0.123 (sign-off, func, slow)
+     - 0
+     - +0.044 (fast)
+     - not printed
+     - 0 router markers; 2 nets open
+     - 1,721 x 1,720
+   * - t3b
+     - f8f1a55 (the stage, committed)
+     - t3 with the orientation restored: the same two nets without wires; the wire check (``flow/eco_wire_check.py``) finds them (2 of 39,082 nets differ), and fails again with one changed net left off its list (5 differ)
+     - not judged
+     - not judged
+     - not judged
+     - not printed
+     - 0 router markers; 2 nets open
+     - 1,721 x 1,720
+   * - t4
+     - 8bdad68 with ``SANETSCH_READ_CLUSTERS=1`` (coefficient banks and payload FIFO)
+     - the flow from placement on r26-release's floorplan, 8 threads, 93 cluster buffers on 79 read-data nets; sign-off's slack check: coefficient bank paths up to +0.44 ns better, payload FIFO paths up to 0.14 ns worse, shift hold missed (``release_gray[0]``, 4 endpoints); not released
+     - +0.026 (sign-off, func, slow)
+     - 0
+     - -0.084 (shift, fast)
+     - not read
+     - 0 router markers
+     - 1,721 x 1,720
+   * - t3c
+     - 9572b20 (the stage of release 3.2)
+     - the stage on a copy of r26-release's database, 8 threads: 21 nets changed, 4 released, 6 diodes, wire check 39,080 nets equal; sign-off (parasitics, slack, electrical, clocks, antenna, routing, corners, DRC, LVS, power, IR, grid, placement): 12 pass, routing open on its ``tool:`` row only; final database equal to r29-release's (edc5c914...)
+     - +0.123 (sign-off, func, slow)
+     - 0
+     - +0.044 (func and shift, fast)
+     - not printed
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720
+   * - t5
+     - 9572b20 with ``flow/read_clusters.tcl`` on the coefficient banks alone and ``SANETSCH_READ_CLUSTERS=1``
+     - the flow from placement, 4 threads, 77 cluster buffers on 63 nets, no routed repair; sign-off's parasitics, slack, electrical and clocks checks pass; not released (one draw at four threads, no full sign-off)
+     - +0.134 (sign-off, func, slow)
+     - 0
+     - +0.047 (shift, fast)
+     - not read
+     - not judged
+     - 1,721 x 1,720
+   * - r29-release
+     - 9572b20
+     - **release 3.2**: clean checkout with an empty HOME, 8 threads, ``make signoff --record`` (115 min): the flow's databases r26-release's to the bit but the global route's, then the routed repair stage (8 cells resized, 25 nets routed again, 6 diodes, every other wire equal); **SIGNOFF OPEN**, 28 passed, only the bond-pad ``tool:`` row open; own checks 7 of 7; HANDOFF PASS (``runs/r29-release.rst``)
+     - +0.123 (sign-off, func, slow)
+     - 0
+     - +0.044 (func and shift, fast)
+     - 0
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720
