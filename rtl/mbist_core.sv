@@ -46,6 +46,10 @@ module mbist_core (
   logic [3:0]  port_next;
   logic        start_sync;
   logic        acknowledge_sync;
+  logic        link_fail_sync;
+  logic        acknowledge_held;
+  logic        link_fail_held;
+  logic        link_result;
   logic        fail_seen;
   logic        port_transpose;
   logic [8:0]  port_last_address;
@@ -59,15 +63,31 @@ module mbist_core (
   logic [47:0] port_word [11];
   logic [47:0] previous_word [11];
 
-  // Synchronize the start pin and the link acknowledge
+  // Synchronize the start pin and the link engine's acknowledge and result
   sync_2ff #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({link_acknowledge, mbist_start}),
-    .q     ({acknowledge_sync, start_sync})
+    .d     ({link_fail, link_acknowledge, mbist_start}),
+    .q     ({link_fail_sync, acknowledge_sync, start_sync})
   );
+
+  // Take the link engine's result once the acknowledge and the result have
+  // held on two consecutive edges. A link reset clears both at once: if the
+  // acknowledge then falls first, the request stays high and the restarted
+  // link engine tests its ports again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge_held <= 1'b0;
+      link_fail_held <= 1'b0;
+    end else begin
+      acknowledge_held <= acknowledge_sync;
+      link_fail_held <= link_fail_sync;
+    end
+  end
+
+  assign link_result = acknowledge_sync && acknowledge_held && link_fail_sync == link_fail_held;
 
   // Test the core ports in turn, then hand over to the link engine
   always_comb begin
@@ -92,7 +112,7 @@ module mbist_core (
         end
       end
       LINK_WAIT: begin
-        if (acknowledge_sync) begin
+        if (link_result) begin
           state_next = LINK_RELEASE;
         end
       end
@@ -133,7 +153,7 @@ module mbist_core (
       if (state == PORT_WAIT && !march_busy && march_fail) begin
         fail_seen <= 1'b1;
       end
-      if (state == LINK_WAIT && acknowledge_sync && link_fail) begin
+      if (state == LINK_WAIT && link_result && link_fail_sync) begin
         fail_seen <= 1'b1;
       end
       if (state == LINK_RELEASE && !acknowledge_sync) begin

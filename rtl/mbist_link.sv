@@ -106,7 +106,8 @@ module mbist_link (
     end
   end
 
-  // Hold the result while the acknowledge is high
+  // Hold the result from the first port until the next request; a reset
+  // clears it with the acknowledge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;

@@ -17,6 +17,7 @@ module rx_link (
   logic [15:0] pad_data;
   logic [5:0]  idle_count;
   logic        synced;
+  logic        synced_next;
   logic        accept;
   logic        upper_half;
   logic [15:0] lower_word;
@@ -24,10 +25,12 @@ module rx_link (
   logic        pack;
   logic        data_clk;
 
-  // Register the link at the pads
+  // Register the link at the pads. The valid flag resets to 1, so that the
+  // first edge after reset, where no link cycle has been sampled yet,
+  // restarts the idle count as a word would.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pad_valid <= 1'b0;
+      pad_valid <= 1'b1;
       pad_data <= '0;
     end else begin
       pad_valid <= rx_valid;
@@ -35,7 +38,9 @@ module rx_link (
     end
   end
 
-  // Count idle cycles after reset
+  // Count sampled idle link cycles after reset; the link opens with the 64th
+  assign synced_next = synced || (!pad_valid && idle_count == 6'd63);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_count <= '0;
@@ -45,8 +50,8 @@ module rx_link (
         idle_count <= '0;
       end else begin
         idle_count <= idle_count + 6'd1;
-        synced <= idle_count == 6'd63;
       end
+      synced <= synced_next;
     end
   end
 
@@ -102,12 +107,13 @@ module rx_link (
     end
   end
 
-  // Hold flow control high through reset, resynchronization and self-test
+  // Hold flow control high through reset, resynchronization and self-test;
+  // it falls at the edge that opens the link
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_afull <= 1'b1;
     end else begin
-      rx_afull <= !synced || write_almost_full || mbist_active;
+      rx_afull <= !synced_next || write_almost_full || mbist_active;
     end
   end
 

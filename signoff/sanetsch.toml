@@ -89,20 +89,14 @@ reason = "Gray-coded FIFO and release pointers, one bit changing per step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_commit_unit.slot_ready", "u_core.u_mbist_core.link_request", "u_core.u_mbist_core.running", "u_core.u_mbist_link.acknowledge"]
-reason = "single-bit levels: commit slot ready flags, and the self-test request, running flag and acknowledge"
+from = ["u_core.u_commit_unit.slot_ready", "u_core.u_mbist_core.link_request", "u_core.u_mbist_core.running", "u_core.u_mbist_link.acknowledge", "u_core.u_mbist_link.fail"]
+reason = "single-bit levels: commit slot ready flags, and the self-test request, running flag, acknowledge and link result; the core engine takes the link result only once it and the acknowledge have held on two consecutive core edges"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_commit_unit.g_address[*].address"]
 to = ["u_core.u_pixel_port.pix_data"]
 reason = "a commit slot's framebuffer address holds while the slot's ready flag is high, and the pixel port reads it only after that flag has passed its synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_mbist_link.fail"]
-to = ["u_core.u_mbist_core.fail_seen"]
-reason = "the link engine's result holds while its acknowledge is high, and the core engine reads it only after the acknowledge has passed its synchronizer"
 
 # crossings in scan test
 [[crossing]]
