@@ -626,12 +626,13 @@ synchronizers are bypassed and the pins act directly.
 
 After either reset ``rx_afull`` is high, and words on the link are discarded
 until ``rx_valid`` has been low for 64 consecutive link clock cycles.
-``rx_afull`` then falls. A word in the first cycle after a reset ends is
+``rx_afull`` then falls, one link cycle after the 64th idle cycle. A word in the first cycle after a reset ends is
 discarded too, and so restarts the count. The host abandons any packet that
 it was sending when a reset began, waits for ``rx_afull`` to fall, and starts
 again with a header, with the configuration first, because the registers are
 back at their reset values. Words in flight from before the reset are never
-taken as a header.
+taken as a header, provided that none of them follows 64 consecutive idle
+link cycles after the reset ends. Such a word is taken as data.
 
 No port takes a transfer while the logic behind it is in reset, because
 ``rx_afull`` is high and ``pix_valid`` low.
@@ -675,7 +676,9 @@ eleven memories in turn, each port at its own clock. The eleven core-domain
 ports come first, then the three link-domain ports. While the test runs, the
 link drops every word and ``rx_afull`` is high. At the end ``mbist_done``
 rises, and ``mbist_fail`` is 1 if any read differed. Both hold until
-``core_rst_n``, and the test runs once after each ``core_rst_n``. The test
+``core_rst_n``, and the test runs once after each ``core_rst_n``.
+``mbist_start`` is a level: a test starts once it is high after
+``core_rst_n``, also when it stayed high through the reset. The test
 takes 75,000 to 78,000 core clock cycles from ``mbist_start`` to
 ``mbist_done``, depending on the phase of the two clocks.
 

@@ -787,13 +787,19 @@ Budgets
      - with the inverted clock and no delay, 1.0 ns of setup margin and
        4.0 ns of hold margin; the 2 ns delay centres the eye
    * - Tile time
-     - 320 core cycles, 2.71 us
+     - 320 core cycles, 2.71 us, with picture tiles in at least two
+       refinement slots in turn
      - 512 / L + 64 at L = 2; 94 Mpixel/s against 257 beats in 2.57 us at the
-       pixel port
+       pixel port. When every tile reuses one slot, its first packet waits
+       for the row pass to read the slot, so a tile takes at least
+       128 + 64 + 128 = 320 cycles of bank time in series, plus the
+       pipeline latency between the steps
    * - Bank time
-     - 64 + 192 of 320 cycles per bank and tile
+     - 64 + 192 of 320 cycles per bank and tile, with picture tiles in at
+       least two refinement slots in turn
      - row pass every other cycle for 128 cycles, then a first packet (64
-       writes) and one further packet (64 reads and 64 writes)
+       writes) and one further packet (64 reads and 64 writes). With one
+       slot the three run one after another (row Tile time)
    * - Payload FIFO
      - 10.2 us of line rate
      - ``rx_afull`` at 472 words leaves 40 words, 64 link words for the host's

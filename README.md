@@ -32,7 +32,7 @@ them where they differ.
 | Hold, every mode | at least 0; release 3.2 aims at +0.030 ns | +0.044 ns at fast (commit unit into commit buffer 1, func and shift), +0.093 ns at typical, +0.175 ns at slow (the same in release 3.1) | r29-release |
 | Scan shift and capture | 40 ns | met | r29-release |
 | Routed repair stage | sees what sign-off sees; leaves no net open | its view of the flow's database equals sign-off's in 42 items (45 lie outside it, each with its reason); every wire but the 25 nets it routed again is as it was; sign-off's parasitics check passes | r29-release |
-| Picture tile time | at most 320 core cycles | 304.6 cycles (bench run `throughput`) | r29-release |
+| Picture tile time, picture tiles in at least two refinement slots in turn | at most 320 core cycles | 304.6 cycles (bench run `throughput`); when every tile reuses one slot, the row pass, the first packet and the further packet run in series, at least 128 + 64 + 128 = 320 cycles plus the pipeline latency between them | r29-release |
 | Core utilization | 54% | 54.0% (scan netlist and macros); 59.2% with tree, repair, antenna and spare cells | r29-release own checks |
 | Core clock insertion from the pad | at most 3.5 ns; 3.2 aims at 3.035 ns | 2.926 ns (sign-off's slow extraction; release 3.1: 2.921 ns) | r29-release own checks |
 | Core clock skew | at most 0.6 ns; 3.2 aims at 0.55 ns | 0.524 ns over the register and SRAM clock pins, the figure that the plan counts (3.1: 0.519 ns); 0.376 ns over the register clock pins (3.1: 0.370 ns); sign-off's `clock_skew_ns`, over both trees in shift mode, 1.129 ns | r29-release own checks |
