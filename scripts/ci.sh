@@ -29,6 +29,12 @@ step "reference model" python3 model/test_model.py
 # Test the configuration registers alone, where an error and a clear meet
 step "configuration register unit test" scripts/config_regs_sim
 
+# Test the receive logic's discard window after each reset
+step "receive reset window unit test" scripts/rx_link_sim
+
+# Run the self-test on the RTL with a faulty link port and link resets at the hand-over
+step "self-test link reset simulation" scripts/mbist_link_reset_sim
+
 # The routed repair stage's agreement check, on made-up inputs that it must
 # pass and fail
 step "routed repair agreement self-test" bash scripts/test_eco_agreement.sh

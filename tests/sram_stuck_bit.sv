@@ -158,12 +158,16 @@ module SRAM_2P_behavioral_bm_bist #(
   logic [P_DATA_WIDTH-1:0] stuck_mask = '0;
   logic [P_DATA_WIDTH-1:0] stuck_data = '0;
   int                      stuck_address = -1;
+  bit                      stuck_stored = 1'b1;
+  bit                      stuck_read_a = 1'b1;
+  bit                      stuck_read_b = 1'b1;
   bit                      exercised = 1'b0;
   string                   path = $sformatf("%m");
 
   // Place the fault if this instance is the chosen one
   initial begin
     string text;
+    string side;
     int address;
     int position;
     int value;
@@ -178,7 +182,20 @@ module SRAM_2P_behavioral_bm_bist #(
       stuck_address = address % (2 ** P_ADDR_WIDTH);
       stuck_mask[position % P_DATA_WIDTH] = 1'b1;
       stuck_data = value[0] ? stuck_mask : '0;
-      $display("sram_stuck_bit: bit %0d of word %0d stuck at %0d in %s", position % P_DATA_WIDTH, stuck_address, value[0], path);
+
+      // Limit the fault to the reads of one port if asked
+      if ($value$plusargs("stuck_port=%s", side)) begin
+        if (side != "A" && side != "B")
+          $fatal(1, "sram_stuck_bit: +stuck_port=%s, not A or B", side);
+        stuck_stored = 1'b0;
+        stuck_read_a = side == "A";
+        stuck_read_b = side == "B";
+        $display("sram_stuck_bit: bit %0d of word %0d stuck at %0d on port %s reads in %s", position % P_DATA_WIDTH,
+                 stuck_address, value[0], side, path);
+      end else begin
+        $display("sram_stuck_bit: bit %0d of word %0d stuck at %0d in %s", position % P_DATA_WIDTH, stuck_address,
+                 value[0], path);
+      end
     end
   end
 
@@ -199,10 +216,13 @@ module SRAM_2P_behavioral_bm_bist #(
   wire                    read_b = B_BIST_EN ? B_BIST_REN : B_REN;
   wire                    clock_b = B_BIST_EN ? B_BIST_CLK : B_CLK;
 
-  // Force the stuck bit in every word written to or read from its address
+  // Force the stuck bit in every word written to or read from its address.
+  // With +stuck_port the stored word stays whole and only that port's reads
+  // see the bit, so the engine on the other port cannot find the fault.
   function automatic logic [P_DATA_WIDTH-1:0] held(input logic [P_ADDR_WIDTH-1:0] location,
-                                                   input logic [P_DATA_WIDTH-1:0] word);
-    if (int'(location) != stuck_address)
+                                                   input logic [P_DATA_WIDTH-1:0] word,
+                                                   input bit                      apply);
+    if (!apply || int'(location) != stuck_address)
       return word;
     return (word & ~stuck_mask) | stuck_data;
   endfunction
@@ -220,11 +240,11 @@ module SRAM_2P_behavioral_bm_bist #(
     if (enable_a && write_a) begin
       word = (memory[address_a] & ~mask_a) | (data_a & mask_a);
       note_write(address_a, word);
-      memory[address_a] <= held(address_a, word);
+      memory[address_a] <= held(address_a, word, stuck_stored);
       if (read_a)
-        read_data_a <= held(address_a, word);
+        read_data_a <= held(address_a, word, stuck_read_a);
     end else if (enable_a && read_a) begin
-      read_data_a <= held(address_a, memory[address_a]);
+      read_data_a <= held(address_a, memory[address_a], stuck_read_a);
     end
   end
 
@@ -233,11 +253,11 @@ module SRAM_2P_behavioral_bm_bist #(
     if (enable_b && write_b) begin
       word = (memory[address_b] & ~mask_b) | (data_b & mask_b);
       note_write(address_b, word);
-      memory[address_b] <= held(address_b, word);
+      memory[address_b] <= held(address_b, word, stuck_stored);
       if (read_b)
-        read_data_b <= held(address_b, word);
+        read_data_b <= held(address_b, word, stuck_read_b);
     end else if (enable_b && read_b) begin
-      read_data_b <= held(address_b, memory[address_b]);
+      read_data_b <= held(address_b, memory[address_b], stuck_read_b);
     end
   end
 
