@@ -96,10 +96,15 @@ on the current design; where it does not, the finding is open.
      - Self-test of a two-port macro from two domains fails good memories.
      - serious
      - The two ports are tested in turn through a request and acknowledge
-       pair; the idle port's enables stay low.
+       pair; the idle port's enables stay low. The link engine's result is
+       taken only after it and the acknowledge have held on two core edges,
+       so a link reset at the hand-over makes the link ports run again.
      - bench run ``mbist``; self-test simulation on the final netlist, and one
-       with a faulty macro model that must fail
-     - passes (bench run ``mbist``; scripts/mbist_sim on r04-route, good and three stuck bits)
+       with a faulty macro model that must fail; ``scripts/mbist_link_reset_sim``,
+       a read fault on each link-side port with ``link_rst_n`` pulsed across
+       the hand-over
+     - passes (bench run ``mbist``; scripts/mbist_sim on r04-route, good and
+       three stuck bits; scripts/mbist_link_reset_sim, 310 runs)
 
    * - 9
      - The decoder loop budget of 7.3 ns leaves no room for the scan flip-flop
@@ -150,7 +155,9 @@ on the current design; where it does not, the finding is open.
        ``rx_valid`` has been low for 64 link cycles; the host restarts after
        ``rx_afull`` falls.
      - bench runs ``reset_core`` and ``reset_link`` (a word in the first cycle
-       after reset is discarded)
+       after reset is discarded); ``scripts/rx_link_sim``, a word at each
+       link edge 1 to 70 after the later pin rises, with ``test_mode`` 0
+       and 1
      - passes
 
    * - R2-3

@@ -253,8 +253,11 @@ every flip-flop directly.
 
 After either reset ``rx_afull`` stays high until ``rx_valid`` has been low
 for 64 consecutive link clock cycles. With the link idle, it falls 67 link
-cycles after the later pin rises (two synchronizer edges, 64 idle cycles and
-one output register). Any packet that was on the link when the reset began
+cycles after the later pin rises (two synchronizer edges, 64 idle cycles,
+and the edge that opens the link). A word at link edge L inside that window
+is discarded and restarts the count, and ``rx_afull`` then falls at edge
+L + 65. While ``test_mode`` is 1 the idle cycles are edges 1 to 64, and
+``rx_afull`` falls at edge 65. Any packet that was on the link when the reset began
 is lost and must be sent again from its header, and every tile in flight is
 dropped. The interface specification gives the outcome at each port
 (Sanetsch-RDD interface, section Resets).
@@ -438,17 +441,20 @@ the link ports 1,536 words at 11 cycles each (16,896 link cycles). The
 allowed range is in the interface specification (Sanetsch-RDD interface,
 section Memory self-test).
 
-On the final netlist the self-test was run by ``scripts/mbist_sim``, a
-zero-delay simulation with the kit's functional SRAM models and no SDF. With
-an 8.47 ns core clock and a 10 ns link clock the test took 76,341 core
-cycles, or 647 us, from ``mbist_start`` to ``mbist_done``, and
-``mbist_fail`` stayed 0 (r26-release's own checks). In
-three further runs a stuck bit was placed in coefficient bank 4, transpose
-buffer 1 and commit buffer 0 in turn, and each raised ``mbist_fail`` after
-the same number of cycles.
+With an 8.47 ns core clock and a 10 ns link clock the test takes 76,342
+core cycles, or 647 us, from ``mbist_start`` to ``mbist_done`` on the RTL
+(``scripts/mbist_link_reset_sim``, a zero-delay simulation with the kit's
+functional SRAM models). A stuck read bit on any of the three link-side
+ports raises ``mbist_fail``, also when ``link_rst_n`` is pulsed at any
+point of the hand-over, and a pulse before the core engine has taken the
+link ports' result lengthens the test to about 96,300 cycles.
+``scripts/mbist_sim`` runs the same test on the final netlist, with stuck
+bits in coefficient bank 4, transpose buffer 1 and commit buffer 0.
 
 ``mbist_done`` and ``mbist_fail`` hold until ``core_rst_n``, and a
-``link_rst_n`` alone leaves them. The test runs once per ``core_rst_n``, so
+``link_rst_n`` alone leaves them. A ``link_rst_n`` alone during the test,
+up to the hand-over of the link ports' result, makes the link engine test
+its ports again when the reset ends, and ``mbist_done`` comes after them. The test runs once per ``core_rst_n``, so
 you pulse ``core_rst_n`` to run it again. The result does not name the
 failing memory.
 

@@ -775,7 +775,10 @@ Requests that meet
    * - self-test
      - ``link_rst_n`` alone during the test
      - The link engine starts its ports again when the reset ends, and the
-       test goes on to ``mbist_done``.
+       test goes on to ``mbist_done``, which comes after them. This holds
+       up to the core clock cycle in which the core engine takes the link
+       ports' result, so a reset at the hand-over never loses a failing
+       read.
    * - link clock
      - ``test_mode`` changing while a reset pin is high
      - Not allowed. The clock multiplexer can glitch, and the state of both

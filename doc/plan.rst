@@ -85,6 +85,14 @@ sent bit per slot: it sends a slot only while the flag is high and the bit is
 clear, and clears the bit once it sees the flag low. Writing a tile takes at
 least 128 core cycles, so a flag is never low for less than two link cycles.
 
+The core engine of the self-test hands over to the link engine with a
+request level and gets back an acknowledge and a fail flag, all through
+two-flop synchronizers. A ``link_rst_n`` alone clears the link engine's
+acknowledge and flag at once, so the core engine takes the flag only when
+the acknowledge and the flag have held on two consecutive core edges.
+Otherwise it keeps the request high, and the link engine tests its ports
+again when its reset ends.
+
 Every SRAM's read word goes straight into a flip-flop. The read takes 6.4 to
 7.0 ns at the slow corner, which leaves no room for logic in that cycle. The
 self-test compares each port's word in the second cycle after the read: the

@@ -591,3 +591,12 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers; DRC clean
      - 1,721 x 1,720
+   * - r30-release
+     - 8e9b37b
+     - the receive discard window and self-test hand-over fixes: clean checkout with an empty HOME, 8 threads, ``make signoff --record``; flow to GDS in 145 min (detailed route 99 min, three antenna rounds); legalization after the global route's repair moved cells up to 322 um out of the channel above the payload FIFO; full sign-off of the flow's database (-D variant=base, 6 threads): SIGNOFF FAIL, 25 passed, slack, electrical, goals (core power 35.933 mW) and record fail, routing open on its ``tool:`` row, DRC clean, LVS 23 of 23; the routed repair stage's view -0.265 ns after repair, its routing not finished when the run was stopped; not released (``runs/r30-release.rst``)
+     - -2.828 (sign-off, func, slow, flow's database)
+     - -67.89
+     - -0.037 (func, mbist and shift, fast)
+     - 0
+     - 0 router markers on the flow's database; DRC clean
+     - 1,721 x 1,720

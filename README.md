@@ -10,6 +10,19 @@ pixel port. It is built in IHP SG13G2 with a 118 MHz (8.47 ns) core clock:
 counts the 67 signal pad cells), eleven SRAM macros, and a ring of 87 pads on
 a 2,452 um square die.
 
+The RTL on main differs from release 3.2's in two places: the receive
+logic discards a word in the last cycle of the 64-cycle window after a
+reset, and the self-test keeps a faulty link port's result when
+`link_rst_n` is pulsed at the hand-over between its engines (interface
+specification, sections Resets and Requests that meet). This RTL has been
+laid out once, in run r30-release, and is **not signed off**: the flow's
+database misses setup at slow by 2.828 ns (69 endpoints, wire in the
+refine unit and at the payload FIFO), and the routed repair stage had
+taken its own view to -0.265 ns but had not finished routing when the run
+was stopped (`runs/r30-release.rst`). The table below is release 3.2's,
+the last layout with a full sign-off, which holds the RTL before the two
+changes.
+
 Release 3.2 is run r29-release, with the flow and sign-off of commit
 9572b20. Its verdict is **SIGNOFF OPEN**: every check passes but the routing
 check's top-layer item, a `tool:` row, so release 3.2 is **not signed off**.
@@ -65,6 +78,15 @@ only the nets it changed with every other wire held, and checks that the
 clock tree and every other wire are as they were (`runs/r29-release.rst`;
 Sanetsch-RDD plan, section Routed repair).
 
+Open, and not in `signoff/pending` because they are misses, not
+`tool:` items: the layout of main's RTL (r30-release) misses setup by
+2.828 ns at slow and hold by 0.037 ns at fast on the flow's database, with
+two slew pins and one capacitance pin over and a core power of 35.933 mW
+against the goal of 35.2 mW; DRC, LVS and the other checks of that
+database pass. Its routed repair, the sign-off of the repaired database,
+the own checks and the hand-off views were not finished
+(`runs/r30-release.rst`, sections Cause and Not run).
+
 Open, in `signoff/pending`:
 - `sanetsch:routing:top_layer` and `sanetsch_eco:routing:top_layer`, a
   `tool:` row: the check counts the 67 signal bond-pad ports, 70 x 70 um pins
@@ -110,10 +132,11 @@ Known weaknesses, with the file and section that hold their detail:
 
 | Release | Run | Commit | What changed | Rebuild |
 |---|---|---|---|---|
-| 3.2 | r29-release | 9572b20 | setup margin: the routed repair stage inside `make signoff` | `make signoff SIGNOFF_ARGS="--record -j 12"` on a clean checkout of main |
+| not released | r30-release | 8e9b37b | receive discard window and self-test hand-over fixes in the RTL; setup -2.828 ns on the flow's database, routed repair not finished | `make signoff SIGNOFF_ARGS="--record -j 12"` on a clean checkout of main |
+| 3.2 | r29-release | 9572b20 | setup margin: the routed repair stage inside `make signoff` | `git checkout 4aab374; make signoff SIGNOFF_ARGS="--record -j 12"` |
 | 3.1 | r26-release | 9e66f82 | clock margin: far clock pins' buffers ahead of their leaf buffer | `git checkout 85ae1f2; make signoff SIGNOFF_ARGS="--record -j 12"` (rebuilt to the bit in r27-repeat) |
 | 3.0 | r24-release | cfad977, 0e04aed | power recovery: sized clock buffers | `git checkout 326f1c5; make signoff SIGNOFF_ARGS="--record -j 12"` (rebuilt to the bit in r25-repeat) |
-| 2.2 | r20-release | 0efbb92 | `status_clear` as a metal-only ECO on 2.1 | `make signoff-2.2` on main |
+| 2.2 | r20-release | 0efbb92 | `status_clear` as a metal-only ECO on 2.1 | `git checkout 4aab374; make signoff-2.2` (its equivalence check compares with the RTL of the checkout) |
 | 2.1 | r19-release | 39b9694, 8772e3d | a flow that repeats | `git checkout 8772e3d; make signoff` |
 | 2.0 | r16-release | 9086f7a | per-column lane controls, repair on global routes | not rebuilt to the same database (`runs/r18-repeat.rst`) |
 | 1.0 | r09-release | fa2be5f, 17a32b8 | first full chip; setup -0.198 ns | `make signoff` at 17a32b8 (the flow did not yet repeat) |
@@ -132,9 +155,9 @@ kit in `$PDK_ROOT`. `make model` also installs `rumur` from Debian.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: the model's self-check, the configuration register unit test, `signoff --only lock,design,bench,coverage,mutants`, the flow to detailed placement, the placed-design check, `signoff --early` and the floorplan and scan check. |
-| `make signoff` | Builds release 3.2: the flow and the routed repair stage at 8 threads, the full sign-off of the stage's database (`SIGNOFF_ARGS="--record -j 12"` for a release), the own checks, the hand-off views and the power breakdown; 115 minutes on a 15-core machine with trials beside it (r29-release). |
-| `make signoff-2.2` | Builds release 2.2 at 5 threads: `make start`, the changed RTL's synthesis, `make metal-eco`, its sign-off, own checks, hand-off views and mask-change report. |
+| `make test` | The CI checks: the model's self-check, the configuration register unit test, the receive discard window unit test, the RTL self-test with link resets at the hand-over, the routed repair agreement self-test, `signoff --only lock,design,bench,coverage,mutants`, the flow to detailed placement, the placed-design check, `signoff --early` and the floorplan and scan check. |
+| `make signoff` | Builds the layout of the checkout: the flow and the routed repair stage at 8 threads, the full sign-off of the stage's database (`SIGNOFF_ARGS="--record -j 12"` for a release), the own checks, the hand-off views and the power breakdown; 115 minutes on a 15-core machine for release 3.2 (r29-release), and more than 4 hours for main's RTL, whose flow took 145 minutes to GDS (r30-release). |
+| `make signoff-2.2` | At commit 4aab374, builds release 2.2 at 5 threads: `make start`, the changed RTL's synthesis, `make metal-eco`, its sign-off, own checks, hand-off views and mask-change report. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | Runs the flow to that stage in `build/flow/`. |
 | `make own-checks` | Utilization, clock insertion and skew, spares, decap, scan shift, four-state reset and self-test on the final database. |
 | `make handoff` | Writes the hand-off views into `build/handoff/`. |
@@ -150,7 +173,7 @@ kit in `$PDK_ROOT`. `make model` also installs `rumur` from Debian.
 |---|---|
 | `doc/` | plan (specification, floorplan, clocking), interface, integration notes, generated pinout, design review, models |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/` | top-level bench; generated cases, scan and four-state benches |
+| `tb/`, `tests/` | top-level bench; generated cases, unit, self-test, scan and four-state benches |
 | `model/` | Python reference model, case generator, Murphi models |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
 | `flow/` | ORFS configuration, hook scripts, the routed repair stage and the metal ECO |
