@@ -137,8 +137,8 @@ resized, and 728 nets were to be routed again, with 1,738 decap cells
 taken out. The first routing session ended with 277 router markers beside
 178 held nets, the second (906 nets) with 61 markers beside 46 more, and
 the third (952 nets) with 20 markers beside 11 more. The fourth and last
-session was running when the run was stopped at 23:50, so the stage's
-database was neither finished nor judged. Each session took 15 to 35
+session stood at 14 router violations when the run was stopped at 23:49,
+so the stage's database was neither finished nor judged. Each session took 15 to 35
 minutes against about 5 in release 3.2, where 25 nets were routed.
 
 Next
