@@ -283,10 +283,15 @@ are wider than the 40 um halo to leave about 250 Metal2 and Metal4 tracks each
 for the north and south crossings. The north
 band holds the transpose stack (596.48 um wide) and the commit stack
 (685.49 um), with about 400 um between them, 1,442 um with halos. From the
-south, 240 um of logic, the payload FIFO (219.77 um) and its 100 um pin
+south, 160 um of logic, the payload FIFO (219.77 um) and its 140 um pin
 channel, two bank rows (2 x 191.34 um) with a 150 um channel, and the commit
-stack (2 x 219.77 um) with its 150 um channel add up to 1,682 um. The
-floorplan script places the stack from the core size and stops if less than
+stack (2 x 219.77 um) with its 150 um channel add up to 1,642 um, and the
+40 um halos north of the commit stack and between it and the upper bank row
+make up the core's 1,722 um. The FIFO's channel is wider than 100 um because
+its read and address logic lies there, between two 40 um halos: at 100 um it
+had four rows, which placement filled, and legalisation after the last
+repair at global route then moved cells up to 322 um out of them
+(r30-release). The floorplan script places the stack from the core size and stops if less than
 120 um is left for the south logic.
 
 Metal1, Metal3 and Metal5 run horizontally and Metal2 and Metal4 vertically.

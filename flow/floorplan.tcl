@@ -1,7 +1,14 @@
 # Macro placement
 
 set halo 40
-set pin_clearance 100
+# The payload FIFO's read and address logic lies between its pin edge and
+# the lower bank row, whose pinless edge faces it. At 100 um, the two 40 um
+# halos left four rows there (20 um), which placement filled, and the
+# legalisation after the last repair at global route moved cells up to
+# 322 um out of them (r30-release: refinement unit shift registers into
+# bank_din -2.828 ns at sign-off). 140 um leaves 15 rows (60 um) and still
+# 160 um of south band below the FIFO.
+set pin_clearance 140
 set channel 150
 set south_band_min 120
 
