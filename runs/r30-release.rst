@@ -119,9 +119,14 @@ row of coefficient banks (x 930 to 960 um, y 828 to 839 um), among them
 the refine unit's ``_35281_``, ``_35270_`` and ``_35297_`` and the payload
 FIFO's tie cells, went 300 to 440 um away, and their nets were left with
 2 to 4 ns of slew. The antenna script's second repair and legalization
-could not take them back (slew 3.34 ns at ``_35281_/B`` after it). The
-channel is 15 rows between halos and about a fifth full at placement, so
-the cause of the moves within it is not yet found. Release 3.2's
+could not take them back (slew 3.34 ns at ``_35281_/B`` after it). Over
+the payload FIFO's width the channel holds only four rows between the two
+40 um halos (827.82 to 839.16 um): in this run they held 437 to 551 um of
+cells in 700 um at placement, about 580 after the tree and 680 after the
+global route's repair, so legalization found no room near the cells it had
+to move. (This record first counted 15 rows and a fifth full; those rows
+lie west of the bank row, x 365 to 501 um.) r31-release widens the
+channel. Release 3.2's
 flow database, of the same design less the changed flops, met setup by
 +0.026 ns before its routed repair.
 
