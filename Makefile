@@ -97,10 +97,23 @@ gds: finish
 # The routed repair stage (flow/eco.sh): sign-off's extraction and view of
 # the flow's final database (base), the stage's agreement with it, repair on
 # it, the changed nets routed with every other wire held, and the final
-# report and GDS, as the variant eco; where it finds nothing to repair, the
-# base's final files pass on unchanged. Part of make signoff.
+# report and GDS; where it finds nothing to repair, its input's final files
+# pass on unchanged. It runs once for each mode in ECO_MODES, each pass on
+# the last one's result, and the last pass writes the variant eco. Release
+# 3.3 runs the shift pass alone: its flow database met setup in func mode
+# (+0.073 ns at slow) and missed hold in shift mode, where the crossings
+# between the core and link clocks, false paths for hold in func mode, are
+# one clock's paths that only sign-off and this pass time (r31-release:
+# release_gray[0] into its synchronizer, -0.031 ns at fast). Release 3.2 ran
+# the func pass alone. Part of make signoff.
+ECO_MODES ?= shift
 eco: finish
-	bash flow/eco.sh base eco $(NUM_CORES)
+	in=base ; set -- $(ECO_MODES) ; \
+	while [ $$# -gt 0 ] ; do \
+	  mode=$$1 ; shift ; out=$$([ $$# -eq 0 ] && echo eco || echo eco_$$mode) ; \
+	  ECO_REPAIR_MODE=$$mode bash flow/eco.sh $$in $$out $(NUM_CORES) || exit 1 ; \
+	  in=$$out ; \
+	done
 
 # Rebuild release 2.1's final database from its commit (39b9694's files) in
 # build/release-2.1 at five threads, and stop unless its sha1 is r19-release's

@@ -642,7 +642,19 @@ that the stage leaves (the variant ``eco``, sign-off's default). The stage
 exists for the last misses and the last margin, which only sign-off's
 extraction shows: in release 3.1 one long read-data net of coefficient bank
 3 routed at 0.42 pF and took setup from +0.117 ns (release 3.0) to
-+0.026 ns. Its steps:
++0.026 ns. It runs one pass for each mode in ``ECO_MODES``, each on the
+last pass's result, and the last pass writes ``eco``. Release 3.2 ran a
+``func`` pass alone. Release 3.3 runs a ``shift`` pass alone (the default):
+its flow database met setup at slow by +0.073 ns in ``func`` mode, but
+missed hold at fast by 0.031 ns in ``shift`` mode (``release_gray[0]``
+into its synchronizer's first stage). The crossings between the core clock
+and the link clock are false paths for hold in ``func`` mode, where the
+flow repairs, but one clock's paths in ``shift`` mode, which only sign-off
+and a ``shift`` pass time. A ``func`` pass on release 3.3's flow database
+(r31-release) changed 79 nets and stopped after three routing sessions,
+67 minutes, on a short with a held leaf clock net (step 4), so it is not
+part of release 3.3. Each pass repairs in its own mode and checks its view
+of all three modes against sign-off's. Its steps:
 
 1. sign-off extracts, times and checks the flow's database
    (``signoff run --only parasitics,slack,electrical``);
@@ -659,13 +671,19 @@ extraction shows: in release 3.1 one long read-data net of coefficient bank
    on unchanged;
 4. it routes only the nets whose cells or pins it changed, with every other
    net's wires held as fixed shapes (``flow/metal_eco_route.py``, as in
-   the metal-only ECO); a held signal net that the router finds in the way
-   is released and routed again, a routed net over an antenna ratio gets
+   the metal-only ECO); a held signal net, or a held clock net without a
+   non-default rule (a leaf net of the tree), that the router finds in the
+   way is released and routed again, a routed net over an antenna ratio gets
    diodes, and the new routes are spliced into the repaired database
    before the rows are filled again;
 5. it writes the final database and merged GDS, and checks that every wire
    but those of the nets it routed is as it was (``flow/eco_wire_check.py``),
-   so that the clock tree stays as the tree stage built it.
+   so that the clock tree stays as the tree stage built it but for a
+   released leaf net. Leaf nets are released since r31-release, where a new
+   buffer's input pin in the ``func`` pass lay under a leaf clock net's
+   Metal2 wire and the short between them stayed through three sessions;
+   the tree's nets with a non-default rule are never released. No release
+   has yet run with a leaf net released.
 
 The setup margin is 0.15 ns for a target of 0.10 ns, since a rerouted net
 reads a few tens of ps apart from its estimate: in r29-release the stage's

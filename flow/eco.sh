@@ -5,7 +5,8 @@
 #  1. sign-off's extraction, slack and electrical checks of IN (signoff run
 #     --only, in build/eco_OUT/signoff_in);
 #  2. the stage's view of IN before repair in each mode (flow/eco_view.tcl:
-#     func in the repair session, mbist and shift in sessions beside it),
+#     the repair mode, ECO_REPAIR_MODE, func by default, in the repair
+#     session, the other two modes in sessions beside it),
 #     and its agreement with sign-off's (scripts/eco_agreement.py), which
 #     stops the stage where they differ;
 #  3. repair (flow/eco.tcl); where it changes nothing, IN's final files are
@@ -21,13 +22,20 @@
 #  6. a check that every wire but the changed and released nets' is as it
 #     was (flow/eco_wire_check.py).
 #
-# Usage, from the project root: bash flow/eco.sh IN OUT [THREADS]
+# Usage, from the project root: [ECO_REPAIR_MODE=MODE] bash flow/eco.sh IN OUT [THREADS]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 in=$1
 out=$2
 threads=${3:-8}
+repair_mode=${ECO_REPAIR_MODE:-func}
+case $repair_mode in
+  func) view_modes="mbist shift" ;;
+  mbist) view_modes="func shift" ;;
+  shift) view_modes="func mbist" ;;
+  *) echo "ECO FAIL: no mode $repair_mode"; exit 1 ;;
+esac
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 pdk_root=${PDK_ROOT:-/opt/pdk}
 export FLOW_HOME=$flow_home PDK_ROOT=$pdk_root
@@ -69,7 +77,7 @@ print(" ".join(name for entry in config["timing"]["macro_pin"] for name in entry
 run_eco() {
   env ECO_IN="$results/$in" ECO_WORK="$eco" ECO_SPEF="$eco/signoff_in/parasitics" ECO_MACRO_PINS="$macro_pins" "$@"
 }
-for mode in mbist shift; do
+for mode in $view_modes; do
   run_eco ECO_MODE=$mode ECO_VIEW_ONLY=1 openroad -exit -no_splash -threads 1 flow/eco.tcl \
     < /dev/null > "$eco/view_$mode.log" 2>&1 &
 done
@@ -78,9 +86,9 @@ done
 # did not find the worst setup path that sign-off and a one-thread session
 # find (scan_in[0] into a payload FIFO flip-flop, 3.559 ns; eight threads
 # gave 4.046 ns). The routing session below uses THREADS.
-echo "=== ECO: repair session (func)"
+echo "=== ECO: repair session ($repair_mode)"
 status=0
-run_eco ECO_MODE=func openroad -exit -no_splash -threads 1 flow/eco.tcl < /dev/null > "$eco/repair.log" 2>&1 || status=$?
+run_eco ECO_MODE=$repair_mode openroad -exit -no_splash -threads 1 flow/eco.tcl < /dev/null > "$eco/repair.log" 2>&1 || status=$?
 for job in $(jobs -p); do
   wait "$job" || fail "a view session stopped (see $eco/view_*.log)"
 done

@@ -136,8 +136,12 @@ print(f"ECO route: {held} nets held as special wires, {widened} of them widened 
 # a router marker between a changed net and a held signal net that has no
 # non-default rule and no port releases the held net: the session adds it to
 # released_nets.txt and stops with status 3, and flow/eco.sh runs it again,
-# where the released nets are routed with the changed ones. Clock and
-# non-default-rule nets are never released. With ECO_ANTENNA_DIODES=1 (the
+# where the released nets are routed with the changed ones. A held clock
+# net without a non-default rule (a leaf net of the tree) is released the
+# same way: in r31-release a new buffer's input pin lay under such a net's
+# Metal2 wire, and the short between them stayed through every session.
+# Nets with a non-default rule (the clock trunk and the tree's upper
+# levels) are never released. With ECO_ANTENNA_DIODES=1 (the
 # routed repair stage) an antenna violation on a routed net gets diodes
 # from repair_antennas, with every other cell held in place, and the nets
 # are routed again; the new diodes are listed in eco_diodes.txt for the
@@ -173,7 +177,7 @@ if markers and release:
         net = block.findNet(source) or block.findNet(source.replace("\\", ""))
         if net is None or net.getName() in changed or not net.isSpecial():
             continue
-        if net.getSigType() != "SIGNAL" or net.getNonDefaultRule() is not None or net.getBTerms():
+        if net.getSigType() not in ("SIGNAL", "CLOCK") or net.getNonDefaultRule() is not None or net.getBTerms():
             continue
         candidates.append(net.getName())
     print(f"ECO route: {len(markers)} router markers; {len(candidates)} held nets beside them to release", flush=True)

@@ -153,8 +153,8 @@ if os.path.exists(out + "/released_nets.txt"):
         net = block.findNet(name)
         if net is None or net.getWire() is None:
             sys.exit(f"ECO SPLICE FAIL: released net {name} missing or without its old wire")
-        if net.getSigType() != "SIGNAL" or net.getNonDefaultRule() is not None:
-            sys.exit(f"ECO SPLICE FAIL: released net {name} is not a plain signal net")
+        if net.getSigType() not in ("SIGNAL", "CLOCK") or net.getNonDefaultRule() is not None:
+            sys.exit(f"ECO SPLICE FAIL: released net {name} is not a signal or clock net without a non-default rule")
         odb.dbWire.destroy(net.getWire())
     changed = changed + [name for name in released if name not in changed]
 print(f"ECO splice: {len(diodes)} antenna diodes added, {len(released)} released nets", flush=True)
