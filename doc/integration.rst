@@ -9,28 +9,27 @@ The core clock, reset, test and status pins are on the south side. You
 find the function of every port in the Sanetsch-RDD interface specification
 and the position of every bond pad in the Sanetsch-RDD pinout.
 
-These notes describe release 3.2, run r29-release. Its sign-off passes
-every check but one: the routing check's top-layer item counts the 67
-signal bond-pad ports, a fault of the sign-off command (Open items at the
-end). Because only a full pass counts as signed off, release 3.2 is not
-signed off; releases 2.1, 2.2, 3.0 and 3.1 ended the same way. The smallest
-margins and the limits of the figures are listed with the open items.
+These notes describe release 3.3, run r31-release. Its sign-off fails one
+check: the core power at the bench's workload is 35.3 mW against the
+project's goal of 35.2 mW, a goal that the project set itself below
+release 2.2's power, not a limit of the interface. Its routing check's
+top-layer item counts the 67 signal bond-pad ports, a fault of the sign-off
+command. Every other check passes, and timing is met in every mode and
+corner. Release 3.3 is not signed off; releases 2.1 to 3.2 ended with only
+the command's fault open. The smallest margins and the limits of the
+figures are listed with the open items.
 
-Release 3.0 kept release 2.2's die, pad ring, pinout and function,
-``status_clear`` register included, and lowered the core's power at the
-bench's workload from 39.2 to 35.0 mW with a new layout whose clock tree
-buffers are sized to their loads. Release 3.1 changed where the tree stage
-drives far clock pins from (skew with the SRAM clock pins 0.599 to
-0.519 ns). Release 3.2 keeps release 3.1's layout and repairs it on
-sign-off's extraction: 8 cells are larger, 25 nets are routed again and 6
-antenna diodes are added; the clock tree's cells and wires and every other
-wire are release 3.1's. Setup at the slow corner rose from +0.026 to
-+0.123 ns. Figures named r29-release were measured on release 3.2. Tables
-named r26-release were measured on release 3.1 and not again; of them,
-sign-off's worst pixel and scan output slacks are equal in release 3.2 at
-every mode and corner, and the clock figures moved by 5 to 6 ps (the table
-in Clocks gives release 3.2's). The one routing remark that names
-r05-freeze describes an earlier layout of the same die.
+Release 3.3 keeps release 3.2's die, pad ring, pinout, power grid, clock
+tree scripts and function, and changes two things in the RTL: the receive
+logic discards a word in the last cycle of the 64-cycle window after a
+reset, and the self-test keeps a faulty link port's result when
+``link_rst_n`` is pulsed at the hand-over between its engines (sections
+Resets and Self-test). Its layout is new: placement, clock tree and
+routes, with the payload FIFO 140 um below the lower bank row instead of
+100 um. Figures named r31-release were measured on release 3.3. Tables
+named r26-release or r29-release were measured on releases 3.1 or 3.2 and
+not again. The one routing remark that names r05-freeze describes an
+earlier layout of the same die.
 
 Supplies
 --------
@@ -71,8 +70,8 @@ TopMetal2 (horizontal, 5.0 um), both at a 75.6 um pitch, Metal1 rails on the
 rows and Metal5 straps over the SRAMs.
 
 Static IR drop at the power of the bench's workload (see Power), with the
-pads' own current left out, is 0.25% (3.05 mV) on VDD and 0.22% (2.66 mV) on
-VSS, against a limit of 1.6% (r26-release). The limit holds the specification's
+pads' own current left out, is 0.25% (3.02 mV) on VDD and 0.21% (2.57 mV) on
+VSS, against a limit of 1.6% (r31-release). The limit holds the specification's
 2% at 1.25 times that power (Sanetsch-RDD plan, section Power). IOVDD and
 IOVSS were not analysed.
 
@@ -87,21 +86,21 @@ bond pad, and most of the output timing below is that delay. A load above
 5 pF delays ``pix_clk`` and the pixel outputs alike, but a different load on
 ``pix_clk`` than on the data moves the clock inside the data window.
 
-.. list-table:: Output pad delay from the core pin to the bond pad with 5 pF (r26-release)
+.. list-table:: Output pad delay from the core pin to the bond pad with 5 pF (r31-release)
    :header-rows: 1
 
    * - Corner
      - The 33 outputs that switch
      - Pixel port (``pix_clk``, ``pix_valid``, ``pix_sot``, ``pix_data[23:0]``)
    * - slow
-     - 3.252 to 3.581 ns
-     - 3.252 to 3.517 ns
+     - 3.252 to 3.568 ns
+     - 3.252 to 3.538 ns
    * - typical
-     - 1.740 to 2.138 ns
-     - 1.740 to 2.097 ns
+     - 1.740 to 2.125 ns
+     - 1.740 to 2.110 ns
    * - fast
-     - 1.122 to 1.487 ns
-     - 1.122 to 1.465 ns
+     - 1.122 to 1.479 ns
+     - 1.122 to 1.473 ns
 
 Clocks
 ------
@@ -148,54 +147,54 @@ type. The constraints take both input clocks with a 50% duty cycle. Because
 ``pix_clk`` comes from the falling edge of ``rx_clk``, any duty-cycle error
 on ``rx_clk`` moves ``pix_clk`` against the pixel data by the same amount.
 
-.. list-table:: ``pix_clk`` rise after the falling edge of ``rx_clk``, pin to pin (r26-release, func mode)
+.. list-table:: ``pix_clk`` rise after the falling edge of ``rx_clk``, pin to pin (r31-release, func mode)
    :header-rows: 1
 
    * - Corner
      - Delay
      - Early to late arrival
    * - slow
-     - 7.909 ns
-     - 7.498 to 8.321 ns
+     - 7.934 ns
+     - 7.521 to 8.347 ns
    * - typical
-     - 4.888 ns
-     - 4.634 to 5.142 ns
+     - 4.916 ns
+     - 4.661 to 5.171 ns
    * - fast
-     - 3.354 ns
-     - 3.179 to 3.529 ns
+     - 3.385 ns
+     - 3.208 to 3.561 ns
 
 The delay is taken midway between the early and the late arrival, which the
 5% on-chip variation of the constraints sets apart. It is counted from the
 edge at the ``rx_clk`` pad, after the ``sg13g2_buf_4`` that the constraints
 take as the board driver.
 
-.. list-table:: Clock tree figures (r29-release, slow corner; release 3.1 in r26-release)
+.. list-table:: Clock tree figures (r31-release, slow corner; release 3.2 in r29-release)
    :header-rows: 1
 
    * - Figure
+     - Release 3.3
      - Release 3.2
-     - Release 3.1
    * - ``core_clk`` insertion delay from the pad pin to the latest sink
-     - 2.926 ns (limit 3.5 ns)
-     - 2.921 ns
+     - 3.060 ns (limit 3.5 ns)
+     - 2.926 ns
    * - ``core_clk`` skew over the register and SRAM clock pins, the
        figure judged against the limit
-     - 0.524 ns (limit 0.6 ns)
-     - 0.519 ns
+     - 0.582 ns (limit 0.6 ns)
+     - 0.524 ns
    * - ``core_clk`` skew over the register clock pins
+     - 0.495 ns
      - 0.376 ns
-     - 0.370 ns
    * - ``core_clk`` insertion delay over the register and SRAM clock pins
+     - 2.479 to 3.060 ns
      - 2.402 to 2.926 ns
-     - 2.402 to 2.921 ns
    * - ``core_clk`` registers' mean
-     - 2.658 ns
+     - 2.701 ns
      - 2.658 ns
    * - SRAM clock pins before the registers' mean
-     - -0.007 to 0.256 ns
+     - -0.071 to 0.222 ns
      - -0.007 to 0.256 ns
    * - clock-pin slew at the typical corner, worst
-     - 79.8 ps (limit 150 ps)
+     - 81.9 ps (limit 150 ps)
      - 79.8 ps
 
 The ``core_clk`` figures were measured by ``scripts/clock_report.tcl`` on the
@@ -203,9 +202,10 @@ final database with sign-off's slow extraction, the slew by sign-off. The
 skew counts every register clock pin that ``core_clk`` reaches and the 22
 SRAM clock pins (functional and BIST) on the 11 macros; clock gate clock
 pins are nodes of the tree and are not counted (Sanetsch-RDD plan, section
-Clock tree). The earliest sink is transpose buffer 1's clock pin, and the
-latest a register of the refine unit's gated ``sum`` tree
-(``sum_address[3]``). The SRAM clock pins are set 0.2 ns before the
+Clock tree). In release 3.3 the earliest sink is transpose buffer 1's
+clock pin, and the latest a register of the refine unit's ``bank_din``
+(``bank_din[100]``); in release 3.2 it was a register of the gated
+``sum`` tree (``sum_address[3]``). The SRAM clock pins are set 0.2 ns before the
 registers' mean on purpose, because that moves slack from the memories'
 read paths to their write paths. In release 3.0 the latest register was
 one of 12 clock pins that the tree stage drives from a buffer of their
@@ -286,7 +286,7 @@ interface specification gives against the rising edge of ``rx_clk`` at the
 pins (Sanetsch-RDD interface, section Ports). The table gives the slack at
 the pins with the worst input of each check.
 
-.. list-table:: Receive port slack at the pins (r26-release, func mode)
+.. list-table:: Receive port slack at the pins (r31-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -295,20 +295,20 @@ the pins with the worst input of each check.
      - Hold slack
      - Worst hold input
    * - slow
-     - 2.784 ns
-     - ``rx_data[15]``
-     - 1.271 ns
-     - ``rx_data[3]``
+     - 2.944 ns
+     - ``rx_data[13]``
+     - 1.082 ns
+     - ``rx_data[7]``
    * - typical
-     - 3.795 ns
-     - ``rx_data[15]``
-     - 1.120 ns
-     - ``rx_data[8]``
+     - 3.908 ns
+     - ``rx_data[13]``
+     - 0.945 ns
+     - ``rx_data[12]``
    * - fast
-     - 4.332 ns
-     - ``rx_data[15]``
-     - 1.037 ns
-     - ``rx_data[8]``
+     - 4.423 ns
+     - ``rx_data[13]``
+     - 0.877 ns
+     - ``rx_data[12]``
 
 ``rx_afull`` rises when the payload FIFO holds 472 or more of its 512 32-bit
 words, which leaves 40 words or 80 link words of room. Of those, 64 link
@@ -329,7 +329,7 @@ setup and 50 ps of hold uncertainty and 5% on-chip variation. Route
 ``pix_clk`` and the pixel lines with equal length and load, because any skew
 between them on the board comes out of the slack below.
 
-.. list-table:: Pixel output slack at the pins (r26-release, func mode)
+.. list-table:: Pixel output slack at the pins (r31-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -338,20 +338,20 @@ between them on the board comes out of the slack below.
      - Hold slack
      - Worst hold output
    * - slow
-     - 1.517 ns
-     - ``pix_data[23]``
-     - 1.168 ns
-     - ``pix_data[6]``
+     - 1.804 ns
+     - ``pix_data[4]``
+     - 1.090 ns
+     - ``pix_data[8]``
    * - typical
-     - 1.284 ns
-     - ``pix_data[23]``
-     - 2.003 ns
-     - ``pix_data[6]``
+     - 1.436 ns
+     - ``pix_data[21]``
+     - 1.947 ns
+     - ``pix_data[8]``
    * - fast
-     - 1.141 ns
-     - ``pix_data[23]``
-     - 2.501 ns
-     - ``pix_data[6]``
+     - 1.216 ns
+     - ``pix_data[21]``
+     - 2.456 ns
+     - ``pix_data[8]``
 
 ``pix_data[31:24]`` are tied low in the netlist and carry no timing.
 
@@ -380,7 +380,7 @@ rate is not covered by the constraints.
    * - ``scan_out[1:0]``
      - valid from 20 ns after the edge until the next rising edge
 
-.. list-table:: Scan chains (r26-release)
+.. list-table:: Scan chains (r31-release)
    :header-rows: 1
 
    * - Chain
@@ -391,16 +391,16 @@ rate is not covered by the constraints.
    * - 0
      - ``scan_in[0]``, south 8
      - ``scan_out[0]``, south 12
-     - 2,548
+     - 2,550
      - core domain only
    * - 1
      - ``scan_in[1]``, south 9
      - ``scan_out[1]``, south 13
-     - 2,547
-     - 2,271 of the core domain, one lockup latch, then 276 of the link
-       domain, ending on ``payload_fifo.write_gray[2]``
+     - 2,549
+     - 2,273 of the core domain, one lockup latch, then 276 of the link
+       domain, ending on ``clock_reset.u_link_tile_sync.q``
 
-Both chains are non-inverting. A load takes 2,548 shift cycles, 101.9 us at
+Both chains are non-inverting. A load takes 2,550 shift cycles, 102.0 us at
 25 MHz. The core part of each chain runs from south to north in horizontal
 stripes and the link part from north to south, and the first stage of each
 synchronizer sits just ahead of its second stage. The flow writes the full
@@ -412,9 +412,11 @@ the clock of that core flip-flop is low, so it holds the bit for half a cycle
 to cover the skew between the two clock trees, and it adds no shift cycle.
 
 Outside scan test each ``scan_out`` follows the last flip-flop of its chain,
-which is 0 in reset. On chain 1 that flip-flop is
-``u_core.u_payload_fifo.write_gray[2]``, so ``scan_out[1]`` changes while
-packets arrive. You can leave both outputs unconnected in the system.
+which is 0 in reset. On chain 1 that flip-flop is the second stage of the
+link domain's reset synchronizer, ``u_core.u_clock_reset.u_link_tile_sync.q``,
+so ``scan_out[1]`` rises when the link domain leaves reset and stays high
+until the next reset. You can leave both outputs unconnected in the
+system.
 
 Self-test
 ---------
@@ -461,9 +463,9 @@ failing memory.
 Power
 -----
 
-Sign-off puts the power at the bench's workload at 61.5 mW (r29-release),
-of which the core draws 34.9 mW and the pad cells 26.6 mW (release 3.1:
-the same to 0.01 mW; the table below is release 3.1's). The workload is
+Sign-off puts the power at the bench's workload at 62.0 mW (r31-release),
+of which the core draws 35.3 mW and the pad cells 26.7 mW. That is over
+the project's goal of 35.2 mW for the core (Open items). The workload is
 the bench's sustained run, with refinement and transform alongside
 lossless decode, the payload streaming and the pixel port busy. It stays
 below the peak workload of the specification, so the figure stands for
@@ -472,40 +474,40 @@ figure is for the typical corner (1.20 V, 25 C) in func mode, with activity
 from a zero-delay simulation between 6.6 us and 147.5 us of the run, so
 glitch power is left out.
 
-.. list-table:: Power at the workload (r26-release; release 3.0 in r24-release, release 2.2 in r20-release)
+.. list-table:: Power at the workload (r31-release; release 3.2 in r29-release, release 2.2 in r20-release)
    :header-rows: 1
 
    * - Part
-     - Release 3.1
-     - Release 3.0
+     - Release 3.3
+     - Release 3.2
      - Release 2.2
    * - clock network
+     - 9.83 mW
      - 9.56 mW
-     - 9.60 mW
      - 14.95 mW
    * - flip-flops
-     - 7.50 mW
+     - 7.51 mW
      - 7.50 mW
      - 7.50 mW
    * - combinational logic
-     - 6.12 mW
-     - 6.14 mW
+     - 6.22 mW
+     - 6.11 mW
      - 4.96 mW
    * - SRAMs
      - 11.74 mW
      - 11.74 mW
      - 11.76 mW
    * - core, the parts above
-     - 34.93 mW
-     - 34.98 mW
+     - 35.30 mW
+     - 34.92 mW
      - 39.16 mW
    * - pad cells
-     - 26.62 mW
+     - 26.73 mW
      - 26.62 mW
      - 27.65 mW
    * - total
-     - 61.55 mW
-     - 61.60 mW
+     - 62.03 mW
+     - 61.54 mW
      - 66.81 mW
    * - of which leakage
      - 0.035 mW
@@ -522,9 +524,12 @@ little to save by holding it there.
 Open items
 ----------
 
-This item fails sign-off on runs r19-release (release 2.1), r20-release
-(release 2.2), r24-release (release 3.0), r26-release (release 3.1) and r29-release (release 3.2) and stands as an entry in each
-sign-off configuration's pending list.
+Two items fail or stay open in release 3.3's sign-off (r31-release). The
+first is a miss of the project's own power goal; the second fails
+sign-off on runs r19-release (release 2.1), r20-release (release 2.2),
+r24-release (release 3.0), r26-release (release 3.1), r29-release
+(release 3.2) and r31-release, and stands as an entry in each sign-off
+configuration's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -532,9 +537,16 @@ sign-off configuration's pending list.
    * - Item
      - Figure
      - Cause and what it means for you
+   * - core power at the workload (``goals:core_power_mw``)
+     - 35.300 mW against the goal of 35.2 mW (release 3.2: 34.918 mW)
+     - The goal is the project's, 10% below release 2.2's 39.2 mW, and no
+       limit of the interface. Release 3.3's new clock tree draws 0.27 mW
+       more than release 3.2's and its logic 0.11 mW more. The supplies,
+       the IR drop (0.25%) and the pads are sized far above it.
    * - routing layers (``routing:top_layer``)
      - exactly 67 nets above Metal5, each the port of a signal bond pad
-       (r19-release, r20-release, r24-release, r26-release, r29-release)
+       (r19-release, r20-release, r24-release, r26-release, r29-release,
+       r31-release)
      - A fault of the sign-off command. Each of the 67 is a 70 x 70 um pin on
        TopMetal2 where the kit's pad cell takes the bond wire, and the
        command's own list names them at the bond-pad centres. Its routing
@@ -546,7 +558,7 @@ sign-off configuration's pending list.
 
 Setup at the slow corner, slew and capacitance, which r09-release missed
 (-0.198 ns on the decoder loop, six SRAM pins), pass in r19-release,
-r20-release, r24-release, r26-release and r29-release.
+r20-release, r24-release, r26-release, r29-release and r31-release.
 
 Release 2.2's core power (39.2 mW) also stands in the pending list of its
 own sign-off configuration, against release 3.0's goal of 35.2 mW. It is
@@ -556,7 +568,7 @@ the baseline that release 3.0 lowered, and it does not concern release
 Smallest margins and limits of the figures
 ------------------------------------------
 
-These pass sign-off in r29-release, but leave you little room or rest on
+These pass sign-off in r31-release, but leave you little room or rest on
 an assumption.
 
 .. list-table::
@@ -566,29 +578,27 @@ an assumption.
      - Figure
      - What it means for you
    * - setup at the slow corner
-     - +0.123 ns, coefficient bank 3's read data into the transform's
-       ``row_word[81]`` (release 3.1: +0.026 ns; release 3.0: +0.117 ns)
-     - the smallest margin of the chip; it is met at every corner
+     - +0.073 ns, coefficient bank 5's read data into the refine unit's
+       ``dout_word[2]`` (release 3.2: +0.123 ns)
+     - the smallest setup margin of the chip; it is met at every corner
    * - hold at the fast corner
-     - +0.044 ns, the commit unit's write data into commit buffer 1
-       (release 3.0: +0.029 ns, the self-test handshake, now +0.062 ns)
-     - met at every corner and in every mode
+     - +0.003 ns, the commit unit's write data into commit buffer 0
+       (``write_even[1]`` to ``A_DIN[1]``; release 3.2: +0.044 ns)
+     - met at every corner and in every mode, with almost nothing to
+       spare at fast
    * - core clock skew with the SRAM clock pins
-     - 0.524 ns against 0.6 ns (0.376 ns over the register clock pins;
-       release 3.1: 0.519 and 0.370 ns)
-     - the SRAM clock pins arrive about 0.2 ns before the registers' mean
-       by design; timing at every corner includes it
-   * - core power at the workload
-     - 34.918 mW against the goal of 35.2 mW
-     - 0.282 mW of margin, at the bench's workload (see Power)
+     - 0.582 ns against 0.6 ns (0.495 ns over the register clock pins;
+       release 3.2: 0.524 and 0.376 ns)
+     - the SRAM clock pins arrive up to 0.22 ns before the registers'
+       mean by design; timing at every corner includes it
    * - power and IR drop at the peak workload
      - not measured
      - the bench's workload stays below the peak workload; the IR limit at
        the peak is derived from the measured drop (Sanetsch-RDD plan,
        section Power)
    * - pixel outputs
-     - +1.141 ns of setup at worst in func mode (fast corner, the table in
-       Pixel port timing); +0.145 ns in shift mode at the fast corner
+     - +1.216 ns of setup at worst in func mode (fast corner, the table in
+       Pixel port timing); +0.219 ns in shift mode at the fast corner
      - the flow leaves these outputs out of its repair, and only
        sign-off's timing, one corner at a time, stands for them
    * - transform lanes

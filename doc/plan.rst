@@ -773,8 +773,12 @@ Flow settings tried and off
      - ``runs/r14-lanes.rst``, ``runs/r23-base.rst``
    * - ``SANETSCH_LINK_SIZING=1``: the link clock's tree sized off its port
        branches
-     - 0.34 mW less, hold -0.045 ns in shift at fast (r23-link)
-     - ``runs/r23-base.rst``; section Power at the workload
+     - 0.34 mW less, hold -0.045 ns in shift at fast (r23-link); on
+       r31-release's placement (trial tL, to global route) the power
+       estimate's clock part rose from 10.651 to 10.900 mW and the core
+       from 44.611 to 44.755 mW
+     - ``runs/r23-base.rst``; section Power at the workload;
+       ``runs/r31-release.rst``
    * - A slew and capacitance repair after the antenna diodes in the
        global-route hook
      - stopped with ``EST-0104`` or lost setup in three trials; taken out
@@ -787,9 +791,12 @@ Flow settings tried and off
        +0.026 to +0.463 ns), but the payload FIFO's lost up to 0.14 ns
        (setup +0.026 ns) and the new layout missed shift-mode hold by
        0.084 ns; on the coefficient banks alone (trial t5, four threads,
-       no routed repair) setup +0.134 ns and hold +0.047 ns; off until a
-       release run takes it
-     - ``runs/r29-release.rst``, section Setup at its causes
+       no routed repair) setup +0.134 ns and hold +0.047 ns; with the
+       FIFO's 140 um channel (trial tP140c, to global route) -0.13 ns in
+       the flow's report against -0.26 ns without it; off until a release
+       run takes it
+     - ``runs/r29-release.rst``, section Setup at its causes;
+       ``runs/r31-release.rst``
 
 The first four trials ran before the flow repeated from run to run
 (``runs/r18-repeat.rst``), so each of their results is one draw of a flow

@@ -600,3 +600,48 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers on the flow's database; DRC clean
      - 1,721 x 1,720
+   * - tP140
+     - 8e9b37b's RTL, payload FIFO channel 140 um
+     - trial to global route, 8 threads, beside tP160 and tP140c; legalization at global route moved cells at most 158.8, 12.9 and 49.1 um; -0.02 ns and hold +0.10 ns before the antenna diodes, -0.26 ns (TNS -0.57) in the flow's report after them; its tree stage database equals r31-release's (``runs/r31-release.rst``)
+     - -0.26 (flow's global route report)
+     - -0.57
+     - +0.10 (flow)
+     - 0
+     - -
+     - 1,721 x 1,720
+   * - tP160
+     - 8e9b37b's RTL, payload FIFO channel 160 um
+     - trial to global route, 8 threads; moves at most 147.4, 132.3 and 81.1 um; -0.03 ns and hold +0.03 ns before the diodes, -0.03 ns (TNS -0.03) after them; not taken, since 140 um already cured the moves and keeps 40 um more of south band (``runs/r31-release.rst``)
+     - -0.03 (flow's global route report)
+     - -0.03
+     - +0.03 (flow)
+     - 0
+     - -
+     - 1,721 x 1,720
+   * - tP140c
+     - 8e9b37b's RTL, channel 140 um, ``SANETSCH_READ_CLUSTERS=1``
+     - trial to global route, 8 threads; moves at most 264.6, 132.3 and 60.5 um; -0.03 ns and hold +0.02 ns before the diodes, -0.13 ns (TNS -0.41) after them; not taken (``runs/r31-release.rst``)
+     - -0.13 (flow's global route report)
+     - -0.41
+     - +0.02 (flow)
+     - 0
+     - -
+     - 1,721 x 1,720
+   * - r31-release
+     - c424f81, b226ae8
+     - **release 3.3**: clean checkout of c424f81 with an empty HOME, 8 threads, ``make signoff --record``; flow to GDS in 119 min (detailed route 64 min, two antenna rounds); the routed repair stage's ``func`` pass stopped after three routing sessions on a short with a held leaf clock net; at b226ae8 in the same checkout, the ``shift`` pass (6 delay cells, 14 nets routed again, every other wire equal), then sign-off ``--record -j 12`` (64 min, DRC 3,705 s), own checks, hand-off views and power breakdown; **SIGNOFF FAIL**, 27 passed, goals fail on core power (35.300 mW against 35.2), routing open on its ``tool:`` row (``runs/r31-release.rst``)
+     - +0.073 (sign-off, func, slow)
+     - 0
+     - +0.003 (func, mbist and shift, fast)
+     - 0
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720
+   * - tL
+     - r31-release's placement, ``SANETSCH_LINK_SIZING=1``
+     - trial from the tree stage to global route, 8 threads, beside r31-release's sign-off; +0.04 ns and hold +0.09 ns before the diodes, -0.28 ns (TNS -1.37) after them; power estimate of the core 44.755 against 44.611 mW without it; not taken (``runs/r31-release.rst``)
+     - -0.28 (flow's global route report)
+     - -1.37
+     - +0.09 (flow)
+     - 0
+     - -
+     - 1,721 x 1,720
