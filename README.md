@@ -22,7 +22,9 @@ workload is 35.3 mW against the project's goal of 35.2 mW, and the routing
 check's top-layer item, a `tool:` row. Timing is met in every mode and
 corner, with less margin than release 3.2's own aims: setup +0.073 ns at
 slow (aim +0.100 ns) and hold +0.003 ns at fast (aim +0.030 ns). The
-figures below come from r31-release unless a row names another run;
+figures below come from r31-release (the flow of commit c424f81, the
+routed repair stage, sign-off and the own checks of commit b226ae8)
+unless a row names another run;
 release 3.2's (r29-release, the RTL before the two fixes, SIGNOFF OPEN on
 its `tool:` row only) stand beside them where they differ.
 
