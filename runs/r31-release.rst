@@ -72,7 +72,8 @@ holds.
 Trials at global route
 ----------------------
 
-Each from a clean clone of main at 8e9b37b's RTL, eight threads, to the
+Each from a clone of main at 772c7c9 (8e9b37b's RTL and flow) with the
+channel set by an edit of ``flow/floorplan.tcl``, eight threads, to the
 flow's global route (three side by side from 00:38, so their placement took
 longer than alone). Legalization moves are the largest of the global
 route's three legalizations (after the design repair, after the timing
@@ -118,7 +119,8 @@ sign-off activity on each global route's database; they read about 10 mW
 above sign-off's figure (r30-release: 45.717 against 35.933 mW), so only
 their differences count. r31-release's 4_cts.odb equals tP140's by sha1
 (bfe81bbe), and its global route's figures equal tP140's; the global
-route's databases differ by sha1, as in every release since r25-repeat.
+route's databases differ by sha1, as they did from r25-repeat to
+r29-release.
 Trial tL took r31-release's placement (tP140's, equal by sha1) through
 the tree stage and global route again with ``SANETSCH_LINK_SIZING=1``,
 started at 04:23 beside the sign-off at lower priority: setup +0.04 ns
