@@ -168,6 +168,45 @@ foreach inst $tree_buffers {
   dict incr sizes [[$inst getMaster] getName]
 }
 puts "Tree builder buffers sized: $sizes; [dict size $port_branch] link clock cells above the port registers kept"
+
+# Size the link clock's leaf buffers
+# A leaf buffer of the link tree drives at most eight register or SRAM clock
+# pins and no other cell of the tree, and the tree builder makes most of them
+# buf_16. With SANETSCH_LINK_LEAF_SIZING=1 each such buf_16 becomes a buf_8,
+# and takes its buf_16 back if a load pin is then slower than 0.12 ns at the
+# slow corner. On r31-release's global route (trial tK8) the 50 leaf buf_16
+# cells as buf_8 drew 0.32 mW less at the workload, the link clock pins'
+# mean arrival at slow came 12 ps earlier, since the buffers above them see
+# a quarter of the load, and the worst clock pin slew stayed at 0.107 ns.
+# The buffers above the leaves keep their sizes (section above).
+if { [info exists ::env(SANETSCH_LINK_LEAF_SIZING)] && $::env(SANETSCH_LINK_LEAF_SIZING) == 1 } {
+  set link_leaves {}
+  foreach name [dict keys $::link_tree] {
+    set inst [[ord::get_db_block] findInst $name]
+    if { [[$inst getMaster] getName] != "sg13g2_buf_16" || [$inst isDoNotTouch] } {
+      continue
+    }
+    set leaf 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm getIoType] == "INPUT" && [dict exists $::link_tree [[$iterm getInst] getName]] } {
+        set leaf 0
+      }
+    }
+    if { $leaf } {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+      lappend link_leaves $inst
+    }
+  }
+  estimate_parasitics -placement
+  set taken_back 0
+  foreach inst $link_leaves {
+    if { [clock_net_slew $inst] > 0.120 } {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+      incr taken_back
+    }
+  }
+  puts "Link clock leaf buffers: [llength $link_leaves] buf_16 made buf_8, $taken_back of them taken back for slew"
+}
 detailed_placement
 estimate_parasitics -placement
 
