@@ -107,6 +107,8 @@ gds: finish
 # release_gray[0] into its synchronizer, -0.031 ns at fast). Release 3.2 ran
 # the func pass alone. Part of make signoff.
 ECO_MODES ?= shift
+# The first pass also sizes the link clock's leaf buffers down (flow/eco.tcl)
+export ECO_LINK_LEAF_SIZING ?= 1
 eco: finish
 	in=base ; set -- $(ECO_MODES) ; \
 	while [ $$# -gt 0 ] ; do \

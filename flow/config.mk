@@ -142,8 +142,9 @@ export CLOCK_TREE_SDC = $(SANETSCH_SDC)
 # it too off the branches to its port registers (tried at the tree stage)
 export SANETSCH_LINK_SIZING ?= 0
 # The link tree's leaf buffers are sized down to buf_8 where their loads allow
-# (flow/post_cts.tcl)
-export SANETSCH_LINK_LEAF_SIZING ?= 1
+# in the routed repair stage (flow/eco.tcl); SANETSCH_LINK_LEAF_SIZING=1 does
+# it at the tree stage, which left the global route over capacity in r32-tree
+export SANETSCH_LINK_LEAF_SIZING ?= 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -178,7 +178,11 @@ puts "Tree builder buffers sized: $sizes; [dict size $port_branch] link clock ce
 # cells as buf_8 drew 0.32 mW less at the workload, the link clock pins'
 # mean arrival at slow came 12 ps earlier, since the buffers above them see
 # a quarter of the load, and the worst clock pin slew stayed at 0.107 ns.
-# The buffers above the leaves keep their sizes (section above).
+# The buffers above the leaves keep their sizes (section above). It is off:
+# in run r32-tree the global route's repair then took another course, and
+# its incremental route ended with 54 gcells one track over capacity
+# (GRT-0116), so the routed repair stage sizes these leaves instead
+# (flow/eco.tcl).
 if { [info exists ::env(SANETSCH_LINK_LEAF_SIZING)] && $::env(SANETSCH_LINK_LEAF_SIZING) == 1 } {
   set link_leaves {}
   foreach name [dict keys $::link_tree] {
