@@ -24,6 +24,90 @@ if { [info exists ::env(ECO_VIEW_ONLY)] && $::env(ECO_VIEW_ONLY) == 1 } {
   exit 0
 }
 
+# Size the link clock's leaf buffers down
+# The tree builder makes most leaf buffers of the link clock's tree buf_16,
+# though each drives at most eight register or SRAM clock pins, and the tree
+# stage keeps the link tree as built (flow/post_cts.tcl). With
+# ECO_LINK_LEAF_SIZING=1 each buf_16 of that tree that drives no other cell
+# of it becomes a buf_8, and takes its buf_16 back if a load pin is then
+# slower than 0.12 ns at the slow corner; both nets of each such buffer are
+# routed again. On r31-release's global route (trial tK8) the 50 such
+# leaves as buf_8 drew 0.32 mW less at the workload, and the link clock pins
+# came 12 ps earlier on average, since the buffers above them see a quarter
+# of the load. A later pass finds no buf_16 leaf left and changes nothing.
+# The same sizing at the tree stage (SANETSCH_LINK_LEAF_SIZING=1, trial
+# r32-tree) changed the global route's repair so much that its incremental
+# route ended with 54 gcells over capacity, so it is done here, on the
+# routed database, where no other cell moves.
+proc size_link_leaves {} {
+  set block [ord::get_db_block]
+  set link_tree [dict create]
+  set nets [list [[[$block findInst u_core.u_clock_reset.u_link_clock_mux.u_cell] findITerm X] getNet]]
+  while { $nets != {} } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm getIoType] != "INPUT" || [dict exists $link_tree [$inst getName]] } {
+        continue
+      }
+      set output [$inst findITerm [expr { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ? "GCLK" : "X" }]]
+      if { $output == "NULL" || [$output getNet] == "NULL" } {
+        continue
+      }
+      dict set link_tree [$inst getName] 1
+      lappend nets [$output getNet]
+    }
+  }
+  if { [dict size $link_tree] == 0 } {
+    utl::error FLW 988 "Link clock leaf sizing found no link clock tree."
+  }
+  set leaves {}
+  foreach name [dict keys $link_tree] {
+    set inst [$block findInst $name]
+    if { [[$inst getMaster] getName] != "sg13g2_buf_16" } {
+      continue
+    }
+    set leaf 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm getIoType] == "INPUT" && [dict exists $link_tree [[$iterm getInst] getName]] } {
+        set leaf 0
+      }
+    }
+    if { $leaf } {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+      lappend leaves $inst
+    }
+  }
+  # The nets keep sign-off's extraction; only the drivers change
+  set taken_back 0
+  foreach inst $leaves {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm getIoType] == "INPUT" } {
+        set pin [get_pins [$iterm getName]]
+        set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      }
+    }
+    if { $worst > 0.120 } {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+      incr taken_back
+    }
+  }
+  set ::eco_leaf_masters [dict create]
+  foreach inst $leaves {
+    if { [[$inst getMaster] getName] == "sg13g2_buf_8" } {
+      dict set ::eco_leaf_masters [$inst getName] sg13g2_buf_16
+    }
+  }
+  puts "ECO: link clock tree of [dict size $link_tree] cells; [llength $leaves] leaf buf_16 made buf_8,\
+ $taken_back of them taken back for slew"
+}
+set ::eco_leaf_masters [dict create]
+if { [info exists ::env(ECO_LINK_LEAF_SIZING)] && $::env(ECO_LINK_LEAF_SIZING) == 1 } {
+  size_link_leaves
+}
+
 # Route globally for the estimates of new and changed nets
 # Repair times a net that it creates or changes on the incremental global
 # route of that net, with the fitted per-corner layer values; every other
@@ -57,6 +141,10 @@ proc eco_report { label } {
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+# The link clock's leaf buffers sized above count as resized
+dict for { name master } $::eco_leaf_masters {
+  dict set before $name [lreplace [dict get $before $name] 0 0 $master]
 }
 # A net's pins, and whether it has a wire: repair can take a net's wire
 # off and leave its pins as they were (in trial t3 the nets of wire23974, a
@@ -294,83 +382,6 @@ proc insert_clock_edges {} {
       -location [list [ord::dbu_to_microns [lindex $nearest 1]] [ord::dbu_to_microns [lindex $nearest 2]]]
   }
   puts "ECO: [llength $slow_groups] groups of slow clock pins given a buffer"
-}
-
-# Size the link clock's leaf buffers down
-# The tree builder makes most leaf buffers of the link clock's tree buf_16,
-# though each drives at most eight register or SRAM clock pins, and the tree
-# stage keeps the link tree as built (flow/post_cts.tcl). With
-# ECO_LINK_LEAF_SIZING=1 each buf_16 of that tree that drives no other cell
-# of it becomes a buf_8, and takes its buf_16 back if a load pin is then
-# slower than 0.12 ns at the slow corner; both nets of each such buffer are
-# routed again. On r31-release's global route (trial tK8) the 50 such
-# leaves as buf_8 drew 0.32 mW less at the workload, and the link clock pins
-# came 12 ps earlier on average, since the buffers above them see a quarter
-# of the load. A later pass finds no buf_16 leaf left and changes nothing.
-# The same sizing at the tree stage (SANETSCH_LINK_LEAF_SIZING=1, trial
-# r32-tree) changed the global route's repair so much that its incremental
-# route ended with 54 gcells over capacity, so it is done here, on the
-# routed database, where no other cell moves.
-proc size_link_leaves {} {
-  set block [ord::get_db_block]
-  set link_tree [dict create]
-  set nets [list [[[$block findInst u_core.u_clock_reset.u_link_clock_mux.u_cell] findITerm X] getNet]]
-  while { $nets != {} } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [$iterm getIoType] != "INPUT" || [dict exists $link_tree [$inst getName]] } {
-        continue
-      }
-      set output [$inst findITerm [expr { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ? "GCLK" : "X" }]]
-      if { $output == "NULL" || [$output getNet] == "NULL" } {
-        continue
-      }
-      dict set link_tree [$inst getName] 1
-      lappend nets [$output getNet]
-    }
-  }
-  if { [dict size $link_tree] == 0 } {
-    utl::error FLW 988 "Link clock leaf sizing found no link clock tree."
-  }
-  set leaves {}
-  foreach name [dict keys $link_tree] {
-    set inst [$block findInst $name]
-    if { [[$inst getMaster] getName] != "sg13g2_buf_16" } {
-      continue
-    }
-    set leaf 1
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if { [$iterm getIoType] == "INPUT" && [dict exists $link_tree [[$iterm getInst] getName]] } {
-        set leaf 0
-      }
-    }
-    if { $leaf } {
-      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-      lappend leaves $inst
-    }
-  }
-  # The nets keep sign-off's extraction; only the drivers change
-  set taken_back 0
-  foreach inst $leaves {
-    set worst 0.0
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if { [$iterm getIoType] == "INPUT" } {
-        set pin [get_pins [$iterm getName]]
-        set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
-      }
-    }
-    if { $worst > 0.120 } {
-      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-      incr taken_back
-    }
-  }
-  puts "ECO: link clock tree of [dict size $link_tree] cells; [llength $leaves] leaf buf_16 made buf_8,\
- $taken_back of them taken back for slew"
-}
-if { [info exists ::env(ECO_LINK_LEAF_SIZING)] && $::env(ECO_LINK_LEAF_SIZING) == 1 } {
-  size_link_leaves
 }
 
 # Clock pins over the stage's limit get a buffer of their own (none on
