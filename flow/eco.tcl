@@ -31,15 +31,19 @@ if { [info exists ::env(ECO_VIEW_ONLY)] && $::env(ECO_VIEW_ONLY) == 1 } {
 # ECO_LINK_LEAF_SIZING=1 each buf_16 of that tree that drives no other cell
 # of it becomes a buf_8, and takes its buf_16 back if a load pin is then
 # slower than 0.12 ns at the slow corner; both nets of each such buffer are
-# routed again. On r31-release's global route (trial tK8) the 50 such
-# leaves as buf_8 drew 0.32 mW less at the workload, and the link clock pins
-# came 12 ps earlier on average, since the buffers above them see a quarter
-# of the load. A later pass finds no buf_16 leaf left and changes nothing.
+# routed again. A leaf whose input net has a non-default rule keeps its
+# size, since the stage routes no such net (18 of the 50 on r31-release).
+# On r31-release's global route (trial tK8) the 50 leaves as buf_8 drew
+# 0.32 mW less at the workload and the 32 without such a net 0.27 mW less,
+# and the link clock pins came 12 ps earlier on average, since the buffers
+# above them see a quarter of the load. A later pass finds none left to
+# size and changes nothing.
 # The same sizing at the tree stage (SANETSCH_LINK_LEAF_SIZING=1, trial
 # r32-tree) changed the global route's repair so much that its incremental
 # route ended with 54 gcells over capacity, so it is done here, on the
 # routed database, where no other cell moves.
 proc size_link_leaves {} {
+  set ::eco_leaves_ruled 0
   set block [ord::get_db_block]
   set link_tree [dict create]
   set nets [list [[[$block findInst u_core.u_clock_reset.u_link_clock_mux.u_cell] findITerm X] getNet]]
@@ -74,6 +78,13 @@ proc size_link_leaves {} {
         set leaf 0
       }
     }
+    # The stage routes no net with a non-default rule, and the tree
+    # builder gives one to the nets ahead of some leaves
+    if { $leaf && ([[[$inst findITerm A] getNet] getNonDefaultRule] != "NULL"
+                   || [[[$inst findITerm X] getNet] getNonDefaultRule] != "NULL") } {
+      incr ::eco_leaves_ruled
+      set leaf 0
+    }
     if { $leaf } {
       $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
       lappend leaves $inst
@@ -101,7 +112,7 @@ proc size_link_leaves {} {
     }
   }
   puts "ECO: link clock tree of [dict size $link_tree] cells; [llength $leaves] leaf buf_16 made buf_8,\
- $taken_back of them taken back for slew"
+ $taken_back of them taken back for slew; $::eco_leaves_ruled buf_16 behind a net with a non-default rule kept"
 }
 set ::eco_leaf_masters [dict create]
 if { [info exists ::env(ECO_LINK_LEAF_SIZING)] && $::env(ECO_LINK_LEAF_SIZING) == 1 } {
