@@ -9,24 +9,27 @@ The core clock, reset, test and status pins are on the south side. You
 find the function of every port in the Sanetsch-RDD interface specification
 and the position of every bond pad in the Sanetsch-RDD pinout.
 
-These notes describe release 3.3, run r31-release. Its sign-off fails one
-check: the core power at the bench's workload is 35.3 mW against the
-project's goal of 35.2 mW, a goal that the project set itself below
-release 2.2's power, not a limit of the interface. Its routing check's
-top-layer item counts the 67 signal bond-pad ports, a fault of the sign-off
-command. Every other check passes, and timing is met in every mode and
-corner. Release 3.3 is not signed off; releases 2.1 to 3.2 ended with only
-the command's fault open. The smallest margins and the limits of the
-figures are listed with the open items.
+These notes describe release 3.4, run r32-release. Its sign-off leaves one
+item open: the routing check's top-layer item counts the 67 signal
+bond-pad ports, a fault of the sign-off command, as in releases 2.1 to
+3.2. Every other check passes, the core power at the bench's workload is
+35.03 mW against the project's goal of 35.2 mW, and timing is met in every
+mode and corner. Release 3.4 is not signed off, since only a full pass
+is. The smallest margins and the limits of the figures are listed with the
+open items.
 
-Release 3.3 keeps release 3.2's die, pad ring, pinout, power grid, clock
-tree scripts and function, and changes two things in the RTL: the receive
-logic discards a word in the last cycle of the 64-cycle window after a
-reset, and the self-test keeps a faulty link port's result when
-``link_rst_n`` is pulsed at the hand-over between its engines (sections
-Resets and Self-test). Its layout is new: placement, clock tree and
-routes, with the payload FIFO 140 um below the lower bank row instead of
-100 um. Figures named r31-release were measured on release 3.3. Tables
+Release 3.4 keeps release 3.2's die, pad ring, pinout, power grid, clock
+tree scripts and function. Its RTL is release 3.3's, which changed two
+things against release 3.2: the receive logic discards a word in the last
+cycle of the 64-cycle window after a reset, and the self-test keeps a
+faulty link port's result when ``link_rst_n`` is pulsed at the hand-over
+between its engines (sections Resets and Self-test). Its layout is release
+3.3's (placement, clock tree and routes, with the payload FIFO 140 um below
+the lower bank row), in which 32 leaf buffers of the link clock's tree are
+``buf_8`` in place of ``buf_16`` and 56 nets were routed again. Figures
+named r32-release were measured on release 3.4. Figures named r31-release
+were measured on release 3.3's layout, in parts that release 3.4 keeps
+(pads and their nets, the ``pix_clk`` branch, the scan chains). Tables
 named r26-release or r29-release were measured on releases 3.1 or 3.2 and
 not again. The one routing remark that names r05-freeze describes an
 earlier layout of the same die.
@@ -70,8 +73,8 @@ TopMetal2 (horizontal, 5.0 um), both at a 75.6 um pitch, Metal1 rails on the
 rows and Metal5 straps over the SRAMs.
 
 Static IR drop at the power of the bench's workload (see Power), with the
-pads' own current left out, is 0.25% (3.02 mV) on VDD and 0.21% (2.57 mV) on
-VSS, against a limit of 1.6% (r31-release). The limit holds the specification's
+pads' own current left out, is 0.25% (3.01 mV) on VDD and 0.21% (2.50 mV) on
+VSS, against a limit of 1.6% (r32-release). The limit holds the specification's
 2% at 1.25 times that power (Sanetsch-RDD plan, section Power). IOVDD and
 IOVSS were not analysed.
 
@@ -168,11 +171,11 @@ The delay is taken midway between the early and the late arrival, which the
 edge at the ``rx_clk`` pad, after the ``sg13g2_buf_4`` that the constraints
 take as the board driver.
 
-.. list-table:: Clock tree figures (r31-release, slow corner; release 3.2 in r29-release)
+.. list-table:: Clock tree figures (r32-release, slow corner; release 3.2 in r29-release)
    :header-rows: 1
 
    * - Figure
-     - Release 3.3
+     - Release 3.4
      - Release 3.2
    * - ``core_clk`` insertion delay from the pad pin to the latest sink
      - 3.060 ns (limit 3.5 ns)
@@ -202,7 +205,7 @@ final database with sign-off's slow extraction, the slew by sign-off. The
 skew counts every register clock pin that ``core_clk`` reaches and the 22
 SRAM clock pins (functional and BIST) on the 11 macros; clock gate clock
 pins are nodes of the tree and are not counted (Sanetsch-RDD plan, section
-Clock tree). In release 3.3 the earliest sink is transpose buffer 1's
+Clock tree). In release 3.4, as in 3.3, the earliest sink is transpose buffer 1's
 clock pin, and the latest a register of the refine unit's ``bank_din``
 (``bank_din[100]``); in release 3.2 it was a register of the gated
 ``sum`` tree (``sum_address[3]``). The SRAM clock pins are set 0.2 ns before the
@@ -286,7 +289,7 @@ interface specification gives against the rising edge of ``rx_clk`` at the
 pins (Sanetsch-RDD interface, section Ports). The table gives the slack at
 the pins with the worst input of each check.
 
-.. list-table:: Receive port slack at the pins (r31-release, func mode)
+.. list-table:: Receive port slack at the pins (r32-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -295,19 +298,19 @@ the pins with the worst input of each check.
      - Hold slack
      - Worst hold input
    * - slow
-     - 2.944 ns
+     - 2.989 ns
      - ``rx_data[13]``
-     - 1.082 ns
+     - 1.037 ns
      - ``rx_data[7]``
    * - typical
-     - 3.908 ns
+     - 3.940 ns
      - ``rx_data[13]``
-     - 0.945 ns
+     - 0.911 ns
      - ``rx_data[12]``
    * - fast
-     - 4.423 ns
+     - 4.445 ns
      - ``rx_data[13]``
-     - 0.877 ns
+     - 0.854 ns
      - ``rx_data[12]``
 
 ``rx_afull`` rises when the payload FIFO holds 472 or more of its 512 32-bit
@@ -329,7 +332,7 @@ setup and 50 ps of hold uncertainty and 5% on-chip variation. Route
 ``pix_clk`` and the pixel lines with equal length and load, because any skew
 between them on the board comes out of the slack below.
 
-.. list-table:: Pixel output slack at the pins (r31-release, func mode)
+.. list-table:: Pixel output slack at the pins (r32-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -338,20 +341,20 @@ between them on the board comes out of the slack below.
      - Hold slack
      - Worst hold output
    * - slow
-     - 1.804 ns
-     - ``pix_data[4]``
-     - 1.090 ns
+     - 1.757 ns
+     - ``pix_data[21]``
+     - 1.170 ns
      - ``pix_data[8]``
    * - typical
-     - 1.436 ns
+     - 1.392 ns
      - ``pix_data[21]``
-     - 1.947 ns
-     - ``pix_data[8]``
+     - 2.012 ns
+     - ``pix_data[9]``
    * - fast
-     - 1.216 ns
+     - 1.177 ns
      - ``pix_data[21]``
-     - 2.456 ns
-     - ``pix_data[8]``
+     - 2.514 ns
+     - ``pix_data[9]``
 
 ``pix_data[31:24]`` are tied low in the netlist and carry no timing.
 
@@ -463,9 +466,9 @@ failing memory.
 Power
 -----
 
-Sign-off puts the power at the bench's workload at 62.0 mW (r31-release),
-of which the core draws 35.3 mW and the pad cells 26.7 mW. That is over
-the project's goal of 35.2 mW for the core (Open items). The workload is
+Sign-off puts the power at the bench's workload at 61.8 mW (r32-release),
+of which the core draws 35.0 mW and the pad cells 26.7 mW; the project's
+goal for the core is 35.2 mW. The workload is
 the bench's sustained run, with refinement and transform alongside
 lossless decode, the payload streaming and the pixel port busy. It stays
 below the peak workload of the specification, so the figure stands for
@@ -474,42 +477,51 @@ figure is for the typical corner (1.20 V, 25 C) in func mode, with activity
 from a zero-delay simulation between 6.6 us and 147.5 us of the run, so
 glitch power is left out.
 
-.. list-table:: Power at the workload (r31-release; release 3.2 in r29-release, release 2.2 in r20-release)
+.. list-table:: Power at the workload (r32-release; release 3.3 in r31-release, release 3.2 in r29-release, release 2.2 in r20-release)
    :header-rows: 1
 
    * - Part
+     - Release 3.4
      - Release 3.3
      - Release 3.2
      - Release 2.2
    * - clock network
+     - 9.56 mW
      - 9.83 mW
      - 9.56 mW
      - 14.95 mW
    * - flip-flops
      - 7.51 mW
+     - 7.51 mW
      - 7.50 mW
      - 7.50 mW
    * - combinational logic
+     - 6.22 mW
      - 6.22 mW
      - 6.11 mW
      - 4.96 mW
    * - SRAMs
      - 11.74 mW
      - 11.74 mW
+     - 11.74 mW
      - 11.76 mW
    * - core, the parts above
+     - 35.03 mW
      - 35.30 mW
      - 34.92 mW
      - 39.16 mW
    * - pad cells
      - 26.73 mW
+     - 26.73 mW
      - 26.62 mW
      - 27.65 mW
    * - total
+     - 61.76 mW
      - 62.03 mW
      - 61.54 mW
      - 66.81 mW
    * - of which leakage
+     - 0.035 mW
      - 0.035 mW
      - 0.035 mW
      - 0.035 mW
@@ -524,12 +536,11 @@ little to save by holding it there.
 Open items
 ----------
 
-Two items fail or stay open in release 3.3's sign-off (r31-release). The
-first is a miss of the project's own power goal; the second fails
+One item stays open in release 3.4's sign-off (r32-release). It fails
 sign-off on runs r19-release (release 2.1), r20-release (release 2.2),
 r24-release (release 3.0), r26-release (release 3.1), r29-release
-(release 3.2) and r31-release, and stands as an entry in each sign-off
-configuration's pending list.
+(release 3.2), r31-release (release 3.3) and r32-release, and stands as an
+entry in each sign-off configuration's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -537,16 +548,10 @@ configuration's pending list.
    * - Item
      - Figure
      - Cause and what it means for you
-   * - core power at the workload (``goals:core_power_mw``)
-     - 35.300 mW against the goal of 35.2 mW (release 3.2: 34.918 mW)
-     - The goal is the project's, 10% below release 2.2's 39.2 mW, and no
-       limit of the interface. Release 3.3's new clock tree draws 0.27 mW
-       more than release 3.2's and its logic 0.11 mW more. The supplies,
-       the IR drop (0.25%) and the pads are sized far above it.
    * - routing layers (``routing:top_layer``)
      - exactly 67 nets above Metal5, each the port of a signal bond pad
        (r19-release, r20-release, r24-release, r26-release, r29-release,
-       r31-release)
+       r31-release, r32-release)
      - A fault of the sign-off command. Each of the 67 is a 70 x 70 um pin on
        TopMetal2 where the kit's pad cell takes the bond wire, and the
        command's own list names them at the bond-pad centres. Its routing
@@ -558,7 +563,9 @@ configuration's pending list.
 
 Setup at the slow corner, slew and capacitance, which r09-release missed
 (-0.198 ns on the decoder loop, six SRAM pins), pass in r19-release,
-r20-release, r24-release, r26-release, r29-release and r31-release.
+r20-release, r24-release, r26-release, r29-release, r31-release and
+r32-release. Release 3.3's core power, 35.300 mW against the project's
+goal of 35.2 mW, is 35.027 mW in release 3.4.
 
 Release 2.2's core power (39.2 mW) also stands in the pending list of its
 own sign-off configuration, against release 3.0's goal of 35.2 mW. It is
@@ -568,7 +575,7 @@ the baseline that release 3.0 lowered, and it does not concern release
 Smallest margins and limits of the figures
 ------------------------------------------
 
-These pass sign-off in r31-release, but leave you little room or rest on
+These pass sign-off in r32-release, but leave you little room or rest on
 an assumption.
 
 .. list-table::
@@ -597,8 +604,9 @@ an assumption.
        the peak is derived from the measured drop (Sanetsch-RDD plan,
        section Power)
    * - pixel outputs
-     - +1.216 ns of setup at worst in func mode (fast corner, the table in
-       Pixel port timing); +0.219 ns in shift mode at the fast corner
+     - +1.177 ns of setup at worst in func mode (fast corner, the table in
+       Pixel port timing); +0.180 ns in shift mode at the fast corner
+       (release 3.3: +1.216 and +0.219 ns)
      - the flow leaves these outputs out of its repair, and only
        sign-off's timing, one corner at a time, stands for them
    * - transform lanes

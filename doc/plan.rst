@@ -545,6 +545,32 @@ own. The tree stage stops if a clock pin is slower than
 0.15 ns at the slow corner, and reports the SRAM clock pins against the
 registers' mean (0.198 to 0.292 ns before it in t3).
 
+From release 3.4 the routed repair stage's first pass sizes the link
+clock's leaf buffers down (section Routed repair). A leaf buffer of the link
+tree drives at most eight register or SRAM clock pins and no other cell of
+the tree, yet the tree builder made 50 of the 65 on r31-release's layout
+``buf_16``, which at the link clock draws about twice the internal power of
+a ``buf_8`` and has twice its input capacitance. Each such ``buf_16``
+becomes a ``buf_8`` unless its input or output net carries a non-default
+rule (the stage routes no such net; 18 of the 50), and takes its
+``buf_16`` back if a load pin is then slower than 0.12 ns at slow on
+sign-off's extraction. On r31-release's global route database (trial tK8,
+power estimate with every pin annotated from r31-release's workload) the
+50 leaves as ``buf_8`` drew 0.32 mW less and the 32 without a ruled net
+0.27 mW less; the link clock pins came 12 ps earlier on average at slow,
+since the buffers above the leaves see less load, and the worst clock pin
+slew stayed at 0.107 ns. Release 3.3 (r31-release) drew 35.300 mW in the
+core against the goal of 35.2 mW, 0.38 mW more than release 3.2, spread
+over its new tree and placement; this measure brings it under the goal:
+release 3.4 (r32-release) draws 35.027 mW in the core, the link clock's
+leaf buffers 0.724 against 0.960 mW. The leaves above the receive and
+pixel port registers are sized too, unlike in the whole-tree measure
+above; the pixel outputs' setup in ``shift`` mode at fast fell from
++0.219 to +0.180 ns, and the receive inputs' hold at fast from +0.877 to
++0.854 ns. Two other measures were tried and are off (section Flow settings
+tried and off): power recovery at global route, and the same leaf sizing
+at the tree stage.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -574,7 +600,8 @@ for every tap region that holds its registers, and a region's share of more
 than 32 registers is split again, because the tree below a larger gate is a
 level deeper than the rest. From release 3.0 the tree builder's buffers are
 sized to their loads after the tree is built, smallest first, except on the
-link clock's tree (section Power at the workload). After the tree, early leaf nets are delayed to
+link clock's tree, whose leaf buffers the routed repair stage sizes from
+release 3.4 (section Power at the workload). After the tree, early leaf nets are delayed to
 the registers' mean, and the SRAM clock pins to 0.2 ns before it, which
 moves slack from the memories' read paths to their write paths. In run
 r19-release (releases 2.1 and 2.2) this gave an insertion delay of 2.774 ns
@@ -652,7 +679,7 @@ and the link clock are false paths for hold in ``func`` mode, where the
 flow repairs, but one clock's paths in ``shift`` mode, which only sign-off
 and a ``shift`` pass time. A ``func`` pass on release 3.3's flow database
 (r31-release) changed 79 nets and stopped after three routing sessions,
-67 minutes, on a short with a held leaf clock net (step 4), so it is not
+67 minutes, on a short with a held leaf clock net (step 5), so it is not
 part of release 3.3. Each pass repairs in its own mode and checks its view
 of all three modes against sign-off's. Its steps:
 
@@ -664,22 +691,27 @@ of all three modes against sign-off's. Its steps:
    with sign-off's (``scripts/eco_agreement.py``: each check kind's worst
    slack within 1 ps, and the same count of slew, capacitance and fanout
    misses);
-3. it repairs on that view (``flow/eco.tcl``): slew, capacitance and
+3. from release 3.4 the first pass sizes the link clock's leaf buffers
+   down (``ECO_LINK_LEAF_SIZING=1``, the default; section Power at the
+   workload) before it repairs, so that repair sees their new delays and
+   both nets of each such buffer are routed again in step 5; a later pass
+   finds none left to size;
+4. it repairs on that view (``flow/eco.tcl``): slew, capacitance and
    fanout without margins, setup up to a margin of 0.15 ns, hold up to
    0.03 ns, with the clock, non-default-rule and pad nets held and no
    buffer removed; where it changes nothing, the flow's final files pass
    on unchanged;
-4. it routes only the nets whose cells or pins it changed, with every other
+5. it routes only the nets whose cells or pins it changed, with every other
    net's wires held as fixed shapes (``flow/metal_eco_route.py``, as in
    the metal-only ECO); a held signal net, or a held clock net without a
    non-default rule (a leaf net of the tree), that the router finds in the
    way is released and routed again, a routed net over an antenna ratio gets
    diodes, and the new routes are spliced into the repaired database
    before the rows are filled again;
-5. it writes the final database and merged GDS, and checks that every wire
+6. it writes the final database and merged GDS, and checks that every wire
    but those of the nets it routed is as it was (``flow/eco_wire_check.py``),
    so that the clock tree stays as the tree stage built it but for a
-   released leaf net. Leaf nets are released since r31-release, where a new
+   released leaf net and the nets of the link clock's sized leaf buffers. Leaf nets are released since r31-release, where a new
    buffer's input pin in the ``func`` pass lay under a leaf clock net's
    Metal2 wire and the short between them stayed through three sessions;
    the tree's nets with a non-default rule are never released. No release
@@ -797,6 +829,27 @@ Flow settings tried and off
        run takes it
      - ``runs/r29-release.rst``, section Setup at its causes;
        ``runs/r31-release.rst``
+
+   * - Power recovery at global route: ``repair_timing -recover_power
+       100`` in the global-route hook ahead of its slew repair, with the
+       clocks' setup uncertainty raised by 0.0, 0.1 or 0.2 ns while it ran
+       (trials tR1 to tR3, on r31-release's tree stage; the hook is not
+       kept). The stock flow's ``RECOVER_POWER`` step stops with STA-0103,
+       since it reports power with two corners loaded
+     - about 1,650 cells sized down (0.5% of the area); the slew repair
+       after it then found about 620 slew misses and inserted about 460
+       buffers, against 24 and 15 in r31-release; the hook's worst setup
+       slack after it -0.32 to -0.41 ns against -0.02 ns; the core's power
+       estimate 0.03 mW above r31-release's
+     - ``runs/r32-release.rst``
+   * - ``SANETSCH_LINK_LEAF_SIZING=1``: the link clock's leaf buffers sized
+       down at the tree stage (``flow/post_cts.tcl``), in place of the
+       routed repair stage
+     - run r32-tree, from r31-release's placement: 56 leaves made
+       ``buf_8``, none taken back; the global route's repair then took
+       another course (50 hold buffers against 124), and its incremental
+       route stopped with 54 gcells one track over capacity (GRT-0116)
+     - ``runs/r32-release.rst``
 
 The first four trials ran before the flow repeated from run to run
 (``runs/r18-repeat.rst``), so each of their results is one draw of a flow

@@ -645,3 +645,39 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - -
      - 1,721 x 1,720
+   * - tR1, tR2, tR3
+     - 45e5798's flow files with a power recovery step (not kept), r31-release's tree stage database
+     - global route step alone, 8 threads, side by side: ``repair_timing -recover_power 100`` in the global-route hook ahead of its slew repair, with the clocks' setup uncertainty raised by 0.1, 0.0 and 0.2 ns while it ran; 1,643, 1,655 and 1,601 cells sized down (0.5% of the area); the slew repair after it then found about 620 slew misses (24 in r31-release) and inserted about 460 buffers (15); -0.34, -0.32 and -0.41 ns in the hook after the slew repair against -0.02 ns in r31-release; power estimate of the core (placement wires, every pin annotated from r31-release's workload) 34.775, 34.778 and 34.782 against 34.745 mW; not taken. The stock flow's ``RECOVER_POWER`` stops there with STA-0103, since it reports power with two corners loaded (``runs/r32-release.rst``)
+     - -0.34, -0.32, -0.41 (hook, after its slew repair)
+     - -
+     - +0.09, +0.06, +0.03 (flow)
+     - 0
+     - -
+     - 1,721 x 1,720
+   * - tK8
+     - r31-release's global route database
+     - no flow step: the 50 link clock leaf buffers that were ``buf_16`` made ``buf_8`` on r31-release's global route database; power estimate of the core (placement wires, every pin annotated) 34.426 against 34.745 mW, clock part 9.815 against 10.132 mW; at slow on placement wires the link clock pins' mean arrival 2.548 against 2.560 ns, worst clock pin slew 0.107 ns in both, worst setup and hold slack unchanged (``runs/r32-release.rst``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,721 x 1,720
+   * - r32-tree
+     - 6be031a
+     - ``make signoff --record`` from r31-release's placement (stages 1 to 3 copied, their inputs unchanged), 8 threads: the tree stage sized 56 link leaf buffers to ``buf_8`` with none taken back, and its balance came out as r31-release's but for the link clock (late arrival 2.558 against 2.566 ns); the global route's repair then took another course (50 hold buffers against 124) and its incremental route after timing repair stopped with GRT-0116, 54 gcells one track over capacity on the vertical layers at x 1,008 to 1,022 um, y 900 to 1,036 um; stopped (``runs/r32-release.rst``)
+     - -
+     - -
+     - -
+     - 54 gcells
+     - -
+     - 1,721 x 1,720
+   * - r32-release
+     - 0705f32 (attempts at b90aa73 and 2688de3 stopped in the repair session)
+     - **release 3.4**: ``make signoff --record`` with an empty HOME on r31-release's flow results (flow files unchanged, so no flow stage ran again), 8 threads; the routed repair stage's ``shift`` pass made 32 of the link clock's ``buf_16`` leaf buffers ``buf_8`` (18 behind a net with a non-default rule kept), added six hold delay cells and routed 56 nets again (every other wire equal); sign-off ``--record -j 12`` (64 min, DRC 3,724 s), own checks 7 of 7, hand-off views and power breakdown; 116 min in all; **SIGNOFF OPEN**, 27 passed, routing open on its ``tool:`` row only; core power 35.027 mW against the goal of 35.2 mW (``runs/r32-release.rst``)
+     - +0.073 (sign-off, func, slow)
+     - 0
+     - +0.003 (func, mbist and shift, fast)
+     - 0
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720
