@@ -671,7 +671,7 @@ extraction shows: in release 3.1 one long read-data net of coefficient bank
 3 routed at 0.42 pF and took setup from +0.117 ns (release 3.0) to
 +0.026 ns. It runs one pass for each mode in ``ECO_MODES``, each on the
 last pass's result, and the last pass writes ``eco``. Release 3.2 ran a
-``func`` pass alone. Release 3.3 runs a ``shift`` pass alone (the default):
+``func`` pass alone. Releases 3.3 and 3.4 run a ``shift`` pass alone (the default):
 its flow database met setup at slow by +0.073 ns in ``func`` mode, but
 missed hold at fast by 0.031 ns in ``shift`` mode (``release_gray[0]``
 into its synchronizer's first stage). The crossings between the core clock
@@ -680,7 +680,7 @@ flow repairs, but one clock's paths in ``shift`` mode, which only sign-off
 and a ``shift`` pass time. A ``func`` pass on release 3.3's flow database
 (r31-release) changed 79 nets and stopped after three routing sessions,
 67 minutes, on a short with a held leaf clock net (step 5), so it is not
-part of release 3.3. Each pass repairs in its own mode and checks its view
+part of releases 3.3 and 3.4. Each pass repairs in its own mode and checks its view
 of all three modes against sign-off's. Its steps:
 
 1. sign-off extracts, times and checks the flow's database
