@@ -32,6 +32,13 @@ if { [info exists ::env(SANETSCH_GRT_REDESIGN)] && $::env(SANETSCH_GRT_REDESIGN)
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
+# Join the SRAM input diodes to their pins' nets again where repair put a
+# buffer between them (flow/macro_diodes.tcl)
+source [file join [file dirname [info script]] macro_diodes.tcl]
+global_route -start_incremental
+macro_diodes::rejoin
+global_route -end_incremental
+
 # Repair against ratios 30% below the limits, because the detailed routes
 # differ from the global ones, and each repair after detailed routing costs
 # another routing pass

@@ -441,6 +441,13 @@ foreach inst $::eco_size_held {
   $inst setDoNotTouch 0
 }
 
+# Join the SRAM input diodes to their pins' nets again where repair put a
+# buffer between them (flow/macro_diodes.tcl); such nets are routed again
+source [file join $project_dir flow/macro_diodes.tcl]
+global_route -start_incremental
+macro_diodes::rejoin
+global_route -end_incremental
+
 # Count the new, resized and moved cells, and the nets to route again
 # (decap cells that the legalizer took out or moved are counted apart)
 set added {}

@@ -11,9 +11,12 @@ global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # Build the core ring on the top metals and join it to the pad ring's rails,
-# which are one net by abutment and fed by the six VDD and six VSS pads
+# which are one net by abutment and fed by the six VDD and six VSS pads.
+# The two 10 um rings stand 5 um apart: TopMetal2 lines wider than 5 um
+# that run side by side for more than 50 um need 5 um of space (the kit's
+# rule TM2.bR), and the ring's sides run the width of the core.
 define_pdn_grid -name {core} -voltage_domains {CORE}
-add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {3.0} \
+add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {5.0} \
   -core_offsets {4.5} -connect_to_pads
 
 # Add the row rails and the top straps, TopMetal1 vertical and TopMetal2 horizontal

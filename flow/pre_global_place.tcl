@@ -30,3 +30,7 @@ utl::info FLW 975 "[llength $sync_nets] synchronizer nets kept from repair in gl
 if { [info exists ::env(SANETSCH_FENCES)] && $::env(SANETSCH_FENCES) == 1 } {
   source [file join [file dirname [info script]] fences.tcl]
 }
+
+# An antenna diode in front of each SRAM input (flow/macro_diodes.tcl)
+source [file join [file dirname [info script]] macro_diodes.tcl]
+macro_diodes::insert

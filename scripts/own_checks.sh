@@ -39,5 +39,27 @@ check "scan shift simulation" scripts/scan_shift_sim $final
 check "four-state reset simulation" scripts/xprop_sim $final
 check "self-test on the netlist" scripts/mbist_sim $final
 
+# The kit's recommended rule TM2.bR on the GDS beside the database
+# (scripts/tm2_wide_space.drc), which sign-off's rule check does not report
+tm2_wide_space() {
+  local gds=${final%.odb}.gds
+  if [ ! -s "$gds" ]; then
+    echo "no GDS at $gds"
+    return 1
+  fi
+  mkdir -p build/rules
+  local out
+  if ! out=$(klayout -b -r scripts/tm2_wide_space.drc -rd input="$gds" -rd topcell=sanetsch \
+      -rd report=build/rules/tm2_wide_space.lyrdb 2>&1); then
+    echo "$out"
+    return 1
+  fi
+  echo "$out" | grep '^TM2.bR'
+  local count
+  count=$(echo "$out" | sed -n 's/^TM2.bR markers: \([0-9][0-9]*\)$/\1/p')
+  [ -n "$count" ] && [ "$count" -eq 0 ]
+}
+check "TopMetal2 space beside wide lines" tm2_wide_space
+
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
