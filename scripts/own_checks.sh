@@ -60,6 +60,9 @@ tm2_wide_space() {
   [ -n "$count" ] && [ "$count" -eq 0 ]
 }
 check "TopMetal2 space beside wide lines" tm2_wide_space
+# Antenna ratios on the GDS with each diode and driver counted from its own
+# metal (scripts/antenna_strict.sh; over half an hour on the full chip)
+check "antenna ratios from each diode's own metal" bash scripts/antenna_strict.sh ${final%.odb}.gds build/rules
 
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
