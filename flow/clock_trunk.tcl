@@ -17,6 +17,15 @@ foreach row [$block getRows] {
 }
 set ::taken {}
 set ::clock_cells {}
+# Cells fixed before the tree, the SRAM input diodes (flow/macro_diodes.tcl),
+# hold their sites
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] in {FIRM LOCKED}
+       && [string match CORE* [[$inst getMaster] getType]] } {
+    set box [$inst getBBox]
+    lappend ::taken [list [$box yMin] [$box xMin] [$box xMax]]
+  }
+}
 
 # Return the site of a cell centred on a point, or nothing if it is not free
 proc site_at { x y width } {
