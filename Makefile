@@ -99,14 +99,16 @@ gds: finish
 # it, the changed nets routed with every other wire held, and the final
 # report and GDS; where it finds nothing to repair, its input's final files
 # pass on unchanged. It runs once for each mode in ECO_MODES, each pass on
-# the last one's result, and the last pass writes the variant eco. Release
-# 3.3 runs the shift pass alone: its flow database met setup in func mode
-# (+0.073 ns at slow) and missed hold in shift mode, where the crossings
-# between the core and link clocks, false paths for hold in func mode, are
-# one clock's paths that only sign-off and this pass time (r31-release:
-# release_gray[0] into its synchronizer, -0.031 ns at fast). Release 3.2 ran
-# the func pass alone. Part of make signoff.
-ECO_MODES ?= shift
+# the last one's result, and the last pass writes the variant eco. The func
+# pass repairs setup and hold in func mode: the flow's database with the
+# SRAM input diodes missed setup there at sign-off (r33-release: -0.194 ns
+# at slow, the payload FIFO's B_DOUT[16] into held_data[16]). The shift pass
+# repairs hold in shift mode, where the crossings between the core and link
+# clocks, false paths for hold in func mode, are one clock's paths that only
+# sign-off and this pass time (release_gray[0] into its synchronizer, -0.129
+# ns at fast there). Releases 3.3 and 3.4 ran the shift pass alone, release
+# 3.2 the func pass alone. Part of make signoff.
+ECO_MODES ?= func shift
 # The first pass also sizes the link clock's leaf buffers down (flow/eco.tcl)
 export ECO_LINK_LEAF_SIZING ?= 1
 eco: finish
