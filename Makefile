@@ -111,6 +111,10 @@ gds: finish
 ECO_MODES ?= func shift
 # The first pass also sizes the link clock's leaf buffers down (flow/eco.tcl)
 export ECO_LINK_LEAF_SIZING ?= 1
+# and brings an SRAM's clock pin forward where its read path misses setup
+# in func mode at sign-off, by making the delay cells on its clock path
+# buffers (flow/eco.tcl)
+export ECO_SRAM_CLOCK_ADVANCE ?= 1
 eco: finish
 	in=base ; set -- $(ECO_MODES) ; \
 	while [ $$# -gt 0 ] ; do \

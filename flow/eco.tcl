@@ -119,6 +119,83 @@ if { [info exists ::env(ECO_LINK_LEAF_SIZING)] && $::env(ECO_LINK_LEAF_SIZING) =
   size_link_leaves
 }
 
+# SRAM clock pins brought forward where an SRAM's read path misses setup
+# The tree stage delays clock pins that reach the tree early, SRAM clock
+# pins among them, with delay cells below the leaf buffers
+# (flow/post_cts.tcl). An SRAM's read path starts at that clock pin, and
+# repair can't shorten the clock path: on r33-release's layout the payload
+# FIFO's B_DOUT[16] into held_data[16], routed round the FIFO, stayed at
+# -0.082 ns in the func pass's view after repair, behind a 0.31 ns
+# sg13g2_dlygate4sd2_1 on the FIFO's B_CLK. Unless ECO_SRAM_CLOCK_ADVANCE
+# is 0, each sg13g2_dlygate* cell on the launch clock path of a
+# path from an SRAM that misses setup in sign-off's func report of the
+# pass's input (slow corner) becomes a sg13g2_buf_2, unless one of its
+# nets has a non-default rule; its nets are routed again. The SRAM's input
+# pins on that port are then captured earlier, which only helps their hold
+# and leaves their setup to repair and sign-off; a pass whose input misses
+# no such path changes nothing here.
+proc advance_sram_clocks { report } {
+  set block [ord::get_db_block]
+  if { ![file readable $report] } {
+    utl::error FLW 995 "No sign-off setup report at $report."
+  }
+  set fh [open $report]
+  set text [read $fh]
+  close $fh
+  set cells [dict create]
+  set paths 0
+  foreach chunk [lrange [split [string map [list "Startpoint: " \x01] $text] \x01] 1 end] {
+    if { ![regexp {^(\S+)} $chunk -> start] } {
+      continue
+    }
+    if { ![regexp {(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $chunk -> slack] } {
+      utl::error FLW 996 "No slack for the path from $start in $report."
+    }
+    if { $slack >= 0 } {
+      continue
+    }
+    set inst [$block findInst $start]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $start]]
+    }
+    if { $inst == "NULL" || ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    incr paths
+    # The launch clock path: the lines before the SRAM's clock pin
+    foreach line [split $chunk \n] {
+      if { [string first "$start/" $line] >= 0 } {
+        break
+      }
+      if { [regexp {(\S+)/X \((sg13g2_dlygate\S*)\)} $line -> name master] } {
+        dict set cells $name $master
+      }
+    }
+  }
+  set swapped {}
+  set ruled 0
+  dict for { name master } $cells {
+    set cell [$block findInst $name]
+    if { $cell == "NULL" } {
+      utl::error FLW 997 "Clock delay cell $name of $report is not in the database."
+    }
+    if { [[[$cell findITerm A] getNet] getNonDefaultRule] != "NULL"
+         || [[[$cell findITerm X] getNet] getNonDefaultRule] != "NULL" } {
+      incr ruled
+      continue
+    }
+    $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+    dict set ::eco_leaf_masters $name $master
+    lappend swapped "$name ($master)"
+  }
+  puts "ECO: $paths failing setup paths from SRAMs in sign-off's func report;\
+ [llength $swapped] clock delay cells on their clock paths made buf_2: [join $swapped {, }];\
+ $ruled kept behind a net with a non-default rule"
+}
+if { ![info exists ::env(ECO_SRAM_CLOCK_ADVANCE)] || $::env(ECO_SRAM_CLOCK_ADVANCE) == 1 } {
+  advance_sram_clocks [file join $eco_work signoff_in/timing/func/slow_1p08V_125C/setup.rpt]
+}
+
 # Route globally for the estimates of new and changed nets
 # Repair times a net that it creates or changes on the incremental global
 # route of that net, with the fitted per-corner layer values; every other
