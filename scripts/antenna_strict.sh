@@ -17,8 +17,9 @@
 # a marker, or if the deck or its report can't be read.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-gds=${1:?GDS}
-out=${2:-build/rules}
+# KLayout takes relative paths from the layout's folder, so all are made absolute
+gds=$(realpath -m "${1:?GDS}")
+out=$(realpath -m "${2:-build/rules}")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 if [ ! -s "$gds" ]; then
   echo "antenna_strict: no GDS at $gds"

@@ -48,13 +48,22 @@ tm2_wide_space() {
     return 1
   fi
   mkdir -p build/rules
+  # KLayout takes a relative report path from the layout's folder
+  local report
+  report=$(realpath -m build/rules/tm2_wide_space.lyrdb)
+  rm -f "$report"
   local out
-  if ! out=$(klayout -b -r scripts/tm2_wide_space.drc -rd input="$gds" -rd topcell=sanetsch \
-      -rd report=build/rules/tm2_wide_space.lyrdb 2>&1); then
+  if ! out=$(klayout -b -r scripts/tm2_wide_space.drc -rd input="$(realpath -m "$gds")" -rd topcell=sanetsch \
+      -rd report="$report" 2>&1); then
     echo "$out"
     return 1
   fi
   echo "$out" | grep '^TM2.bR'
+  if [ ! -s "$report" ]; then
+    echo "$out" | tail -5
+    echo "no report written at $report"
+    return 1
+  fi
   local count
   count=$(echo "$out" | sed -n 's/^TM2.bR markers: \([0-9][0-9]*\)$/\1/p')
   [ -n "$count" ] && [ "$count" -eq 0 ]
