@@ -9,30 +9,30 @@ The core clock, reset, test and status pins are on the south side. You
 find the function of every port in the Sanetsch-RDD interface specification
 and the position of every bond pad in the Sanetsch-RDD pinout.
 
-These notes describe release 3.4, run r32-release. Its sign-off leaves one
+These notes describe release 3.5, run r33-release. Its sign-off leaves one
 item open: the routing check's top-layer item counts the 67 signal
 bond-pad ports, a fault of the sign-off command, as in releases 2.1 to
-3.2. Every other check passes, the core power at the bench's workload is
-35.03 mW against the project's goal of 35.2 mW, and timing is met in every
-mode and corner. Release 3.4 is not signed off, since only a full pass
-is. The smallest margins and the limits of the figures are listed with the
-open items.
+3.4. Every other check of the sign-off command passes, and the core power at
+the bench's workload is 35.05 mW against the project's goal of 35.2 mW.
+Timing is met in every mode and corner. One of the
+project's own limits is missed: the core clock's skew over the register
+and SRAM clock pins is 0.635 ns against 0.6 ns (section Open items).
+Release 3.5 is not signed off, since only a full pass is. The smallest
+margins and the limits of the figures are listed with the open items.
 
-Release 3.4 keeps release 3.2's die, pad ring, pinout, power grid, clock
-tree scripts and function. Its RTL is release 3.3's, which changed two
-things against release 3.2: the receive logic discards a word in the last
-cycle of the 64-cycle window after a reset, and the self-test keeps a
-faulty link port's result when ``link_rst_n`` is pulsed at the hand-over
-between its engines (sections Resets and Self-test). Its layout is release
-3.3's (placement, clock tree and routes, with the payload FIFO 140 um below
-the lower bank row), in which 32 leaf buffers of the link clock's tree are
-``buf_8`` in place of ``buf_16`` and 56 nets were routed again. Figures
-named r32-release were measured on release 3.4. Figures named r31-release
-were measured on release 3.3's layout, in parts that release 3.4 keeps
-(pads and their nets, the ``pix_clk`` branch, the scan chains). Tables
-named r26-release or r29-release were measured on releases 3.1 or 3.2 and
-not again. The one routing remark that names r05-freeze describes an
-earlier layout of the same die.
+Release 3.5 keeps release 3.2's die, pad ring, pinout, clock tree scripts
+(whose trunk buffers now keep off the diodes' sites) and function, and release 3.3's RTL, which changed two things against
+release 3.2: the receive logic discards a word in the last cycle of the
+64-cycle window after a reset, and the self-test keeps a faulty link
+port's result when ``link_rst_n`` is pulsed at the hand-over between its
+engines (sections Resets and Self-test). Its layout is new: every SRAM
+input has an antenna diode in front of its pin, placed before global
+placement, and the core ring's VDD and VSS rings are 5 um apart (3 um
+before, which broke the kit's recommended rule TM2.bR). Figures named
+r33-release were measured on release 3.5. Tables named r26-release or
+r29-release were measured on releases 3.1 or 3.2 and not again. The one
+routing remark that names r05-freeze describes an earlier layout of the
+same die.
 
 Supplies
 --------
@@ -67,14 +67,14 @@ at its own slot. The layout has one port per rail (``VDD``, ``VSS``,
 ``IOVDD``, ``IOVSS``) with a pin on TopMetal2 at each of its bond pads. Bond
 every supply pad, because the IR-drop figures assume all twelve core pads.
 
-Inside the pad ring, a core ring of 10 um on TopMetal1 and TopMetal2 is joined
-to the VDD and VSS rails. It feeds straps on TopMetal1 (vertical, 2.2 um) and
-TopMetal2 (horizontal, 5.0 um), both at a 75.6 um pitch, Metal1 rails on the
-rows and Metal5 straps over the SRAMs.
+Inside the pad ring, a core ring of 10 um on TopMetal1 and TopMetal2, its VDD
+and VSS rings 5 um apart, is joined to the VDD and VSS rails. It feeds
+straps on TopMetal1 (vertical, 2.2 um) and TopMetal2 (horizontal, 5.0 um),
+both at a 75.6 um pitch, Metal1 rails on the rows and Metal5 straps over
+the SRAMs.
 
 Static IR drop at the power of the bench's workload (see Power), with the
-pads' own current left out, is 0.25% (3.01 mV) on VDD and 0.21% (2.50 mV) on
-VSS, against a limit of 1.6% (r32-release). The limit holds the specification's
+pads' own current left out, is 0.26% (3.12 mV) on VDD and 0.23% (2.72 mV) on VSS, against a limit of 1.6% (r33-release). The limit holds the specification's
 2% at 1.25 times that power (Sanetsch-RDD plan, section Power). IOVDD and
 IOVSS were not analysed.
 
@@ -89,21 +89,21 @@ bond pad, and most of the output timing below is that delay. A load above
 5 pF delays ``pix_clk`` and the pixel outputs alike, but a different load on
 ``pix_clk`` than on the data moves the clock inside the data window.
 
-.. list-table:: Output pad delay from the core pin to the bond pad with 5 pF (r31-release)
+.. list-table:: Output pad delay from the core pin to the bond pad with 5 pF (r33-release)
    :header-rows: 1
 
    * - Corner
      - The 33 outputs that switch
      - Pixel port (``pix_clk``, ``pix_valid``, ``pix_sot``, ``pix_data[23:0]``)
    * - slow
-     - 3.252 to 3.568 ns
-     - 3.252 to 3.538 ns
+     - 3.252 to 3.631 ns
+     - 3.252 to 3.555 ns
    * - typical
-     - 1.740 to 2.125 ns
-     - 1.740 to 2.110 ns
+     - 1.740 to 2.169 ns
+     - 1.740 to 2.119 ns
    * - fast
-     - 1.122 to 1.479 ns
-     - 1.122 to 1.473 ns
+     - 1.122 to 1.504 ns
+     - 1.122 to 1.477 ns
 
 Clocks
 ------
@@ -150,71 +150,76 @@ type. The constraints take both input clocks with a 50% duty cycle. Because
 ``pix_clk`` comes from the falling edge of ``rx_clk``, any duty-cycle error
 on ``rx_clk`` moves ``pix_clk`` against the pixel data by the same amount.
 
-.. list-table:: ``pix_clk`` rise after the falling edge of ``rx_clk``, pin to pin (r31-release, func mode)
+.. list-table:: ``pix_clk`` rise after the falling edge of ``rx_clk``, pin to pin (r33-release, func mode)
    :header-rows: 1
 
    * - Corner
      - Delay
      - Early to late arrival
    * - slow
-     - 7.934 ns
-     - 7.521 to 8.347 ns
+     - 7.926 ns
+     - 7.513 to 8.338 ns
    * - typical
-     - 4.916 ns
-     - 4.661 to 5.171 ns
+     - 4.897 ns
+     - 4.642 to 5.151 ns
    * - fast
-     - 3.385 ns
-     - 3.208 to 3.561 ns
+     - 3.356 ns
+     - 3.181 to 3.531 ns
 
 The delay is taken midway between the early and the late arrival, which the
 5% on-chip variation of the constraints sets apart. It is counted from the
 edge at the ``rx_clk`` pad, after the ``sg13g2_buf_4`` that the constraints
 take as the board driver.
 
-.. list-table:: Clock tree figures (r32-release, slow corner; release 3.2 in r29-release)
+.. list-table:: Clock tree figures (r33-release, slow corner; release 3.4 in r32-release)
    :header-rows: 1
 
    * - Figure
+     - Release 3.5
      - Release 3.4
-     - Release 3.2
    * - ``core_clk`` insertion delay from the pad pin to the latest sink
-     - 3.060 ns (limit 3.5 ns)
-     - 2.926 ns
+     - 3.222 ns (limit 3.5 ns)
+     - 3.060 ns
    * - ``core_clk`` skew over the register and SRAM clock pins, the
        figure judged against the limit
-     - 0.582 ns (limit 0.6 ns)
-     - 0.524 ns
+     - **0.635 ns, over the limit of 0.6 ns**
+     - 0.582 ns
    * - ``core_clk`` skew over the register clock pins
+     - 0.535 ns
      - 0.495 ns
-     - 0.376 ns
    * - ``core_clk`` insertion delay over the register and SRAM clock pins
+     - 2.588 to 3.222 ns
      - 2.479 to 3.060 ns
-     - 2.402 to 2.926 ns
    * - ``core_clk`` registers' mean
+     - 2.809 ns
      - 2.701 ns
-     - 2.658 ns
    * - SRAM clock pins before the registers' mean
+     - -0.061 to 0.222 ns
      - -0.071 to 0.222 ns
-     - -0.007 to 0.256 ns
    * - clock-pin slew at the typical corner, worst
-     - 81.9 ps (limit 150 ps)
-     - 79.8 ps
+     - 73.2 ps (limit 150 ps)
+     - 81.9 ps
 
 The ``core_clk`` figures were measured by ``scripts/clock_report.tcl`` on the
 final database with sign-off's slow extraction, the slew by sign-off. The
 skew counts every register clock pin that ``core_clk`` reaches and the 22
 SRAM clock pins (functional and BIST) on the 11 macros; clock gate clock
 pins are nodes of the tree and are not counted (Sanetsch-RDD plan, section
-Clock tree). In release 3.4, as in 3.3, the earliest sink is transpose buffer 1's
-clock pin, and the latest a register of the refine unit's ``bank_din``
-(``bank_din[100]``); in release 3.2 it was a register of the gated
-``sum`` tree (``sum_address[3]``). The SRAM clock pins are set 0.2 ns before the
-registers' mean on purpose, because that moves slack from the memories'
-read paths to their write paths. In release 3.0 the latest register was
-one of 12 clock pins that the tree stage drives from a buffer of their
-own because they lie far from their leaf buffer or behind a macro; from
-release 3.1 that buffer stands in place of the leaf buffer and not behind
-it.
+Clock tree). In release 3.5 the earliest sink is coefficient bank 0's
+clock pin (2.588 ns), and the latest the self-test engine's capture
+registers (``captured_all_zero`` and ``captured_has_zero``, up to
+3.222 ns), behind the capture clock gate, which placement put in the
+payload FIFO's channel, and a leaf buffer up to about 310 um from it in
+the bank channel; in releases 3.3 and 3.4 the latest was a register of
+the refine unit's ``bank_din`` at 3.060 ns. The SRAM clock pins are set
+0.2 ns before the registers' mean on purpose, because that moves slack
+from the memories' read paths to their write paths; in release 3.5 the
+routed repair stage took the 0.31 ns delay cell off the payload FIFO's
+``B_CLK``, whose read data run round the FIFO (Sanetsch-RDD plan, section
+Routed repair). In release 3.0 the latest register was one of 12 clock
+pins that the tree stage drives from a buffer of their own because they
+lie far from their leaf buffer or behind a macro; from release 3.1 that
+buffer stands in place of the leaf buffer and not behind it.
 
 Resets
 ------
@@ -289,7 +294,7 @@ interface specification gives against the rising edge of ``rx_clk`` at the
 pins (Sanetsch-RDD interface, section Ports). The table gives the slack at
 the pins with the worst input of each check.
 
-.. list-table:: Receive port slack at the pins (r32-release, func mode)
+.. list-table:: Receive port slack at the pins (r33-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -298,20 +303,20 @@ the pins with the worst input of each check.
      - Hold slack
      - Worst hold input
    * - slow
-     - 2.989 ns
-     - ``rx_data[13]``
-     - 1.037 ns
-     - ``rx_data[7]``
+     - 2.916 ns
+     - ``rx_data[10]``
+     - 1.242 ns
+     - ``rx_data[6]``
    * - typical
-     - 3.940 ns
-     - ``rx_data[13]``
-     - 0.911 ns
-     - ``rx_data[12]``
+     - 3.897 ns
+     - ``rx_data[4]``
+     - 1.024 ns
+     - ``rx_data[6]``
    * - fast
-     - 4.445 ns
-     - ``rx_data[13]``
-     - 0.854 ns
-     - ``rx_data[12]``
+     - 4.400 ns
+     - ``rx_data[4]``
+     - 0.939 ns
+     - ``rx_data[7]``
 
 ``rx_afull`` rises when the payload FIFO holds 472 or more of its 512 32-bit
 words, which leaves 40 words or 80 link words of room. Of those, 64 link
@@ -332,7 +337,7 @@ setup and 50 ps of hold uncertainty and 5% on-chip variation. Route
 ``pix_clk`` and the pixel lines with equal length and load, because any skew
 between them on the board comes out of the slack below.
 
-.. list-table:: Pixel output slack at the pins (r32-release, func mode)
+.. list-table:: Pixel output slack at the pins (r33-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -341,19 +346,19 @@ between them on the board comes out of the slack below.
      - Hold slack
      - Worst hold output
    * - slow
-     - 1.757 ns
-     - ``pix_data[21]``
-     - 1.170 ns
-     - ``pix_data[8]``
+     - 1.642 ns
+     - ``pix_data[4]``
+     - 1.095 ns
+     - ``pix_data[9]``
    * - typical
-     - 1.392 ns
-     - ``pix_data[21]``
-     - 2.012 ns
+     - 1.315 ns
+     - ``pix_data[4]``
+     - 1.960 ns
      - ``pix_data[9]``
    * - fast
-     - 1.177 ns
-     - ``pix_data[21]``
-     - 2.514 ns
+     - 1.125 ns
+     - ``pix_data[4]``
+     - 2.480 ns
      - ``pix_data[9]``
 
 ``pix_data[31:24]`` are tied low in the netlist and carry no timing.
@@ -383,7 +388,7 @@ rate is not covered by the constraints.
    * - ``scan_out[1:0]``
      - valid from 20 ns after the edge until the next rising edge
 
-.. list-table:: Scan chains (r31-release)
+.. list-table:: Scan chains (r33-release)
    :header-rows: 1
 
    * - Chain
@@ -401,7 +406,8 @@ rate is not covered by the constraints.
      - ``scan_out[1]``, south 13
      - 2,549
      - 2,273 of the core domain, one lockup latch, then 276 of the link
-       domain, ending on ``clock_reset.u_link_tile_sync.q``
+       domain, ending on the pixel port's ``pix_data[0]`` register (in
+       releases 3.3 and 3.4 on ``clock_reset.u_link_tile_sync.q``)
 
 Both chains are non-inverting. A load takes 2,550 shift cycles, 102.0 us at
 25 MHz. The core part of each chain runs from south to north in horizontal
@@ -466,8 +472,8 @@ failing memory.
 Power
 -----
 
-Sign-off puts the power at the bench's workload at 61.8 mW (r32-release),
-of which the core draws 35.0 mW and the pad cells 26.7 mW; the project's
+Sign-off puts the power at the bench's workload at 62.7 mW (r33-release),
+of which the core draws 35.1 mW and the pad cells 27.6 mW; the project's
 goal for the core is 35.2 mW. The workload is
 the bench's sustained run, with refinement and transform alongside
 lossless decode, the payload streaming and the pixel port busy. It stays
@@ -477,28 +483,28 @@ figure is for the typical corner (1.20 V, 25 C) in func mode, with activity
 from a zero-delay simulation between 6.6 us and 147.5 us of the run, so
 glitch power is left out.
 
-.. list-table:: Power at the workload (r32-release; release 3.3 in r31-release, release 3.2 in r29-release, release 2.2 in r20-release)
+.. list-table:: Power at the workload (r33-release; release 3.4 in r32-release, release 3.3 in r31-release, release 2.2 in r20-release)
    :header-rows: 1
 
    * - Part
+     - Release 3.5
      - Release 3.4
      - Release 3.3
-     - Release 3.2
      - Release 2.2
    * - clock network
+     - 9.74 mW
      - 9.56 mW
      - 9.83 mW
-     - 9.56 mW
      - 14.95 mW
    * - flip-flops
      - 7.51 mW
      - 7.51 mW
-     - 7.50 mW
+     - 7.51 mW
      - 7.50 mW
    * - combinational logic
+     - 6.06 mW
      - 6.22 mW
      - 6.22 mW
-     - 6.11 mW
      - 4.96 mW
    * - SRAMs
      - 11.74 mW
@@ -506,29 +512,35 @@ glitch power is left out.
      - 11.74 mW
      - 11.76 mW
    * - core, the parts above
+     - 35.05 mW
      - 35.03 mW
      - 35.30 mW
-     - 34.92 mW
      - 39.16 mW
    * - pad cells
+     - 27.65 mW
      - 26.73 mW
      - 26.73 mW
-     - 26.62 mW
      - 27.65 mW
    * - total
+     - 62.70 mW
      - 61.76 mW
      - 62.03 mW
-     - 61.54 mW
      - 66.81 mW
    * - of which leakage
-     - 0.035 mW
+     - 0.034 mW
      - 0.035 mW
      - 0.035 mW
      - 0.035 mW
 
 Most of the pad cells' power is the 5 pF board loads of the pixel port:
 19.2 mW in ``pix_data`` and 7.2 mW in ``pix_clk``, ``pix_valid`` and
-``pix_sot``. A lighter board load lowers it in proportion. ``pix_data``
+``pix_sot``. A lighter board load lowers it in proportion. The status,
+self-test and scan outputs drew 1.20 mW in release 3.5 against 0.28 mW in
+release 3.4 (4,713 against 1,099 toggles in the window,
+``runs/r33-breakdown.rst``). The likely cause, not split out output by
+output: scan chain 1 now ends on the pixel port's ``pix_data[0]``
+register (section Scan test), so ``scan_out[1]`` follows that pixel bit in
+func mode. ``pix_data``
 changes in few cycles with ``pix_valid`` low (450 of its 75,861
 transitions in the workload's RTL bench run, r21-breakdown), so there is
 little to save by holding it there.
@@ -536,11 +548,13 @@ little to save by holding it there.
 Open items
 ----------
 
-One item stays open in release 3.4's sign-off (r32-release). It fails
+One item stays open in release 3.5's sign-off (r33-release). It fails
 sign-off on runs r19-release (release 2.1), r20-release (release 2.2),
 r24-release (release 3.0), r26-release (release 3.1), r29-release
-(release 3.2), r31-release (release 3.3) and r32-release, and stands as an
-entry in each sign-off configuration's pending list.
+(release 3.2), r31-release (release 3.3), r32-release (release 3.4) and
+r33-release, and stands as an entry in each sign-off configuration's
+pending list. One of the project's own limits, which the sign-off command
+does not judge, is missed in release 3.5.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +565,7 @@ entry in each sign-off configuration's pending list.
    * - routing layers (``routing:top_layer``)
      - exactly 67 nets above Metal5, each the port of a signal bond pad
        (r19-release, r20-release, r24-release, r26-release, r29-release,
-       r31-release, r32-release)
+       r31-release, r32-release, r33-release)
      - A fault of the sign-off command. Each of the 67 is a 70 x 70 um pin on
        TopMetal2 where the kit's pad cell takes the bond wire, and the
        command's own list names them at the bond-pad centres. Its routing
@@ -560,12 +574,26 @@ entry in each sign-off configuration's pending list.
        (r05-freeze). The router's layers are Metal2 to Metal5, and
        ``scripts/check_floorplan.tcl`` checks the flow's maximum routing layer
        in place of this item.
+   * - core clock skew over the register and SRAM clock pins (own check)
+     - 0.635 ns against the limit of 0.6 ns (r33-release; release 3.4:
+       0.582 ns)
+     - The self-test engine's capture registers reach 3.222 ns, behind
+       their clock gate in the payload FIFO's channel and a leaf buffer in
+       the bank channel; coefficient bank 0's clock pins 2.588 ns. Timing
+       at every corner includes this skew and is met, so it costs you no
+       margin at the pins; it is a miss of the clock tree's own budget
+       (Sanetsch-RDD plan, section Clock tree).
 
 Setup at the slow corner, slew and capacitance, which r09-release missed
 (-0.198 ns on the decoder loop, six SRAM pins), pass in r19-release,
-r20-release, r24-release, r26-release, r29-release, r31-release and
-r32-release. Release 3.3's core power, 35.300 mW against the project's
-goal of 35.2 mW, is 35.027 mW in release 3.4.
+r20-release, r24-release, r26-release, r29-release, r31-release,
+r32-release and r33-release. Release 3.3's core power, 35.300 mW against
+the project's goal of 35.2 mW, is 35.027 mW in release 3.4 and 35.053 mW
+in release 3.5. Release 3.4's layout broke two of the kit's rules that the
+sign-off command does not report: an SRAM input over the antenna ratio
+limit with the SRAM's own metal counted, and the recommended TopMetal2
+space TM2.bR along the core ring; release 3.5 mends both, and the project
+checks both on the GDS (Sanetsch-RDD plan, sections Floorplan and Power).
 
 Release 2.2's core power (39.2 mW) also stands in the pending list of its
 own sign-off configuration, against release 3.0's goal of 35.2 mW. It is
@@ -575,7 +603,7 @@ the baseline that release 3.0 lowered, and it does not concern release
 Smallest margins and limits of the figures
 ------------------------------------------
 
-These pass sign-off in r32-release, but leave you little room or rest on
+These pass sign-off in r33-release, but leave you little room or rest on
 an assumption.
 
 .. list-table::
@@ -585,28 +613,24 @@ an assumption.
      - Figure
      - What it means for you
    * - setup at the slow corner
-     - +0.073 ns, coefficient bank 5's read data into the refine unit's
-       ``dout_word[2]`` (release 3.2: +0.123 ns)
+     - +0.096 ns, coefficient bank 3's read data into the refine unit's
+       ``dout_word[78]``; the payload FIFO's ``B_DOUT[16]`` into
+       ``held_data[16]`` +0.101 ns (release 3.4: +0.073 ns)
      - the smallest setup margin of the chip; it is met at every corner
    * - hold at the fast corner
-     - +0.003 ns, the commit unit's write data into commit buffer 0
-       (``write_even[1]`` to ``A_DIN[1]``; release 3.2: +0.044 ns)
+     - +0.006 ns, the refine unit's write data into coefficient bank 3
+       (``bank_din[123]`` to ``A_DIN``; release 3.4: +0.003 ns)
      - met at every corner and in every mode, with almost nothing to
        spare at fast
-   * - core clock skew with the SRAM clock pins
-     - 0.582 ns against 0.6 ns (0.495 ns over the register clock pins;
-       release 3.2: 0.524 and 0.376 ns)
-     - the SRAM clock pins arrive up to 0.22 ns before the registers'
-       mean by design; timing at every corner includes it
    * - power and IR drop at the peak workload
      - not measured
      - the bench's workload stays below the peak workload; the IR limit at
        the peak is derived from the measured drop (Sanetsch-RDD plan,
        section Power)
    * - pixel outputs
-     - +1.177 ns of setup at worst in func mode (fast corner, the table in
-       Pixel port timing); +0.180 ns in shift mode at the fast corner
-       (release 3.3: +1.216 and +0.219 ns)
+     - +1.126 ns of setup at worst in func mode (fast corner); +0.129 ns
+       in shift mode at the fast corner (release 3.4: +1.177 and
+       +0.180 ns)
      - the flow leaves these outputs out of its repair, and only
        sign-off's timing, one corner at a time, stands for them
    * - transform lanes

@@ -278,6 +278,23 @@ channel of its own. The payload FIFO sits near the west pads. Every macro has a
 halo of at least 40 um, and at least 100 um stays free in front of each pin
 edge.
 
+Each SRAM input on a signal net, 2,308 in all, has an antenna diode of its
+own (``sg13g2_antennanp``) in the nearest free row sites in front of its
+pin, past the halo, at most 52.1 um from it (``flow/macro_diodes.tcl``). The
+diodes are placed and fixed before global placement, so that placement works
+round them, and the clock trunk's buffers keep off their sites. Where repair
+later puts a buffer between a pin and its diode, the global route's hook and
+the routed repair stage join the diode to the pin's net again. The reason is
+the SRAM's own wire: its inputs' gates lie under up to 16.4 um2 of the
+macro's Metal2 for a gate area of 0.2 um2, up to 41% of the cumulative
+antenna ratio limit of 200, and the router's antenna check does not count
+it. Repair at global route, with its 30% ratio margin, then left
+coefficient bank 1's ``A_BIST_ADDR[6]`` at 254 on Metal3, counted on the
+GDS with each diode and driver joined only from its own metal. The SRAMs'
+outputs need no such diode: the kit's LEF gives them a diffusion area on
+Metal2, so the router's check counts their driver, and no macro metal lies on
+the side of the gates that they drive.
+
 The bank rows are 3 x 416.64 um plus two 60 um gaps, 1,370 um wide. The gaps
 are wider than the 40 um halo to leave about 250 Metal2 and Metal4 tracks each
 for the north and south crossings. The north
@@ -388,7 +405,10 @@ Power
 
 The grid has a core ring and straps on TopMetal1 (vertical) and TopMetal2
 (horizontal), tied to the six VDD and six VSS pads, and Metal1 rails on the
-rows. Over each SRAM, Metal5 straps cross the macro's Metal4 supply pins and
+rows. The ring's VDD and VSS rings are 10 um wide and 5 um apart, the space
+that the kit's recommended rule TM2.bR asks beside a TopMetal2 line wider
+than 5 um over a run of more than 50 um; at 3 um the ring's bottom and top
+sides broke it. Over each SRAM, Metal5 straps cross the macro's Metal4 supply pins and
 connect to TopMetal1, leaving at least 70% of the Metal5 tracks free for
 signals. Signals use Metal1 to Metal5 only.
 
@@ -608,7 +628,13 @@ r19-release (releases 2.1 and 2.2) this gave an insertion delay of 2.774 ns
 and a skew of 0.417 ns over the register clock pins (0.567 ns with the SRAM
 clock pins) on sign-off's slow extraction; in r24-release (release 3.0)
 3.035 ns and 0.457 ns (0.599 ns with the SRAM clock pins); in r26-release
-(release 3.1) 2.921 ns and 0.370 ns (0.519 ns with the SRAM clock pins).
+(release 3.1) 2.921 ns and 0.370 ns (0.519 ns with the SRAM clock pins);
+in r33-release (release 3.5) 3.222 ns and 0.535 ns, and **0.635 ns with
+the SRAM clock pins, over the cap**: the latest registers are the
+self-test engine's capture registers, behind their clock gate, which
+placement put in the payload FIFO's channel, and a leaf buffer in the bank
+channel about 310 um from it, and the earliest pins coefficient bank 0's
+(2.588 ns). That miss is open.
 The link tree spans from the west pads to the northeast corner and is
 balanced over all port registers.
 
@@ -670,18 +696,20 @@ exists for the last misses and the last margin, which only sign-off's
 extraction shows: in release 3.1 one long read-data net of coefficient bank
 3 routed at 0.42 pF and took setup from +0.117 ns (release 3.0) to
 +0.026 ns. It runs one pass for each mode in ``ECO_MODES``, each on the
-last pass's result, and the last pass writes ``eco``. Release 3.2 ran a
-``func`` pass alone. Releases 3.3 and 3.4 run a ``shift`` pass alone (the default):
-its flow database met setup at slow by +0.073 ns in ``func`` mode, but
-missed hold at fast by 0.031 ns in ``shift`` mode (``release_gray[0]``
-into its synchronizer's first stage). The crossings between the core clock
-and the link clock are false paths for hold in ``func`` mode, where the
-flow repairs, but one clock's paths in ``shift`` mode, which only sign-off
-and a ``shift`` pass time. A ``func`` pass on release 3.3's flow database
-(r31-release) changed 79 nets and stopped after three routing sessions,
-67 minutes, on a short with a held leaf clock net (step 5), so it is not
-part of releases 3.3 and 3.4. Each pass repairs in its own mode and checks its view
-of all three modes against sign-off's. Its steps:
+last pass's result, and the last pass writes ``eco``. The default is a
+``func`` pass and then a ``shift`` pass (release 3.5): the flow database
+with the SRAM input diodes missed setup at slow by 0.194 ns in ``func``
+mode (the payload FIFO's ``B_DOUT[16]`` into ``held_data[16]``) and hold
+at fast by 0.129 ns in ``shift`` mode (``release_gray[0]`` into its
+synchronizer's first stage). The crossings between the core clock and the
+link clock are false paths for hold in ``func`` mode, where the flow
+repairs, but one clock's paths in ``shift`` mode, which only sign-off and
+a ``shift`` pass time. Release 3.2 ran a ``func`` pass alone, releases 3.3
+and 3.4 a ``shift`` pass alone; a ``func`` pass on release 3.3's flow
+database (r31-release) had stopped after three routing sessions on a
+short with a held leaf clock net (step 6). Each pass repairs in its own
+mode and checks its view of all three modes against sign-off's. Its
+steps:
 
 1. sign-off extracts, times and checks the flow's database
    (``signoff run --only parasitics,slack,electrical``);
@@ -694,28 +722,41 @@ of all three modes against sign-off's. Its steps:
 3. from release 3.4 the first pass sizes the link clock's leaf buffers
    down (``ECO_LINK_LEAF_SIZING=1``, the default; section Power at the
    workload) before it repairs, so that repair sees their new delays and
-   both nets of each such buffer are routed again in step 5; a later pass
-   finds none left to size;
-4. it repairs on that view (``flow/eco.tcl``): slew, capacitance and
+   both nets of each such buffer are routed again in step 6; a later pass
+   sizes what the first left (one leaf buffer in release 3.5's ``shift``
+   pass, after 28 in its ``func`` pass; the cause was not traced);
+4. where a path from an SRAM misses setup in sign-off's ``func`` report
+   of the pass's input at slow, each ``sg13g2_dlygate*`` cell that the
+   tree stage put on that SRAM's clock path becomes a ``sg13g2_buf_2``
+   (``ECO_SRAM_CLOCK_ADVANCE``, on unless 0), since repair can't shorten a
+   read path's clock side: on release 3.5's layout the payload FIFO's read
+   data run round the FIFO to registers south of it, and the ``func``
+   pass left ``B_DOUT[16]`` into ``held_data[16]`` at -0.082 ns behind a
+   0.31 ns delay cell on ``B_CLK``; the SRAM's inputs on that port are then
+   captured earlier, which only helps their hold;
+5. it repairs on that view (``flow/eco.tcl``): slew, capacitance and
    fanout without margins, setup up to a margin of 0.15 ns, hold up to
    0.03 ns, with the clock, non-default-rule and pad nets held and no
    buffer removed; where it changes nothing, the flow's final files pass
    on unchanged;
-5. it routes only the nets whose cells or pins it changed, with every other
+6. it routes only the nets whose cells or pins it changed, with every other
    net's wires held as fixed shapes (``flow/metal_eco_route.py``, as in
    the metal-only ECO); a held signal net, or a held clock net without a
    non-default rule (a leaf net of the tree), that the router finds in the
    way is released and routed again, a routed net over an antenna ratio gets
    diodes, and the new routes are spliced into the repaired database
    before the rows are filled again;
-6. it writes the final database and merged GDS, and checks that every wire
+7. it writes the final database and merged GDS, and checks that every wire
    but those of the nets it routed is as it was (``flow/eco_wire_check.py``),
    so that the clock tree stays as the tree stage built it but for a
-   released leaf net and the nets of the link clock's sized leaf buffers. Leaf nets are released since r31-release, where a new
+   released leaf net, the nets of the link clock's sized leaf buffers
+   and those of the SRAM clock delay cells made buffers. Leaf nets are
+   released since r31-release, where a new
    buffer's input pin in the ``func`` pass lay under a leaf clock net's
    Metal2 wire and the short between them stayed through three sessions;
-   the tree's nets with a non-default rule are never released. No release
-   has yet run with a leaf net released.
+   the tree's nets with a non-default rule are never released. Release
+   3.5's ``func`` pass released 13 held signal nets and no leaf clock net,
+   so no release has yet had a leaf net released.
 
 The setup margin is 0.15 ns for a target of 0.10 ns, since a rerouted net
 reads a few tens of ps apart from its estimate: in r29-release the stage's

@@ -681,3 +681,30 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers; DRC clean
      - 1,721 x 1,720
+   * - tD1
+     - 277b184
+     - flow to the tree stage in main's build folder, 8 threads, with the SRAM input diodes FIRM from global placement on: the tree stage's legalization stopped with DPL-0033, nine trunk and H-tree ``buf_16`` fixed over diodes; a release run begun at the same commit was stopped (``runs/r33-release.rst``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,721 x 1,720
+   * - tD2
+     - bad1aad
+     - flow to global route in main's build folder, 8 threads: 2,308 SRAM input diodes at most 52.1 um from their pins; after the tree +0.210 ns setup and +0.086 ns hold (flow); the global route's hook joined 802 diodes to their pin's net again and repair added 195 diodes, 0 nets over the antenna limits; no overflow; placement and tree stage databases equal r33-release's (``runs/r33-release.rst``)
+     - -0.20 (hook, global route)
+     - -
+     - -0.47 (hook, flow's view, ``scan_in[1]`` into a scan input)
+     - 0
+     - -
+     - 1,721 x 1,720
+   * - r33-release
+     - bad1aad (flow), 036fa5d and a4ac18c (routed repair, sign-off, own checks)
+     - **release 3.5**: clean clone, empty HOME, empty build folder, 8 threads: flow to GDS (detailed route 81.9 min, two antenna rounds of 12 and 1 diodes; flow's view -0.14 ns, TNS -0.29 ns); sign-off's view of the flow's database -0.194 ns setup (payload FIFO ``B_DOUT[16]`` into ``held_data[16]``) and -0.129 ns hold (``shift``); then in the same checkout the routed repair stage's ``func`` pass (118 nets, two routing sessions, 13 nets released) and ``shift`` pass (the delay cell on the FIFO's ``B_CLK`` made ``buf_2``, 14 hold cells, 33 nets, two sessions); sign-off ``--record -j 12``: **SIGNOFF OPEN**, 28 passed, routing open on its ``tool:`` row only; core power 35.053 mW; own checks 7 of 9 at a4ac18c (the core clock skew failed at 0.635 ns against 0.6 ns; the strict antenna check failed since KLayout could not write its report), the two GDS checks again at dfc6de3: 0 gates at or over an antenna ratio of 200 and 0 TM2.bR markers (``runs/r33-release.rst``)
+     - +0.096 (sign-off, func, slow)
+     - 0
+     - +0.006 (func, mbist and shift, fast)
+     - 0
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720
