@@ -278,16 +278,17 @@ channel of its own. The payload FIFO sits near the west pads. Every macro has a
 halo of at least 40 um, and at least 100 um stays free in front of each pin
 edge.
 
-Each SRAM input on a signal net, 2,308 in all, has an antenna diode of its
-own (``sg13g2_antennanp``) in the nearest free row sites in front of its
-pin, past the halo, at most 52.1 um from it (``flow/macro_diodes.tcl``). The
-diodes are placed and fixed before global placement, so that placement works
-round them, and the clock trunk's buffers keep off their sites. Where repair
+Each SRAM input on a signal or clock net, 2,308 in all, has an antenna
+diode of its own (``sg13g2_antennanp``) in the nearest free row sites in
+front of its pin, past the halo, at most 52.1 um from it
+(``flow/macro_diodes.tcl``). The diodes are placed and fixed before global
+placement, so that placement works round them, and the clock trunk's buffers keep off their sites. Where repair
 later puts a buffer between a pin and its diode, the global route's hook and
 the routed repair stage join the diode to the pin's net again. The reason is
 the SRAM's own wire: its inputs' gates lie under up to 16.4 um2 of the
 macro's Metal2 for a gate area of 0.2 um2, up to 41% of the cumulative
-antenna ratio limit of 200, and the router's antenna check does not count
+antenna ratio limit of 200 (the self-test enables up to a ratio of 204 in
+the macro's wire alone), and the router's antenna check does not count
 it. Repair at global route, with its 30% ratio margin, then left
 coefficient bank 1's ``A_BIST_ADDR[6]`` at 254 on Metal3, counted on the
 GDS with each diode and driver joined only from its own metal. The SRAMs'
@@ -408,8 +409,8 @@ The grid has a core ring and straps on TopMetal1 (vertical) and TopMetal2
 rows. The ring's VDD and VSS rings are 10 um wide and 5 um apart, the space
 that the kit's recommended rule TM2.bR asks beside a TopMetal2 line wider
 than 5 um over a run of more than 50 um; at 3 um the ring's bottom and top
-sides broke it. Over each SRAM, Metal5 straps cross the macro's Metal4 supply pins and
-connect to TopMetal1, leaving at least 70% of the Metal5 tracks free for
+sides broke it. Over each SRAM, Metal5 straps cross the macro's Metal4
+supply pins and connect to TopMetal1, leaving at least 70% of the Metal5 tracks free for
 signals. Signals use Metal1 to Metal5 only.
 
 Static IR drop is limited to 2% per rail at 1.25 times the peak workload's

@@ -1,19 +1,22 @@
 # Antenna diodes beside the SRAM inputs
 #
 # An SRAM input's gates lie inside the macro, under the macro's own Metal1
-# and Metal2 wire, which takes up to 41% of the kit's cumulative area ratio
-# of 200 and which check_antennas does not count. A route that leaves such a
-# pin on Metal3 or above can then pass repair_antennas, with its 30% margin,
-# and still be over the limit on the GDS (coefficient bank 1's
-# A_BIST_ADDR[6] at 254 on Metal3 in the kit's antenna rules counted with
-# each diode or driver joined only from its own metal). Each SRAM input on a
-# signal net therefore gets a diode of its own in the first free row sites
-# in front of its pin, past the macro's halo, before global placement. The
-# diodes are FIRM, so placement works round them, and each one keeps the
-# name of its pin in the property sanetsch_macro_pin.
+# and Metal2 wire, which check_antennas does not count: the kit's LEF gives
+# most inputs up to 41% of the cumulative area ratio limit of 200 in that
+# wire alone, and the self-test enables (A_BIST_EN, B_BIST_EN) up to 204. A
+# route that leaves such a pin on Metal3 or above can then pass
+# repair_antennas, with its 30% margin, and still be over the limit on the
+# GDS (coefficient bank 1's A_BIST_ADDR[6] at 254 on Metal3 in the kit's
+# antenna rules counted with each diode or driver joined only from its own
+# metal). Each SRAM input on a signal or clock net therefore gets a diode of
+# its own in the first free row sites in front of its pin, past the macro's
+# halo, before global placement. The diodes are FIRM, so placement works
+# round them, and the clock trunk's fixed buffers keep off their sites
+# (flow/clock_trunk.tcl); each diode keeps the name of its pin in the
+# property sanetsch_macro_pin.
 #
 # Repair can later put a buffer between an SRAM pin and its diode. The
-# procedure macro_diodes_rejoin, run after each repair that can (the global
+# procedure macro_diodes::rejoin, run after each repair that can (the global
 # route's hook and the routed repair stage), joins each diode to the net of
 # its pin again.
 
@@ -33,7 +36,7 @@ proc macro_diodes::diode_master {} {
   utl::error FLW 986 "No antenna diode cell in the libraries."
 }
 
-# The SRAM inputs on signal nets: list of {macro iterm net x y side}
+# The SRAM inputs on signal and clock nets: list of {macro iterm net x y side}
 proc macro_diodes::sram_inputs {} {
   set block [ord::get_db_block]
   set pins {}
@@ -207,7 +210,7 @@ proc macro_diodes::insert {} {
 }
 
 # Join each diode to its pin's net again where repair put a buffer between
-# them; error if an SRAM input on a signal net has no diode
+# them; error if an SRAM input on a signal or clock net has no diode
 proc macro_diodes::rejoin {} {
   variable property
   set block [ord::get_db_block]

@@ -17,7 +17,12 @@ report, both found on its GDS:
 Release 3.5 is the layout of the same RTL with both mended, built from an
 empty build folder: the flow from a clean clone of main at bad1aad, the
 routed repair stage and sign-off at 036fa5d and a4ac18c in the same
-checkout on those flow results (section Run). Its verdict is SIGNOFF OPEN with 28 checks passed, routing open on its ``tool:`` row alone; timing is met in every mode and corner (setup +0.096 ns, hold +0.006 ns), the core draws 35.053 mW against the goal of 35.2 mW, and both new own checks on the GDS pass. The own check of the core clock's skew fails (0.635 ns against 0.6 ns; section Open).
+checkout on those flow results (section Run). Its verdict is SIGNOFF OPEN
+with 28 checks passed, routing open on its ``tool:`` row alone; timing is
+met in every mode and corner (setup +0.096 ns, hold +0.006 ns), the core
+draws 35.053 mW against the goal of 35.2 mW, and both new own checks on the
+GDS pass. The own check of the core clock's skew fails (0.635 ns against
+0.6 ns; section Open).
 
 Causes and changes
 ------------------
@@ -34,7 +39,7 @@ since it lets a diode anywhere on the net protect a gate, also one that
 only a higher metal joins.
 
 - ``flow/macro_diodes.tcl`` (from ``flow/pre_global_place.tcl``): before
-  global placement each SRAM input on a signal net, 2,308 of them, gets an
+  global placement each SRAM input on a signal or clock net, 2,308 of them, gets an
   ``sg13g2_antennanp`` in the nearest free row sites in front of its pin,
   past the 40 um halo, at most 52.1 um from it (x distance plus the rows
   between), placed FIRM, with its pin's name in the instance property
@@ -45,7 +50,7 @@ only a higher metal joins.
   hook (``flow/antennas.tcl``) joined 802 diodes to their pin's net again
   before its antenna repair, and the routed repair stage does the same
   after its repair (``macro_diodes::rejoin``, which stops the flow if an
-  SRAM input on a signal net has no diode).
+  SRAM input on a signal or clock net has no diode).
 - ``flow/clock_trunk.tcl``: with the diodes FIRM, nine trunk and H-tree
   buffers were fixed over diodes in the first attempt and the tree
   stage's legalization stopped (DPL-0033, trial tD1); the trunk's buffers

@@ -47,7 +47,7 @@ them where they differ.
 | Hold, every mode | at least 0; release 3.2 aimed at +0.030 ns | +0.006 ns at fast (the refine unit's `bank_din[123]` into coefficient bank 3's `A_DIN`, func, mbist and shift), below the aim; +0.059 ns at typical, +0.139 ns at slow (release 3.4: +0.003 ns at fast) | r33-release |
 | Scan shift and capture | 40 ns | met | r33-release |
 | Routed repair stage | sees what sign-off sees; leaves no net open | a `func` pass, then a `shift` pass: each one's view of its input equals sign-off's (0 differences); the `func` pass took setup from -0.194 to -0.082 ns in its view (4 cells added, 50 resized, 28 link clock leaf buffers made `buf_8`), the `shift` pass made the 0.31 ns delay cell on the payload FIFO's `B_CLK` a `buf_2` and repaired hold in `shift` mode (-0.133 to +0.034 ns, 14 cells added); every wire but the 131 and 41 nets that they routed again is as it was; sign-off's parasitics check passes | r33-release |
-| SRAM input antenna diodes | a diode for each SRAM input on a signal net | 2,308 placed before global placement, at most 52.1 um from their pins; 802 joined again to their pin's net after repair at global route | r33-release |
+| SRAM input antenna diodes | a diode for each SRAM input on a signal or clock net | 2,308 placed before global placement, at most 52.1 um from their pins; 802 joined again to their pin's net after repair at global route | r33-release |
 | Antenna ratios on the GDS, each diode and driver counted from its own metal (own check) | none over 200; a ratio up to 220 may stand | no gate at or over 200 on the routed repair stage's GDS (the kit's deck edited as the sign-off command's closing notes give it, 27 minutes) nor on the flow's; release 3.4's flow GDS (r31-release) had 6 places at 209 to 253 | r33-release own checks |
 | TopMetal2 space beside a line wider than 5 um over more than 50 um (kit rule TM2.bR, own check) | 5 um | no pair closer (release 3.4: 2, the core ring's VDD and VSS rings 3 um apart along the bottom and top of the core) | r33-release own checks |
 | Picture tile time, picture tiles in at least two refinement slots in turn | at most 320 core cycles | 304.6 cycles (bench run `throughput`); when every tile reuses one slot, the row pass, the first packet and the further packet run in series, at least 128 + 64 + 128 = 320 cycles plus the pipeline latency between them | r33-release |
@@ -91,10 +91,11 @@ a `shift` pass, and brings an SRAM's clock pin forward where a read path
 from it misses setup (`runs/r33-release.rst`; Sanetsch-RDD plan, sections
 Floorplan, Power and Routed repair).
 
-Open, and not in `signoff/pending` because they are misses of the
-project's own limits and aims, not `tool:` items:
+Open, and not in `signoff/pending` because the sign-off command does not
+judge them (own checks and the project's aims), not `tool:` items:
 - Core clock skew over the register and SRAM clock pins: 0.635 ns against
-  the limit of 0.6 ns (own check failed; release 3.4: 0.582 ns). The
+  the specification's cap of 0.6 ns (own check failed; release 3.4:
+  0.582 ns). The
   latest pins are the self-test engine's capture registers at 3.222 ns,
   behind the capture clock gate in the payload FIFO's channel and a leaf
   buffer up to about 310 um from it in the bank channel; the earliest are
@@ -127,12 +128,20 @@ Known weaknesses, with the file and section that hold their detail:
   the `func` pass's repair and to reach a different final database; it
   was not run (`runs/r33-release.rst`, section Run).
 - The own checks of release 3.5 ran as `VARIANT=eco bash
-  scripts/own_checks.sh` beside sign-off, in the same checkout, once
-  sign-off's extraction was written; `make signoff`'s own run of them was
-  stopped and the hand-off views and power breakdown were run by hand
-  after sign-off (`runs/r33-release.rst`, section Run).
+  scripts/own_checks.sh` at a4ac18c beside sign-off, in the same
+  checkout, once sign-off's extraction was written: 7 of 9 passed, the
+  skew failed, and the strict antenna check failed since KLayout could
+  not write its report at a relative path; the two GDS checks ran again
+  at dfc6de3, which mends that, and pass. `make signoff`'s own run of the
+  own checks was stopped, and the hand-off views and power breakdown were
+  run by hand after sign-off (`runs/r33-release.rst`, section Run).
 - The core power's margin to the goal, and its figure, are those of a new
-  placement: 35.053 mW against release 3.4's 35.027 mW. The pad cells read 27.6 against 26.7 mW on the same RTL and workload: the status, self-test and scan outputs toggled 4,713 times against 1,099, likely since scan chain 1, stitched by location, now ends on the pixel port's `pix_data[0]` register, which `scan_out[1]` then follows in func mode (not split out output by output; `doc/integration.rst`, section Power).
+  placement: 35.053 mW against release 3.4's 35.027 mW. The pad cells read
+  27.6 against 26.7 mW on the same RTL and workload: the status, self-test
+  and scan outputs toggled 4,713 times against 1,099, likely since scan
+  chain 1, stitched by location, now ends on the pixel port's `pix_data[0]`
+  register, which `scan_out[1]` then follows in func mode (not split out
+  output by output; `doc/integration.rst`, section Power).
 - The link clock's 18 leaf buffers behind a net with a non-default rule
   keep their `buf_16`, since the routed repair stage routes no such net;
   the tree builder gives such rules to the first nets of several link
