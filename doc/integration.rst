@@ -406,8 +406,7 @@ rate is not covered by the constraints.
      - ``scan_out[1]``, south 13
      - 2,549
      - 2,273 of the core domain, one lockup latch, then 276 of the link
-       domain, ending on the pixel port's ``pix_data[0]`` register (in
-       releases 3.3 and 3.4 on ``clock_reset.u_link_tile_sync.q``)
+       domain, ending on the pixel port's ``pix_data[0]`` register
 
 Both chains are non-inverting. A load takes 2,550 shift cycles, 102.0 us at
 25 MHz. The core part of each chain runs from south to north in horizontal
@@ -421,10 +420,7 @@ the clock of that core flip-flop is low, so it holds the bit for half a cycle
 to cover the skew between the two clock trees, and it adds no shift cycle.
 
 Outside scan test each ``scan_out`` follows the last flip-flop of its chain,
-which is 0 in reset. On chain 1 that flip-flop is the second stage of the
-link domain's reset synchronizer, ``u_core.u_clock_reset.u_link_tile_sync.q``,
-so ``scan_out[1]`` rises when the link domain leaves reset and stays high
-until the next reset. You can leave both outputs unconnected in the
+which is 0 in reset. You can leave both outputs unconnected in the
 system.
 
 Self-test
