@@ -317,16 +317,99 @@ proc nearest_tap { iterm } {
   return $best
 }
 
-# Split each clock gate by tap region
+# Split each clock gate by tap region and by cluster
 # A gate whose registers lie nearer to several taps gets a copy for each of
 # them, placed among its registers and fed from their tap, so that no gated
-# net spans the core. A region's share of more than 32 registers is cut
-# along its longer side into parts of 32 or fewer, because the tree below a
-# larger gate is a level deeper than the rest. With parts of 64, the refine
-# unit's output gate drove a four-level tree and its registers arrived
-# 0.35 ns after the registers' mean (r07-release). The copies share the
-# gate's enable and test enable.
+# net spans the core. Within a tap region the registers are cut further
+# into clusters: two registers join one cluster where they lie at most
+# 200 um apart and a macro does not stand across both L-shaped routes
+# between them. Each cluster gets its own copy at the middle of its
+# registers, or, where that middle falls on a macro or its halo, at the
+# register nearest to it. In r33-release the self-test engine's capture
+# gate clocked 13 registers in the channel between the two bank rows and 3
+# in the channel below them; the middle of all 16 fell on a lower bank, the
+# gate was legalized into the lower channel, and the wire from it to the
+# upper registers' leaf buffers went round the bank, so that
+# captured_all_zero[1] was the latest core clock sink at 3.222 ns, 0.635 ns
+# after the earliest (the specification's cap is 0.6 ns). A cluster of more
+# than 32 registers is cut along its longer side into parts of 32 or fewer,
+# because the tree below a larger gate is a level deeper than the rest. With
+# parts of 64, the refine unit's output gate drove a four-level tree and its
+# registers arrived 0.35 ns after the registers' mean (r07-release). The
+# copies share the gate's enable and test enable.
 set gate_limit 32
+set gates_off_macros 0
+set cluster_reach [ord::microns_to_dbu 200]
+set ::halo_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu 40]
+    lappend ::halo_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $halo]
+  }
+}
+# 1 where a straight segment crosses a macro's outline
+proc crosses_macro { box ax ay bx by } {
+  lassign $box x_min y_min x_max y_max
+  return [expr { min($ax, $bx) < $x_max && max($ax, $bx) > $x_min && min($ay, $by) < $y_max && max($ay, $by) > $y_min }]
+}
+# 1 where a macro stands across both L-shaped routes between two points
+proc macro_between { x1 y1 x2 y2 } {
+  set first 0
+  set second 0
+  foreach box $::halo_boxes {
+    if { [crosses_macro $box $x1 $y1 $x2 $y1] || [crosses_macro $box $x2 $y1 $x2 $y2] } {
+      set first 1
+    }
+    if { [crosses_macro $box $x1 $y1 $x1 $y2] || [crosses_macro $box $x1 $y2 $x2 $y2] } {
+      set second 1
+    }
+  }
+  return [expr { $first && $second }]
+}
+# 1 where a point lies on a macro or its halo
+proc on_macro { x y } {
+  foreach box $::halo_boxes {
+    lassign $box x_min y_min x_max y_max halo
+    if { $x > $x_min - $halo && $x < $x_max + $halo && $y > $y_min - $halo && $y < $y_max + $halo } {
+      return 1
+    }
+  }
+  return 0
+}
+# Cut a list of {load x y} into clusters (single linkage, see above)
+proc load_clusters { loads reach } {
+  set count [llength $loads]
+  set parent {}
+  for { set index 0 } { $index < $count } { incr index } {
+    lappend parent $index
+  }
+  set root {{ parent index } {
+    while { [lindex $parent $index] != $index } {
+      set index [lindex $parent $index]
+    }
+    return $index
+  }}
+  for { set i 0 } { $i < $count } { incr i } {
+    lassign [lindex $loads $i] - xi yi
+    for { set j [expr { $i + 1 }] } { $j < $count } { incr j } {
+      lassign [lindex $loads $j] - xj yj
+      if { abs($xi - $xj) + abs($yi - $yj) > $reach || [macro_between $xi $yi $xj $yj] } {
+        continue
+      }
+      set ri [apply $root $parent $i]
+      set rj [apply $root $parent $j]
+      if { $ri != $rj } {
+        lset parent [expr { max($ri, $rj) }] [expr { min($ri, $rj) }]
+      }
+    }
+  }
+  set clusters [dict create]
+  for { set index 0 } { $index < $count } { incr index } {
+    dict lappend clusters [apply $root $parent $index] [lindex $loads $index]
+  }
+  return [dict values $clusters]
+}
 set gate_copies 0
 set ungated_sinks {}
 foreach iterm $core_sinks {
@@ -346,12 +429,13 @@ foreach iterm $core_sinks {
 
   set ranked {}
   dict for { tap loads } $groups {
-    lappend ranked [list $tap [llength $loads]]
+    foreach cluster [load_clusters $loads $cluster_reach] {
+      lappend ranked [list $tap [llength $cluster] $cluster]
+    }
   }
   set parts {}
   foreach entry [lsort -integer -decreasing -index 1 $ranked] {
-    set tap [lindex $entry 0]
-    set loads [dict get $groups $tap]
+    lassign $entry tap - loads
     set xs [lmap load $loads { lindex $load 1 }]
     set ys [lmap load $loads { lindex $load 2 }]
     set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -391,11 +475,24 @@ foreach iterm $core_sinks {
       incr sum_x [lindex $load 1]
       incr sum_y [lindex $load 2]
     }
-    $copy setLocation [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]
+    set middle_x [expr { $sum_x / [llength $loads] }]
+    set middle_y [expr { $sum_y / [llength $loads] }]
+    if { [on_macro $middle_x $middle_y] } {
+      set nearest {}
+      foreach load $loads {
+        set distance [expr { abs([lindex $load 1] - $middle_x) + abs([lindex $load 2] - $middle_y) }]
+        if { $nearest == {} || $distance < [lindex $nearest 0] } {
+          set nearest [list $distance [lindex $load 1] [lindex $load 2]]
+        }
+      }
+      lassign $nearest - middle_x middle_y
+      incr gates_off_macros
+    }
+    $copy setLocation $middle_x $middle_y
     $copy setPlacementStatus PLACED
   }
 }
-puts "Clock gates: $gate_copies copies added by tap region and size"
+puts "Clock gates: $gate_copies copies added by tap region, cluster and size; $gates_off_macros placed at a register, their registers' middle being on a macro"
 
 # Move every other core clock sink to its nearest tap
 foreach iterm $ungated_sinks {

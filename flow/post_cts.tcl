@@ -666,6 +666,56 @@ foreach pin $macro_pins {
 puts [format "Core SRAM clock pins before the registers' mean: %.3f to %.3f ns" \
   [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
 
+# Report the core clock gates that stand far from their registers
+# Each gate should stand among the registers that its branch clocks
+# (flow/clock_trunk.tcl); a gate more than 150 um from their middle is
+# listed with that distance.
+proc gated_registers { net depth } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    set output [[$iterm getInst] findITerm X]
+    if { $output != "NULL" && [$output getNet] != "NULL" && $depth < 12 } {
+      set pins [concat $pins [gated_registers [$output getNet] [expr { $depth + 1 }]]]
+    } elseif { $output == "NULL" && ![string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]] } {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+set far_gates 0
+set gate_count 0
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] -filter "name == CLK"] {
+  if { "core_clk" ni [get_name [get_property $pin clocks]] } {
+    continue
+  }
+  set gate [[sta::sta_to_db_pin $pin] getInst]
+  set registers [gated_registers [[$gate findITerm GCLK] getNet] 0]
+  if { $registers == {} } {
+    continue
+  }
+  incr gate_count
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set distance [ord::dbu_to_microns [expr { int(abs($sum_x / [llength $registers] - $gate_x) + abs($sum_y / [llength $registers] - $gate_y)) }]]
+  if { $distance > 150 } {
+    puts [format "Clock gate %s: %.0f um from the middle of its %d registers" [$gate getName] $distance [llength $registers]]
+    incr far_gates
+  }
+}
+puts "Core clock gates more than 150 um from the middle of their registers: $far_gates of $gate_count"
+
 # Stop on a slow clock pin
 # Sign-off allows 150 ps at the typical corner, and a slow-corner estimate
 # above 0.15 ns leaves too little for the routed wires.
