@@ -325,13 +325,11 @@ proc nearest_tap { iterm } {
 # 200 um apart and a macro does not stand across both L-shaped routes
 # between them. Each cluster gets its own copy at the middle of its
 # registers, or, where that middle falls on a macro or its halo, at the
-# register nearest to it. In r33-release the self-test engine's capture
-# gate clocked 13 registers in the channel between the two bank rows and 3
-# in the channel below them; the middle of all 16 fell on a lower bank, the
-# gate was legalized into the lower channel, and the wire from it to the
-# upper registers' leaf buffers went round the bank, so that
-# captured_all_zero[1] was the latest core clock sink at 3.222 ns, 0.635 ns
-# after the earliest (the specification's cap is 0.6 ns). A cluster of more
+# register nearest to it. A gate whose registers a macro splits would
+# otherwise be legalized beside the macro, far from most of them, and its
+# branch, routed round the macro, would arrive later than the balance can
+# make up (r33-release: the self-test engine's capture registers, 0.635 ns
+# of skew against the specification's 0.6 ns). A cluster of more
 # than 32 registers is cut along its longer side into parts of 32 or fewer,
 # because the tree below a larger gate is a level deeper than the rest. With
 # parts of 64, the refine unit's output gate drove a four-level tree and its
