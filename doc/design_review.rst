@@ -12,11 +12,12 @@ changed plan (sections Power at the workload and Clock tree) and the tree
 stage of trial t2, with the requirements alone beside it; row P-11 is a
 fault that sign-off found in run r23-base, row P-12 the margin of
 release 3.0's skew with the SRAM clock pins, which its clock report shows,
-and row P-13 the routed repair stage, which lost setup where sign-off
-looked (run r26-eco). Each row gives the failing case, its severity, the
+row P-13 the routed repair stage, which lost setup where sign-off
+looked (run r26-eco), and row P-14 the core clock's skew over the
+specification's cap in release 3.5 (run r33-release). Each row gives the failing case, its severity, the
 fix, and the test or run that covers it.
-Findings 1 to 9, R2-1 to R2-4, S-1 to S-3, P-5, P-11, P-12 and P-13 are
-serious.
+Findings 1 to 9, R2-1 to R2-4, S-1 to S-3, P-5, P-11, P-12, P-13 and
+P-14 are serious.
 
 The status column says whether the covering test or run exists and passes
 on the current design; where it does not, the finding is open.
@@ -446,3 +447,26 @@ on the current design; where it does not, the finding is open.
      - fixed; r29-release: the stage's view equal to sign-off's (42 items),
        8 cells resized, 25 nets routed again, every other wire equal,
        parasitics pass; setup +0.123 ns at slow, hold +0.044 ns
+   * - P-14
+     - A clock gate across a macro from its registers. The flow copied
+       each clock gate for each tap region of its registers and placed the
+       copy at their middle; the self-test engine's capture gate clocked
+       13 registers in the channel between the bank rows and 3 below them,
+       their middle fell on a coefficient bank, legalization put the gate
+       285 um from most of them, and their branch, routed round the bank,
+       was the latest core clock sink at 3.222 ns: skew 0.635 ns over the
+       register and SRAM clock pins against the specification's 0.6 ns
+       (r33-release).
+     - serious
+     - Within a tap region each gate's registers are cut into clusters
+       that no macro separates (at most 200 um apart, with a route between
+       them that no macro blocks), one copy each, at the cluster's middle
+       or, where that falls on a macro or its halo, at its register
+       nearest to it; the tree stage lists every gate over 150 um from the
+       middle of its registers (plan, section Clock tree).
+     - own check ``scripts/clock_report.tcl`` on sign-off's slow extraction
+       (fails on r33-release's database at 0.635 ns); trial tG1;
+       r34-release
+     - fixed; r34-release: 0.498 ns over the register and SRAM clock pins,
+       0.422 ns over the registers, insertion 2.964 ns; one gate over
+       150 um from its registers' middle (161 um)

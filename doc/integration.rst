@@ -9,30 +9,30 @@ The core clock, reset, test and status pins are on the south side. You
 find the function of every port in the Sanetsch-RDD interface specification
 and the position of every bond pad in the Sanetsch-RDD pinout.
 
-These notes describe release 3.5, run r33-release. Its sign-off leaves one
+These notes describe release 3.6, run r34-release. Its sign-off leaves one
 item open: the routing check's top-layer item counts the 67 signal
 bond-pad ports, a fault of the sign-off command, as in releases 2.1 to
-3.4. Every other check of the sign-off command passes, and the core power at
-the bench's workload is 35.05 mW against the project's goal of 35.2 mW.
-Timing is met in every mode and corner. One of the
-project's own limits is missed: the core clock's skew over the register
-and SRAM clock pins is 0.635 ns against 0.6 ns (section Open items).
-Release 3.5 is not signed off, since only a full pass is. The smallest
-margins and the limits of the figures are listed with the open items.
+3.5. Every other check of the sign-off command passes, and the core power at
+the bench's workload is 35.10 mW against the project's goal of 35.2 mW.
+Timing is met in every mode and corner, and every own check of the
+project passes, the core clock's skew among them (0.498 ns against the
+specification's cap of 0.6 ns). Release 3.6 is not signed off, since only
+a full pass is. The smallest margins and the limits of the figures are
+listed with the open items.
 
-Release 3.5 keeps release 3.2's die, pad ring, pinout, clock tree scripts
-(whose trunk buffers now keep off the diodes' sites) and function, and release 3.3's RTL, which changed two things against
-release 3.2: the receive logic discards a word in the last cycle of the
-64-cycle window after a reset, and the self-test keeps a faulty link
-port's result when ``link_rst_n`` is pulsed at the hand-over between its
-engines (sections Resets and Self-test). Its layout is new: every SRAM
-input has an antenna diode in front of its pin, placed before global
-placement, and the core ring's VDD and VSS rings are 5 um apart (3 um
-before, which broke the kit's recommended rule TM2.bR). Figures named
-r33-release were measured on release 3.5. Tables named r26-release or
-r29-release were measured on releases 3.1 or 3.2 and not again. The one
-routing remark that names r05-freeze describes an earlier layout of the
-same die.
+Release 3.6 keeps release 3.2's die, pad ring, pinout and function, and
+release 3.3's RTL, which changed two things against release 3.2: the
+receive logic discards a word in the last cycle of the 64-cycle window
+after a reset, and the self-test keeps a faulty link port's result when
+``link_rst_n`` is pulsed at the hand-over between its engines (sections
+Resets and Self-test). Every SRAM input has an antenna diode in front of
+its pin, placed before global placement, and the core ring's VDD and VSS
+rings are 5 um apart. Each clock gate is copied for every cluster of its
+registers that no macro separates and stands among them (section
+Clocks). Figures named r34-release were measured on release 3.6. Tables
+named r26-release or r29-release were measured on releases 3.1 or 3.2 and
+not again. The one routing remark that names r05-freeze describes an
+earlier layout of the same die.
 
 Supplies
 --------
@@ -74,7 +74,7 @@ both at a 75.6 um pitch, Metal1 rails on the rows and Metal5 straps over
 the SRAMs.
 
 Static IR drop at the power of the bench's workload (see Power), with the
-pads' own current left out, is 0.26% (3.12 mV) on VDD and 0.23% (2.72 mV) on VSS, against a limit of 1.6% (r33-release). The limit holds the specification's
+pads' own current left out, is 0.26% (3.10 mV) on VDD and 0.24% (2.86 mV) on VSS, against a limit of 1.6% (r34-release). The limit holds the specification's
 2% at 1.25 times that power (Sanetsch-RDD plan, section Power). IOVDD and
 IOVSS were not analysed.
 
@@ -89,20 +89,20 @@ bond pad, and most of the output timing below is that delay. A load above
 5 pF delays ``pix_clk`` and the pixel outputs alike, but a different load on
 ``pix_clk`` than on the data moves the clock inside the data window.
 
-.. list-table:: Output pad delay from the core pin to the bond pad with 5 pF (r33-release)
+.. list-table:: Output pad delay from the core pin to the bond pad with 5 pF (r34-release)
    :header-rows: 1
 
    * - Corner
      - The 33 outputs that switch
      - Pixel port (``pix_clk``, ``pix_valid``, ``pix_sot``, ``pix_data[23:0]``)
    * - slow
-     - 3.252 to 3.631 ns
-     - 3.252 to 3.555 ns
+     - 3.252 to 3.616 ns
+     - 3.252 to 3.553 ns
    * - typical
-     - 1.740 to 2.169 ns
-     - 1.740 to 2.119 ns
+     - 1.740 to 2.160 ns
+     - 1.740 to 2.118 ns
    * - fast
-     - 1.122 to 1.504 ns
+     - 1.122 to 1.500 ns
      - 1.122 to 1.477 ns
 
 Clocks
@@ -150,76 +150,71 @@ type. The constraints take both input clocks with a 50% duty cycle. Because
 ``pix_clk`` comes from the falling edge of ``rx_clk``, any duty-cycle error
 on ``rx_clk`` moves ``pix_clk`` against the pixel data by the same amount.
 
-.. list-table:: ``pix_clk`` rise after the falling edge of ``rx_clk``, pin to pin (r33-release, func mode)
+.. list-table:: ``pix_clk`` rise after the falling edge of ``rx_clk``, pin to pin (r34-release, func mode)
    :header-rows: 1
 
    * - Corner
      - Delay
      - Early to late arrival
    * - slow
-     - 7.926 ns
-     - 7.513 to 8.338 ns
+     - 7.909 ns
+     - 7.497 to 8.321 ns
    * - typical
-     - 4.897 ns
-     - 4.642 to 5.151 ns
+     - 4.879 ns
+     - 4.625 to 5.132 ns
    * - fast
-     - 3.356 ns
-     - 3.181 to 3.531 ns
+     - 3.341 ns
+     - 3.166 to 3.515 ns
 
 The delay is taken midway between the early and the late arrival, which the
 5% on-chip variation of the constraints sets apart. It is counted from the
 edge at the ``rx_clk`` pad, after the ``sg13g2_buf_4`` that the constraints
 take as the board driver.
 
-.. list-table:: Clock tree figures (r33-release, slow corner; release 3.4 in r32-release)
+.. list-table:: Clock tree figures (r34-release, slow corner; release 3.5 in r33-release)
    :header-rows: 1
 
    * - Figure
+     - Release 3.6
      - Release 3.5
-     - Release 3.4
    * - ``core_clk`` insertion delay from the pad pin to the latest sink
-     - 3.222 ns (limit 3.5 ns)
-     - 3.060 ns
+     - 2.964 ns (limit 3.5 ns)
+     - 3.222 ns
    * - ``core_clk`` skew over the register and SRAM clock pins, the
-       figure judged against the limit
-     - **0.635 ns, over the limit of 0.6 ns**
-     - 0.582 ns
+       figure judged against the specification's cap
+     - 0.498 ns (cap 0.6 ns)
+     - 0.635 ns, over the cap
    * - ``core_clk`` skew over the register clock pins
+     - 0.422 ns
      - 0.535 ns
-     - 0.495 ns
    * - ``core_clk`` insertion delay over the register and SRAM clock pins
+     - 2.466 to 2.964 ns
      - 2.588 to 3.222 ns
-     - 2.479 to 3.060 ns
    * - ``core_clk`` registers' mean
+     - 2.667 ns
      - 2.809 ns
-     - 2.701 ns
    * - SRAM clock pins before the registers' mean
+     - -0.029 to 0.202 ns
      - -0.061 to 0.222 ns
-     - -0.071 to 0.222 ns
    * - clock-pin slew at the typical corner, worst
-     - 73.2 ps (limit 150 ps)
-     - 81.9 ps
+     - 80.8 ps (limit 150 ps)
+     - 73.2 ps
 
 The ``core_clk`` figures were measured by ``scripts/clock_report.tcl`` on the
 final database with sign-off's slow extraction, the slew by sign-off. The
 skew counts every register clock pin that ``core_clk`` reaches and the 22
 SRAM clock pins (functional and BIST) on the 11 macros; clock gate clock
 pins are nodes of the tree and are not counted (Sanetsch-RDD plan, section
-Clock tree). In release 3.5 the earliest sink is coefficient bank 0's
-clock pin (2.588 ns), and the latest the self-test engine's capture
-registers (``captured_all_zero`` and ``captured_has_zero``, up to
-3.222 ns), behind the capture clock gate, which placement put in the
-payload FIFO's channel, and a leaf buffer up to about 310 um from it in
-the bank channel; in releases 3.3 and 3.4 the latest was a register of
-the refine unit's ``bank_din`` at 3.060 ns. The SRAM clock pins are set
-0.2 ns before the registers' mean on purpose, because that moves slack
-from the memories' read paths to their write paths; in release 3.5 the
+Clock tree). The earliest sinks are coefficient bank 4's clock pins
+(2.466 ns), and the latest the payload FIFO's write pointer synchronizer
+(2.964 ns). Each clock gate is copied for every cluster of its registers
+that no macro separates and stands among them; one of the 364 stands
+161 um from the middle of its registers. The SRAM
+clock pins are set 0.2 ns before the registers' mean on purpose, because
+that moves slack from the memories' read paths to their write paths; the
 routed repair stage took the 0.31 ns delay cell off the payload FIFO's
 ``B_CLK``, whose read data run round the FIFO (Sanetsch-RDD plan, section
-Routed repair). In release 3.0 the latest register was one of 12 clock
-pins that the tree stage drives from a buffer of their own because they
-lie far from their leaf buffer or behind a macro; from release 3.1 that
-buffer stands in place of the leaf buffer and not behind it.
+Routed repair).
 
 Resets
 ------
@@ -294,7 +289,7 @@ interface specification gives against the rising edge of ``rx_clk`` at the
 pins (Sanetsch-RDD interface, section Ports). The table gives the slack at
 the pins with the worst input of each check.
 
-.. list-table:: Receive port slack at the pins (r33-release, func mode)
+.. list-table:: Receive port slack at the pins (r34-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -303,20 +298,20 @@ the pins with the worst input of each check.
      - Hold slack
      - Worst hold input
    * - slow
-     - 2.916 ns
-     - ``rx_data[10]``
-     - 1.242 ns
+     - 2.958 ns
+     - ``rx_data[8]``
+     - 1.136 ns
      - ``rx_data[6]``
    * - typical
-     - 3.897 ns
-     - ``rx_data[4]``
-     - 1.024 ns
-     - ``rx_data[6]``
+     - 3.923 ns
+     - ``rx_data[1]``
+     - 0.958 ns
+     - ``rx_data[10]``
    * - fast
-     - 4.400 ns
+     - 4.416 ns
      - ``rx_data[4]``
-     - 0.939 ns
-     - ``rx_data[7]``
+     - 0.868 ns
+     - ``rx_data[10]``
 
 ``rx_afull`` rises when the payload FIFO holds 472 or more of its 512 32-bit
 words, which leaves 40 words or 80 link words of room. Of those, 64 link
@@ -337,7 +332,7 @@ setup and 50 ps of hold uncertainty and 5% on-chip variation. Route
 ``pix_clk`` and the pixel lines with equal length and load, because any skew
 between them on the board comes out of the slack below.
 
-.. list-table:: Pixel output slack at the pins (r33-release, func mode)
+.. list-table:: Pixel output slack at the pins (r34-release, func mode)
    :header-rows: 1
 
    * - Corner
@@ -346,19 +341,19 @@ between them on the board comes out of the slack below.
      - Hold slack
      - Worst hold output
    * - slow
-     - 1.642 ns
+     - 1.648 ns
      - ``pix_data[4]``
-     - 1.095 ns
+     - 1.133 ns
      - ``pix_data[9]``
    * - typical
-     - 1.315 ns
+     - 1.300 ns
      - ``pix_data[4]``
-     - 1.960 ns
+     - 1.990 ns
      - ``pix_data[9]``
    * - fast
-     - 1.125 ns
+     - 1.107 ns
      - ``pix_data[4]``
-     - 2.480 ns
+     - 2.502 ns
      - ``pix_data[9]``
 
 ``pix_data[31:24]`` are tied low in the netlist and carry no timing.
@@ -388,7 +383,7 @@ rate is not covered by the constraints.
    * - ``scan_out[1:0]``
      - valid from 20 ns after the edge until the next rising edge
 
-.. list-table:: Scan chains (r33-release)
+.. list-table:: Scan chains (r34-release)
    :header-rows: 1
 
    * - Chain
@@ -468,8 +463,8 @@ failing memory.
 Power
 -----
 
-Sign-off puts the power at the bench's workload at 62.7 mW (r33-release),
-of which the core draws 35.1 mW and the pad cells 27.6 mW; the project's
+Sign-off puts the power at the bench's workload at 62.75 mW (r34-release),
+of which the core draws 35.10 mW and the pad cells 27.65 mW; the project's
 goal for the core is 35.2 mW. The workload is
 the bench's sustained run, with refinement and transform alongside
 lossless decode, the payload streaming and the pixel port busy. It stays
@@ -479,18 +474,18 @@ figure is for the typical corner (1.20 V, 25 C) in func mode, with activity
 from a zero-delay simulation between 6.6 us and 147.5 us of the run, so
 glitch power is left out.
 
-.. list-table:: Power at the workload (r33-release; release 3.4 in r32-release, release 3.3 in r31-release, release 2.2 in r20-release)
+.. list-table:: Power at the workload (r34-release; release 3.5 in r33-release, release 3.4 in r32-release, release 2.2 in r20-release)
    :header-rows: 1
 
    * - Part
+     - Release 3.6
      - Release 3.5
      - Release 3.4
-     - Release 3.3
      - Release 2.2
    * - clock network
+     - 9.75 mW
      - 9.74 mW
      - 9.56 mW
-     - 9.83 mW
      - 14.95 mW
    * - flip-flops
      - 7.51 mW
@@ -498,8 +493,8 @@ glitch power is left out.
      - 7.51 mW
      - 7.50 mW
    * - combinational logic
+     - 6.10 mW
      - 6.06 mW
-     - 6.22 mW
      - 6.22 mW
      - 4.96 mW
    * - SRAMs
@@ -508,35 +503,34 @@ glitch power is left out.
      - 11.74 mW
      - 11.76 mW
    * - core, the parts above
+     - 35.10 mW
      - 35.05 mW
      - 35.03 mW
-     - 35.30 mW
      - 39.16 mW
    * - pad cells
      - 27.65 mW
-     - 26.73 mW
+     - 27.65 mW
      - 26.73 mW
      - 27.65 mW
    * - total
+     - 62.75 mW
      - 62.70 mW
      - 61.76 mW
-     - 62.03 mW
      - 66.81 mW
    * - of which leakage
      - 0.034 mW
-     - 0.035 mW
+     - 0.034 mW
      - 0.035 mW
      - 0.035 mW
 
 Most of the pad cells' power is the 5 pF board loads of the pixel port:
 19.2 mW in ``pix_data`` and 7.2 mW in ``pix_clk``, ``pix_valid`` and
 ``pix_sot``. A lighter board load lowers it in proportion. The status,
-self-test and scan outputs drew 1.20 mW in release 3.5 against 0.28 mW in
-release 3.4 (4,713 against 1,099 toggles in the window,
-``runs/r33-breakdown.rst``). The likely cause, not split out output by
-output: scan chain 1 now ends on the pixel port's ``pix_data[0]``
-register (section Scan test), so ``scan_out[1]`` follows that pixel bit in
-func mode. ``pix_data``
+self-test and scan outputs draw 1.20 mW (4,713 toggles in the window,
+``runs/r34-breakdown.rst``), against 0.28 mW and 1,099 toggles in release
+3.4. The likely cause, not split out output by output: scan chain 1 ends
+on the pixel port's ``pix_data[0]`` register (section Scan test), so
+``scan_out[1]`` follows that pixel bit in func mode. ``pix_data``
 changes in few cycles with ``pix_valid`` low (450 of its 75,861
 transitions in the workload's RTL bench run, r21-breakdown), so there is
 little to save by holding it there.
@@ -544,13 +538,13 @@ little to save by holding it there.
 Open items
 ----------
 
-One item stays open in release 3.5's sign-off (r33-release). It fails
+One item stays open in release 3.6's sign-off (r34-release). It fails
 sign-off on runs r19-release (release 2.1), r20-release (release 2.2),
 r24-release (release 3.0), r26-release (release 3.1), r29-release
-(release 3.2), r31-release (release 3.3), r32-release (release 3.4) and
-r33-release, and stands as an entry in each sign-off configuration's
-pending list. One of the project's own limits, which the sign-off command
-does not judge, is missed in release 3.5.
+(release 3.2), r31-release (release 3.3), r32-release (release 3.4),
+r33-release (release 3.5) and r34-release, and stands as an entry in each
+sign-off configuration's pending list. The project's own checks, which
+the sign-off command does not run, all pass in release 3.6.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +555,7 @@ does not judge, is missed in release 3.5.
    * - routing layers (``routing:top_layer``)
      - exactly 67 nets above Metal5, each the port of a signal bond pad
        (r19-release, r20-release, r24-release, r26-release, r29-release,
-       r31-release, r32-release, r33-release)
+       r31-release, r32-release, r33-release, r34-release)
      - A fault of the sign-off command. Each of the 67 is a 70 x 70 um pin on
        TopMetal2 where the kit's pad cell takes the bond wire, and the
        command's own list names them at the bond-pad centres. Its routing
@@ -570,26 +564,17 @@ does not judge, is missed in release 3.5.
        (r05-freeze). The router's layers are Metal2 to Metal5, and
        ``scripts/check_floorplan.tcl`` checks the flow's maximum routing layer
        in place of this item.
-   * - core clock skew over the register and SRAM clock pins (own check)
-     - 0.635 ns against the limit of 0.6 ns (r33-release; release 3.4:
-       0.582 ns)
-     - The self-test engine's capture registers reach 3.222 ns, behind
-       their clock gate in the payload FIFO's channel and a leaf buffer in
-       the bank channel; coefficient bank 0's clock pins 2.588 ns. Timing
-       at every corner includes this skew and is met, so it costs you no
-       margin at the pins; it is a miss of the clock tree's own budget
-       (Sanetsch-RDD plan, section Clock tree).
 
 Setup at the slow corner, slew and capacitance, which r09-release missed
 (-0.198 ns on the decoder loop, six SRAM pins), pass in r19-release,
 r20-release, r24-release, r26-release, r29-release, r31-release,
-r32-release and r33-release. Release 3.3's core power, 35.300 mW against
-the project's goal of 35.2 mW, is 35.027 mW in release 3.4 and 35.053 mW
-in release 3.5. Release 3.4's layout broke two of the kit's rules that the
-sign-off command does not report: an SRAM input over the antenna ratio
-limit with the SRAM's own metal counted, and the recommended TopMetal2
-space TM2.bR along the core ring; release 3.5 mends both, and the project
-checks both on the GDS (Sanetsch-RDD plan, sections Floorplan and Power).
+r32-release, r33-release and r34-release. The core power is 35.104 mW in
+release 3.6 against the project's goal of 35.2 mW. The antenna ratios of
+the SRAM inputs with the SRAM's own metal counted, and the recommended
+TopMetal2 space TM2.bR along the core ring, which the sign-off command
+does not report, are checked on the GDS (Sanetsch-RDD plan, sections
+Floorplan and Power). The core clock's skew is within the specification's
+cap of 0.6 ns (section Clocks).
 
 Release 2.2's core power (39.2 mW) also stands in the pending list of its
 own sign-off configuration, against release 3.0's goal of 35.2 mW. It is
@@ -599,7 +584,7 @@ the baseline that release 3.0 lowered, and it does not concern release
 Smallest margins and limits of the figures
 ------------------------------------------
 
-These pass sign-off in r33-release, but leave you little room or rest on
+These pass sign-off in r34-release, but leave you little room or rest on
 an assumption.
 
 .. list-table::
@@ -609,24 +594,25 @@ an assumption.
      - Figure
      - What it means for you
    * - setup at the slow corner
-     - +0.096 ns, coefficient bank 3's read data into the refine unit's
-       ``dout_word[78]``; the payload FIFO's ``B_DOUT[16]`` into
-       ``held_data[16]`` +0.101 ns (release 3.4: +0.073 ns)
+     - +0.085 ns, coefficient bank 3's read data into the refine unit's
+       ``dout_word[82]`` (release 3.5: +0.096 ns)
      - the smallest setup margin of the chip; it is met at every corner
    * - hold at the fast corner
-     - +0.006 ns, the refine unit's write data into coefficient bank 3
-       (``bank_din[123]`` to ``A_DIN``; release 3.4: +0.003 ns)
-     - met at every corner and in every mode, with almost nothing to
-       spare at fast
+     - +0.029 ns in shift mode, the payload FIFO's ``read_gray[8]`` into
+       its read pointer synchronizer; +0.037 ns in func and mbist mode,
+       the commit unit's ``write_odd[0]`` into commit buffer 1 (release
+       3.5: +0.006 ns)
+     - met at every corner and in every mode, with little to spare at
+       fast
    * - power and IR drop at the peak workload
      - not measured
      - the bench's workload stays below the peak workload; the IR limit at
        the peak is derived from the measured drop (Sanetsch-RDD plan,
        section Power)
    * - pixel outputs
-     - +1.126 ns of setup at worst in func mode (fast corner); +0.129 ns
-       in shift mode at the fast corner (release 3.4: +1.177 and
-       +0.180 ns)
+     - +1.107 ns of setup at worst in func mode (fast corner); +0.110 ns
+       in shift mode at the fast corner (release 3.5: +1.126 and
+       +0.129 ns)
      - the flow leaves these outputs out of its repair, and only
        sign-off's timing, one corner at a time, stands for them
    * - transform lanes

@@ -616,10 +616,17 @@ builder clusters at most eight sinks per buffer (the kit's fanout limit).
    * - total, against the 3.5 ns cap
      - 3.15 ns
 
-The skew target is 0.3 ns against the 0.6 ns cap. Each clock gate is copied
-for every tap region that holds its registers, and a region's share of more
-than 32 registers is split again, because the tree below a larger gate is a
-level deeper than the rest. From release 3.0 the tree builder's buffers are
+The skew target is 0.3 ns against the specification's 0.6 ns cap. Each
+clock gate is copied for every tap region that holds its registers, and
+within a region for every cluster of them that no macro separates: two
+registers share a cluster where they lie at most 200 um apart and a macro
+does not stand across both L-shaped routes between them. A copy stands at
+the middle of its cluster's registers, or at the register nearest to that
+middle where it falls on a macro or its halo, and a cluster of more than
+32 registers is split again, because the tree below a larger gate is a
+level deeper than the rest. The tree stage lists every core clock gate
+that stands more than 150 um from the middle of its registers (one of 364
+in r34-release, 161 um). From release 3.0 the tree builder's buffers are
 sized to their loads after the tree is built, smallest first, except on the
 link clock's tree, whose leaf buffers the routed repair stage sizes from
 release 3.4 (section Power at the workload). After the tree, early leaf nets are delayed to
@@ -630,34 +637,26 @@ and a skew of 0.417 ns over the register clock pins (0.567 ns with the SRAM
 clock pins) on sign-off's slow extraction; in r24-release (release 3.0)
 3.035 ns and 0.457 ns (0.599 ns with the SRAM clock pins); in r26-release
 (release 3.1) 2.921 ns and 0.370 ns (0.519 ns with the SRAM clock pins);
-in r33-release (release 3.5) 3.222 ns and 0.535 ns, and **0.635 ns with
-the SRAM clock pins, over the cap**: the latest registers are the
-self-test engine's capture registers, behind their clock gate, which
-placement put in the payload FIFO's channel, and a leaf buffer in the bank
-channel about 310 um from it, and the earliest pins coefficient bank 0's
-(2.588 ns). That miss is open.
+in r34-release (release 3.6) 2.964 ns and 0.422 ns (0.498 ns with the
+SRAM clock pins), from coefficient bank 4's clock pins at 2.466 ns to the
+payload FIFO's write pointer synchronizer at 2.964 ns.
 The link tree spans from the west pads to the northeast corner and is
 balanced over all port registers.
 
 A register or clock gate clock pin that lies far from its leaf buffer, or
 behind a macro from it, gets a ``buf_8`` of its own among its group of such
-pins (section Power at the workload; 12 pins in 11 groups). In
-release 3.0 that buffer stood behind the leaf buffer, so its pins came one
-stage late, and the balance, which only delays early leaf nets, did not take
-that back: the latest register was such a pin at 3.035 ns, 0.107 ns after
-the latest of the others, and the skew with the SRAM clock pins was 0.599 ns.
-From release 3.1, on the core clock, the buffer takes its input from the net
-ahead of the leaf buffer and so stands in its place; it stays behind the
-leaf buffer where the driver is a clock gate or mux, where the group is all
-of the net's loads, and on the link clock's tree, whose cells are kept as
-built. In r26-release seven groups moved ahead, none of their pins is among
-the ten latest registers, and the skew with the SRAM clock pins is
-0.519 ns against the 0.55 ns that release 3.1 aims for. The latest
-registers are then the gated tree of the refine unit's ``u_sum_gate``
-copy 44 (2.920 ns), a level deeper below its gate than most, and the
-earliest sinks transpose buffer 1's clock pins (2.402 ns, 0.256 ns before
-the registers' mean).
-
+pins (section Power at the workload; 9 pins in 8 groups in r34-release,
+before the balance). In release 3.0 that buffer stood behind the leaf
+buffer, so its pins came one stage late, and the balance, which only delays
+early leaf nets, did not take that back: the latest register was such a pin
+at 3.035 ns, 0.107 ns after the latest of the others, and the skew with the
+SRAM clock pins was 0.599 ns. From release 3.1, on the core clock, the
+buffer takes its input from the net ahead of the leaf buffer and so stands
+in its place; it stays behind the leaf buffer where the driver is a clock
+gate or mux, where the group is all of the net's loads, and on the link
+clock's tree, whose cells are kept as built. In r34-release 6 of the 8
+groups stand ahead of their leaf buffer, and none of their pins is among
+the ten latest registers.
 
 The core clock's skew figure counts every register clock pin that
 ``core_clk`` reaches, gated or not, and every SRAM clock pin on ``core_clk``:
@@ -698,10 +697,10 @@ extraction shows: in release 3.1 one long read-data net of coefficient bank
 3 routed at 0.42 pF and took setup from +0.117 ns (release 3.0) to
 +0.026 ns. It runs one pass for each mode in ``ECO_MODES``, each on the
 last pass's result, and the last pass writes ``eco``. The default is a
-``func`` pass and then a ``shift`` pass (release 3.5): the flow database
-with the SRAM input diodes missed setup at slow by 0.194 ns in ``func``
-mode (the payload FIFO's ``B_DOUT[16]`` into ``held_data[16]``) and hold
-at fast by 0.129 ns in ``shift`` mode (``release_gray[0]`` into its
+``func`` pass and then a ``shift`` pass (from release 3.5): in release
+3.6 the flow database missed setup at slow by 0.096 ns in ``func`` mode
+(the payload FIFO's ``B_DOUT[17]`` into ``held_data[17]``) and hold at
+fast by 0.019 ns in ``shift`` mode (``release_gray[0]`` into its
 synchronizer's first stage). The crossings between the core clock and the
 link clock are false paths for hold in ``func`` mode, where the flow
 repairs, but one clock's paths in ``shift`` mode, which only sign-off and
@@ -724,17 +723,18 @@ steps:
    down (``ECO_LINK_LEAF_SIZING=1``, the default; section Power at the
    workload) before it repairs, so that repair sees their new delays and
    both nets of each such buffer are routed again in step 6; a later pass
-   sizes what the first left (one leaf buffer in release 3.5's ``shift``
-   pass, after 28 in its ``func`` pass; the cause was not traced);
+   sizes what the first left (none in release 3.6's ``shift`` pass, after
+   28 in its ``func`` pass);
 4. where a path from an SRAM misses setup in sign-off's ``func`` report
    of the pass's input at slow, each ``sg13g2_dlygate*`` cell that the
    tree stage put on that SRAM's clock path becomes a ``sg13g2_buf_2``
    (``ECO_SRAM_CLOCK_ADVANCE``, on unless 0), since repair can't shorten a
-   read path's clock side: on release 3.5's layout the payload FIFO's read
-   data run round the FIFO to registers south of it, and the ``func``
-   pass left ``B_DOUT[16]`` into ``held_data[16]`` at -0.082 ns behind a
-   0.31 ns delay cell on ``B_CLK``; the SRAM's inputs on that port are then
-   captured earlier, which only helps their hold;
+   read path's clock side: the payload FIFO's read data run round the
+   FIFO to registers south of it, and on release 3.6's layout
+   ``B_DOUT[17]`` into ``held_data[17]`` missed by 0.096 ns behind a
+   0.31 ns delay cell on ``B_CLK``, which the ``func`` pass made a
+   ``buf_2``; the SRAM's inputs on that port are then captured earlier,
+   which only helps their hold;
 5. it repairs on that view (``flow/eco.tcl``): slew, capacitance and
    fanout without margins, setup up to a margin of 0.15 ns, hold up to
    0.03 ns, with the clock, non-default-rule and pad nets held and no
@@ -756,7 +756,7 @@ steps:
    buffer's input pin in the ``func`` pass lay under a leaf clock net's
    Metal2 wire and the short between them stayed through three sessions;
    the tree's nets with a non-default rule are never released. Release
-   3.5's ``func`` pass released 13 held signal nets and no leaf clock net,
+   3.6's passes released 1 and 7 held signal nets and no leaf clock net,
    so no release has yet had a leaf net released.
 
 The setup margin is 0.15 ns for a target of 0.10 ns, since a rerouted net

@@ -708,3 +708,21 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers; DRC clean
      - 1,721 x 1,720
+   * - tG1
+     - 4d1b079, then 4f69550's ``flow/clock_trunk.tcl``
+     - flow to the tree stage in a clean clone, 8 threads, then the tree stage again on the same placement with each clock gate copied for every cluster of its registers that no macro separates; own clock check on each tree stage database (placement parasitics): skew 0.422 to 0.368 ns, insertion 3.125 to 3.099 ns, gate copies 141 to 149, core balance cells 587 to 536, gates over 150 um from their registers' middle 3 to 1; placement and changed tree stage databases equal r34-release's by sha1 (``runs/r34-release.rst``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,721 x 1,720
+   * - r34-release
+     - 7c99b38
+     - **release 3.6**: ``make signoff SIGNOFF_ARGS="--record -j 12"`` as one command in a clean clone with an empty build folder, 8 threads, 132 minutes: flow to GDS in 46 minutes (detailed route 24.1, one antenna round of 11 diodes; flow's view -0.05 ns, TNS -0.09 ns); sign-off's view of the flow's database -0.096 ns setup (payload FIFO ``B_DOUT[17]`` into ``held_data[17]``) and -0.019 ns hold (``shift``); the routed repair stage's ``func`` pass (the FIFO's ``B_CLK`` delay cell made ``buf_2``, 32 cells resized, 44 nets) and ``shift`` pass (6 hold cells, 20 nets); sign-off: **SIGNOFF OPEN**, 28 passed, routing open on its ``tool:`` row only; core power 35.104 mW; own checks 9 of 9, core clock skew 0.498 ns and insertion 2.964 ns, 0 gates at or over an antenna ratio of 200, 0 TM2.bR markers (``runs/r34-release.rst``)
+     - +0.085 (sign-off, func, slow)
+     - 0
+     - +0.029 (shift, fast)
+     - 0
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720

@@ -7,21 +7,21 @@ sanetsch,bench_workload_pixel_pct,73.2
 sanetsch,bench_workload_refine_pct,65.4
 sanetsch,bench_workload_to_ns,147503
 sanetsch,bench_workload_transform_pct,57.7
-sanetsch,cell_area_um2,694340
+sanetsch,cell_area_um2,693964
 sanetsch,core_area_um2,2.96043e+06
-sanetsch,core_power_mw,35.0533
+sanetsch,core_power_mw,35.1036
 sanetsch,die_area_um2,6.0123e+06
 sanetsch,excepted_endpoints,10608
 sanetsch,exceptions,18
-sanetsch,hold_slack_ns,0.00561
+sanetsch,hold_slack_ns,0.029473
 sanetsch,max_delays_ns,8.47
 sanetsch,multicycles,3
 sanetsch,period_ns,8.47
-sanetsch,power_mw,62.7004
-sanetsch,setup_slack_ns,0.095731
+sanetsch,power_mw,62.7505
+sanetsch,setup_slack_ns,0.084971
 sanetsch,synth_cells,28920
-sanetsch,timed_endpoints,56032
-sanetsch,wire_length_um,2.95474e+06
+sanetsch,timed_endpoints,56064
+sanetsch,wire_length_um,2.96473e+06
 sanetsch_eco,bench_picture_tile_cycles,304.6
 sanetsch_eco,bench_workload_from_ns,6588
 sanetsch_eco,bench_workload_link_pct,75.7

@@ -10,156 +10,135 @@ pixel port. It is built in IHP SG13G2 with a 118 MHz (8.47 ns) core clock:
 counts the 67 signal pad cells), eleven SRAM macros, and a ring of 87 pads on
 a 2,452 um square die.
 
-Release 3.5 is run r33-release: the same RTL as releases 3.3 and 3.4 laid
-out again with an antenna diode in front of every SRAM input and the core
-ring's VDD and VSS rings 5 um apart, since release 3.4's layout broke two
-of the kit's rules that the sign-off command does not report: an SRAM input
-at a cumulative antenna ratio of 254 against 200 (coefficient bank 1's
-`A_BIST_ADDR[6]`, counted on the GDS with each diode and driver joined only
-from its own metal), and the recommended rule TM2.bR twice along the ring
-(`runs/r33-release.rst`). Both are now own checks on the GDS, and both pass
-on release 3.5's: no gate at or over a ratio of 200, and no TopMetal2 pair
-closer than 5 um beside a wide line. Its verdict is **SIGNOFF OPEN** with
-28 checks passed, the locked limits' check among them: the one open item is
-the routing check's top-layer item, a `tool:` row (a fault of the sign-off
-command, as in releases 2.1 to 3.4), so it is **not signed off**, which
-only SIGNOFF PASS is. The core power at the workload is 35.053 mW against
-the project's goal of 35.2 mW. Timing is met in every mode and corner:
-setup +0.096 ns at slow and hold +0.006 ns at fast. The own check of the
-core clock's skew fails: 0.635 ns over the register and SRAM clock pins
-against the project's limit of 0.6 ns (release 3.4: 0.582 ns), a miss
-listed under Open. The figures below come from r33-release (the flow at
-bad1aad from an empty build folder; the routed repair stage and sign-off at
-036fa5d and a4ac18c in the same checkout, the own checks at a4ac18c and the
-two GDS checks again at dfc6de3; `runs/r33-release.rst`, section Run)
-unless a row names another run; release 3.4's (r32-release) stand beside
-them where they differ.
+Release 3.6 is run r34-release: the same RTL as releases 3.3 to 3.5 laid
+out again with each clock gate copied for every cluster of its registers
+that no macro separates. Release 3.5's core clock skew was 0.635 ns
+against the specification's cap of 0.6 ns: the self-test engine's capture
+gate stood across a coefficient bank from most of the registers that it
+clocks, and their branch, routed round the bank, arrived late
+(`runs/r34-release.rst`). Release 3.6 keeps release 3.5's antenna diode in
+front of every SRAM input and the core ring's 5 um gap between its VDD and
+VSS rings. It was built by one `make signoff SIGNOFF_ARGS="--record -j 12"`
+from a clean checkout of 7c99b38 with an empty build folder. Its verdict
+is **SIGNOFF OPEN** with 28 checks passed, the locked limits' check among
+them: the one open item is the routing check's top-layer item, a `tool:`
+row (a fault of the sign-off command, as in releases 2.1 to 3.5), so it is
+**not signed off**, which only SIGNOFF PASS is. The core power at the
+workload is 35.104 mW against the project's goal of 35.2 mW. Timing is met
+in every mode and corner: setup +0.085 ns at slow and hold +0.029 ns at
+fast. Every own check passes, the core clock's among them (skew 0.498 ns
+against the specification's 0.6 ns, insertion 2.964 ns against 3.5 ns),
+and both own checks on the GDS (antenna ratios with each diode and driver
+counted from its own metal, and the kit's rule TM2.bR). The figures below
+come from r34-release (commit 7c99b38) unless a row names another run;
+release 3.5's (r33-release) stand beside them where they differ.
 
-![Routed chip, run r33-release (release 3.5)](runs/final.png)
+![Routed chip, run r34-release (release 3.6)](runs/final.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the lock and goals among them; routing is open on its `tool:` row alone (release 3.4: SIGNOFF OPEN, 27 passed, lock N/A in its run) | r33-release |
-| Core clock setup, slow corner | 8.47 ns; release 3.2 aimed at +0.100 ns in func and mbist | +0.096 ns (coefficient bank 3's `A_DOUT` into the refine unit's `dout_word[78]`), the worst over every mode and corner, 4 ps below the aim; the payload FIFO's `B_DOUT[16]` into `held_data[16]` +0.101 ns (release 3.4: +0.073 ns) | r33-release |
-| Link and pixel clocks | 10 ns | met in every mode and corner (pixel outputs +1.126 ns at worst in func mode, fast; +0.129 ns in shift mode, fast; release 3.4: +1.177 and +0.180 ns) | r33-release |
-| Hold, every mode | at least 0; release 3.2 aimed at +0.030 ns | +0.006 ns at fast (the refine unit's `bank_din[123]` into coefficient bank 3's `A_DIN`, func, mbist and shift), below the aim; +0.059 ns at typical, +0.139 ns at slow (release 3.4: +0.003 ns at fast) | r33-release |
-| Scan shift and capture | 40 ns | met | r33-release |
-| Routed repair stage | sees what sign-off sees; leaves no net open | a `func` pass, then a `shift` pass: each one's view of its input equals sign-off's (0 differences); the `func` pass took setup from -0.194 to -0.082 ns in its view (4 cells added, 50 resized, 28 link clock leaf buffers made `buf_8`), the `shift` pass made the 0.31 ns delay cell on the payload FIFO's `B_CLK` a `buf_2` and repaired hold in `shift` mode (-0.133 to +0.034 ns, 14 cells added); every wire but the 131 and 41 nets that they routed again is as it was; sign-off's parasitics check passes | r33-release |
-| SRAM input antenna diodes | a diode for each SRAM input on a signal or clock net | 2,308 placed before global placement, at most 52.1 um from their pins; 802 joined again to their pin's net after repair at global route | r33-release |
-| Antenna ratios on the GDS, each diode and driver counted from its own metal (own check) | none over 200; a ratio up to 220 may stand | no gate at or over 200 on the routed repair stage's GDS (the kit's deck edited as the sign-off command's closing notes give it, 27 minutes) nor on the flow's; release 3.4's flow GDS (r31-release) had 6 places at 209 to 253 | r33-release own checks |
-| TopMetal2 space beside a line wider than 5 um over more than 50 um (kit rule TM2.bR, own check) | 5 um | no pair closer (release 3.4: 2, the core ring's VDD and VSS rings 3 um apart along the bottom and top of the core) | r33-release own checks |
-| Picture tile time, picture tiles in at least two refinement slots in turn | at most 320 core cycles | 304.6 cycles (bench run `throughput`); when every tile reuses one slot, the row pass, the first packet and the further packet run in series, at least 128 + 64 + 128 = 320 cycles plus the pipeline latency between them | r33-release |
-| Core utilization | 54% | 54.0% (scan netlist and macros); 59.7% with tree, repair, antenna and spare cells (release 3.4: 59.2%) | r33-release own checks |
-| Core clock insertion from the pad | at most 3.5 ns; 3.2 aimed at 3.035 ns | 3.222 ns (sign-off's slow extraction; the self-test engine's capture registers), over the aim (release 3.4: 3.060 ns) | r33-release own checks |
-| Core clock skew | at most 0.6 ns; 3.2 aimed at 0.55 ns | **0.635 ns, over the limit** (own check failed): coefficient bank 0's clock pins at 2.588 ns against the self-test engine's capture registers at 3.222 ns; 0.535 ns over the register clock pins (release 3.4: 0.582 and 0.495 ns) | r33-release own checks |
-| Static IR drop, VDD and VSS | at most 1.6% at the workload's power | 0.26% on VDD (3.12 mV), 0.23% on VSS (2.72 mV) | r33-release |
-| Spare cells | 2% of cell area, every flop within 150 um | 2.25%, farthest flop 124.5 um from a group | r33-release own checks |
-| Decap | at least 60% of free row space | 68.6% (3.4: 69.2%) | r33-release own checks |
-| Electrical limits | none over | 0 slew, 0 capacitance, 0 fanout pins | r33-release |
-| Clock-pin slew, typical | at most 150 ps | 73.2 ps worst (3.4: 81.9 ps) | r33-release |
-| Router markers and antennas | 0 | 0 markers, 0 antenna nets (the router's and sign-off's checks) | r33-release |
-| LVS on the merged GDS | clean | clean (23 of 23 items) | r33-release |
-| DRC on the merged GDS | clean | clean, with density (4,225 s); the 1,069 markers inside the kit's pad cells are not counted by the command (`runs/pad-drc.rst`) | r33-release |
-| Routing layers | Metal1 to Metal5 for signals | **open (`tool:` row)**: the check counts the 67 signal bond-pad ports on TopMetal2; no routed wire lies above Metal5 | r33-release |
-| Core power at the workload (power less pad cells) | at most 35.2 mW (goal) | 35.053 mW, under the goal (3.4: 35.027 mW; 3.3: 35.300 mW; 3.2: 34.918 mW; 2.2: 39.163 mW) | r33-release |
-| Power at the workload | (for IR) | 62.7 mW, of which 9.74 mW clock network and 27.6 mW pad cells (3.4: 61.8, 9.56 and 26.7 mW) | r33-release |
-| Self-test on the final netlist | passes on all 11 memories, fails on a faulty one | passes in 76,342 core cycles; a stuck bit is detected in each of three memories | r33-release own checks |
-| Hand-off views | written | HANDOFF PASS; the port timing at each corner agrees with sign-off's on 86 of 86 lines | r33-release |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | bench 16 of 16; coverage 99.3% of lines, 98.6% of branches; mutants 26 of 30 and 19 of 20; gate simulation 24 of 24; equivalence 6 of 6; crossings 13 of 13 | r33-release |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the lock and goals among them; routing is open on its `tool:` row alone (release 3.5: the same) | r34-release |
+| Core clock setup, slow corner | 8.47 ns; release 3.2 aimed at +0.100 ns in func and mbist | +0.085 ns (coefficient bank 3's `A_DOUT` into the refine unit's `dout_word[82]`), the worst over every mode and corner, 15 ps below the aim (release 3.5: +0.096 ns; release 3.4: +0.073 ns) | r34-release |
+| Link and pixel clocks | 10 ns | met in every mode and corner (pixel outputs +1.107 ns at worst in func mode, fast; +0.110 ns in shift mode, fast; release 3.5: +1.126 and +0.129 ns) | r34-release |
+| Hold, every mode | at least 0; release 3.2 aimed at +0.030 ns | +0.029 ns at fast (the payload FIFO's `read_gray[8]` into its read pointer synchronizer, shift mode), 1 ps below the aim; +0.037 ns in func and mbist; +0.086 ns at typical, +0.141 ns at slow (release 3.5: +0.006 ns at fast) | r34-release |
+| Scan shift and capture | 40 ns | met | r34-release |
+| Routed repair stage | sees what sign-off sees; leaves no net open | a `func` pass, then a `shift` pass: each one's view of its input equals sign-off's (0 differences); the `func` pass took setup from -0.096 ns (sign-off's view of the flow's database) to +0.152 ns in its view and +0.085 ns at sign-off (32 cells resized, 28 link clock leaf buffers made `buf_8`, the 0.31 ns delay cell on the payload FIFO's `B_CLK` made a `buf_2`), the `shift` pass repaired hold in `shift` mode (-0.023 to +0.030 ns in its view, 6 cells added); every wire but the 44 and 20 nets that they routed again is as it was; sign-off's parasitics check passes | r34-release |
+| SRAM input antenna diodes | a diode for each SRAM input on a signal or clock net | 2,308 placed before global placement, at most 52.1 um from their pins; 808 joined again to their pin's net after repair at global route | r34-release |
+| Antenna ratios on the GDS, each diode and driver counted from its own metal (own check) | none over 200; a ratio up to 220 may stand | no gate at or over 200 on the routed repair stage's GDS (the kit's deck edited as the sign-off command's closing notes give it, 14 minutes) | r34-release own checks |
+| TopMetal2 space beside a line wider than 5 um over more than 50 um (kit rule TM2.bR, own check) | 5 um | no pair closer | r34-release own checks |
+| Picture tile time, picture tiles in at least two refinement slots in turn | at most 320 core cycles | 304.6 cycles (bench run `throughput`); when every tile reuses one slot, the row pass, the first packet and the further packet run in series, at least 128 + 64 + 128 = 320 cycles plus the pipeline latency between them | r34-release |
+| Core utilization | 54% | 54.0% (scan netlist and macros); 59.7% with tree, repair, antenna and spare cells | r34-release own checks |
+| Core clock insertion from the pad | at most 3.5 ns; 3.2 aimed at 3.035 ns | 2.964 ns (sign-off's slow extraction; the payload FIFO's write pointer synchronizer), within the aim (release 3.5: 3.222 ns; release 3.4: 3.060 ns) | r34-release own checks |
+| Core clock skew | at most 0.6 ns (specification); 3.2 aimed at 0.55 ns | 0.498 ns, within the aim: coefficient bank 4's clock pins at 2.466 ns against the payload FIFO's write pointer synchronizer at 2.964 ns; 0.422 ns over the register clock pins (release 3.5: 0.635 and 0.535 ns; release 3.4: 0.582 and 0.495 ns) | r34-release own checks |
+| Static IR drop, VDD and VSS | at most 1.6% at the workload's power | 0.26% on VDD (3.10 mV), 0.24% on VSS (2.86 mV) | r34-release |
+| Spare cells | 2% of cell area, every flop within 150 um | 2.26%, farthest flop 124.5 um from a group | r34-release own checks |
+| Decap | at least 60% of free row space | 69.2% (3.5: 68.6%) | r34-release own checks |
+| Electrical limits | none over | 0 slew, 0 capacitance, 0 fanout pins | r34-release |
+| Clock-pin slew, typical | at most 150 ps | 80.8 ps worst (3.5: 73.2 ps) | r34-release |
+| Router markers and antennas | 0 | 0 markers, 0 antenna nets (the router's and sign-off's checks) | r34-release |
+| LVS on the merged GDS | clean | clean (23 of 23 items) | r34-release |
+| DRC on the merged GDS | clean | clean, with density (1,910 s); the 1,069 markers inside the kit's pad cells are not counted by the command (`runs/pad-drc.rst`) | r34-release |
+| Routing layers | Metal1 to Metal5 for signals | **open (`tool:` row)**: the check counts the 67 signal bond-pad ports on TopMetal2; no routed wire lies above Metal5 | r34-release |
+| Core power at the workload (power less pad cells) | at most 35.2 mW (goal) | 35.104 mW, under the goal (3.5: 35.053 mW; 3.4: 35.027 mW; 3.3: 35.300 mW; 2.2: 39.163 mW) | r34-release |
+| Power at the workload | (for IR) | 62.75 mW, of which 9.75 mW clock network and 27.65 mW pad cells (3.5: 62.70, 9.74 and 27.65 mW) | r34-release |
+| Self-test on the final netlist | passes on all 11 memories, fails on a faulty one | passes in 76,342 core cycles; a stuck bit is detected in each of three memories | r34-release own checks |
+| Hand-off views | written | HANDOFF PASS; the port timing at each corner agrees with sign-off's on 86 of 86 lines (`scripts/port_timing.tcl`, run after `make signoff`) | r34-release |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | bench 16 of 16; coverage 99.3% of lines, 98.6% of branches; mutants 26 of 30 and 19 of 20; gate simulation 24 of 24; equivalence 6 of 6; crossings 13 of 13 | r34-release |
 
 ## Status
 
 Closed: the specification, reference model and Murphi models, the RTL with
 release 2.2's `status_clear` register and the receive and self-test fixes,
 the bench, scan, the three modes' constraints, the clock trunk and H-tree,
-and every target above but the core clock's skew and the routing layers'
-`tool:` row. Release 3.0 sized the clock tree's buffers (clock network
-14.948 to 9.602 mW, `runs/r24-release.rst`); release 3.1 drives far clock
-pins from ahead of their leaf buffer (skew 0.599 to 0.519 ns,
-`runs/r26-release.rst`); release 3.2 added the routed repair stage to
-`make signoff` (`runs/r29-release.rst`). Release 3.3 laid out the fixed
-RTL with a wider channel above the payload FIFO and repairs hold in
-`shift` mode in the routed repair stage (`runs/r31-release.rst`); release
-3.4 made 32 of the link clock's `buf_16` leaf buffers `buf_8`
-(`runs/r32-release.rst`). Release 3.5 puts an antenna diode in front of
-every SRAM input before global placement and sets the core ring's two
-rings 5 um apart, with an own check on the GDS for each of the two rules
-that release 3.4 broke; its routed repair stage runs a `func` pass and then
-a `shift` pass, and brings an SRAM's clock pin forward where a read path
-from it misses setup (`runs/r33-release.rst`; Sanetsch-RDD plan, sections
-Floorplan, Power and Routed repair).
+and every target above but the routing layers' `tool:` row. Release 3.0
+sized the clock tree's buffers (clock network 14.948 to 9.602 mW,
+`runs/r24-release.rst`); release 3.1 drives far clock pins from ahead of
+their leaf buffer (skew 0.599 to 0.519 ns, `runs/r26-release.rst`);
+release 3.2 added the routed repair stage to `make signoff`
+(`runs/r29-release.rst`). Release 3.3 laid out the fixed RTL with a wider
+channel above the payload FIFO and repairs hold in `shift` mode in the
+routed repair stage (`runs/r31-release.rst`); release 3.4 made 32 of the
+link clock's `buf_16` leaf buffers `buf_8` (`runs/r32-release.rst`).
+Release 3.5 puts an antenna diode in front of every SRAM input before
+global placement and sets the core ring's two rings 5 um apart, with an
+own check on the GDS for each of the two rules that release 3.4 broke; its
+routed repair stage runs a `func` pass and then a `shift` pass, and brings
+an SRAM's clock pin forward where a read path from it misses setup
+(`runs/r33-release.rst`). Release 3.6 copies each clock gate for every
+cluster of its registers that no macro separates, which brings the core
+clock's skew from 0.635 to 0.498 ns (`runs/r34-release.rst`; Sanetsch-RDD
+plan, sections Floorplan, Clock tree, Power and Routed repair).
 
 Open, and not in `signoff/pending` because the sign-off command does not
-judge them (own checks and the project's aims), not `tool:` items:
-- Core clock skew over the register and SRAM clock pins: 0.635 ns against
-  the specification's cap of 0.6 ns (own check failed; release 3.4:
-  0.582 ns). The
-  latest pins are the self-test engine's capture registers at 3.222 ns,
-  behind the capture clock gate in the payload FIFO's channel and a leaf
-  buffer up to about 310 um from it in the bank channel; the earliest are
-  coefficient bank 0's clock pins at 2.588 ns. Release 3.4's latest pin
-  was at 3.060 ns. Not mended: a change to that subtree needs another
-  routed repair and sign-off (`runs/r33-release.rst`, section Open).
-- Margins below release 3.2's aims, inside every limit: setup +0.096 ns
-  (aim +0.100 ns), hold +0.006 ns (aim +0.030 ns), insertion 3.222 ns
-  (aim 3.035 ns).
-- The core power's margin to its goal is 0.15 mW (35.053 against 35.2 mW).
+judge them (the project's aims), not `tool:` items:
+- Margins below release 3.2's aims, inside every limit: setup +0.085 ns
+  (aim +0.100 ns), hold +0.029 ns (aim +0.030 ns).
+- The core power's margin to its goal is 0.10 mW (35.104 against 35.2 mW).
 
 Open, in `signoff/pending`:
 - `sanetsch:routing:top_layer` and `sanetsch_eco:routing:top_layer`, a
   `tool:` row: the check counts the 67 signal bond-pad ports, 70 x 70 um pins
   on TopMetal2, as nets above Metal5; tried again on every release, last in
-  r33-release with signoff 1.6d; `scripts/check_floorplan.tcl` checks the
+  r34-release with signoff 1.6d; `scripts/check_floorplan.tcl` checks the
   router's top layer.
 - `sanetsch_eco:goals:core_power_mw`: release 2.2 draws 39.2 mW in the core,
   the baseline of the power recovery; a metal-only change cannot take it.
 
 Known weaknesses, with the file and section that hold their detail:
-- Release 3.5 was not built by one `make signoff` run: its flow ran from
-  an empty build folder in a clean clone of bad1aad; `make signoff` then
-  ran again in the same checkout at 036fa5d (the flow files unchanged, so
-  no flow stage ran again), whose routed repair stage ran its `func` pass;
-  its `shift` pass and everything after it ran at a4ac18c, pulled into
-  the checkout while the `func` pass routed. At a4ac18c the step that
-  brings an SRAM's clock pin forward runs in the first pass, the `func`
-  pass, so a rebuild from a4ac18c is expected to make that change before
-  the `func` pass's repair and to reach a different final database; it
-  was not run (`runs/r33-release.rst`, section Run).
-- The own checks of release 3.5 ran as `VARIANT=eco bash
-  scripts/own_checks.sh` at a4ac18c beside sign-off, in the same
-  checkout, once sign-off's extraction was written: 7 of 9 passed, the
-  skew failed, and the strict antenna check failed since KLayout could
-  not write its report at a relative path; the two GDS checks ran again
-  at dfc6de3, which mends that, and pass. `make signoff`'s own run of the
-  own checks was stopped, and the hand-off views and power breakdown were
-  run by hand after sign-off (`runs/r33-release.rst`, section Run).
-- The core power's margin to the goal, and its figure, are those of a new
-  placement: 35.053 mW against release 3.4's 35.027 mW. The pad cells read
-  27.6 against 26.7 mW on the same RTL and workload: the status, self-test
-  and scan outputs toggled 4,713 times against 1,099, likely since scan
-  chain 1, stitched by location, now ends on the pixel port's `pix_data[0]`
-  register, which `scan_out[1]` then follows in func mode (not split out
-  output by output; `doc/integration.rst`, section Power).
+- Setup margin: +0.085 ns, 11 ps less than release 3.5's +0.096 ns and
+  12 ps more than release 3.4's +0.073 ns, on the same class of path
+  (coefficient bank 3's read data into the refine unit's `dout_word`).
+  The `func` pass's view after repair read +0.152 ns and sign-off
+  +0.085 ns after its routing; that gap was not traced
+  (`runs/r34-release.rst`, section Run).
+- The core power's margin: 35.104 mW against release 3.5's 35.053 mW, on
+  the same RTL and workload; the pad cells read 27.65 mW in both. The
+  status, self-test and scan outputs toggle more than in release 3.4
+  (27.6 against 26.7 mW of pad cells), likely since scan chain 1, stitched
+  by location, ends on the pixel port's `pix_data[0]` register, which
+  `scan_out[1]` then follows in func mode (not split out output by
+  output; `doc/integration.rst`, section Power).
+- The latest core clock sinks are the payload FIFO's write pointer
+  synchronizer registers at 2.964 ns, 0.09 ns after the next latest; that
+  branch was not traced (`runs/r34-release.rst`, section Own checks).
+- One core clock gate stands more than 150 um from the middle of its
+  registers: the transform's `g_lane[1].u_high_gate` copy 16, 161 um,
+  whose 32 registers lie in one cluster along a channel.
 - The link clock's 18 leaf buffers behind a net with a non-default rule
   keep their `buf_16`, since the routed repair stage routes no such net;
   the tree builder gives such rules to the first nets of several link
   subtrees, though the plan's power table for release 3.0 says only the
   trunk and H-tree nets carry one (`runs/r32-release.rst`).
-- The pixel outputs' setup in `shift` mode at fast is +0.129 ns (release
-  3.4: +0.180 ns, release 3.3: +0.219 ns), not traced path by path.
-- Hold at +0.006 ns: the `shift` pass's view read +0.034 ns after repair
-  and sign-off +0.006 ns, on the refine unit's write data into
-  coefficient bank 3; the pass aims at 0.03 ns, and the gap between its
-  view after repair and sign-off was not traced (in release 3.4 it was
-  +0.032 against +0.003 ns).
+- The pixel outputs' setup in `shift` mode at fast is +0.110 ns (release
+  3.5: +0.129 ns, release 3.4: +0.180 ns), not traced path by path.
 - The SRAM input diodes are joined to their pins by the router; a route
   that joins a diode only from Metal3 or above leaves the macro's own
   Metal2 unprotected at Metal2, which for the self-test enables
   (`A_BIST_EN`, `B_BIST_EN`, ratio up to 204 from the macro's own wire)
   would be over the limit. The own antenna check finds none on release
-  3.5's GDS; nothing in the flow prevents one.
+  3.6's GDS; nothing in the flow prevents one.
 - One buffer for each far cluster of SRAM read-data loads after global
   placement (`SANETSCH_READ_CLUSTERS=1`) fixed the coefficient banks'
   setup class at its cause in trials t4 and t5, but it has had no release
@@ -177,8 +156,8 @@ Known weaknesses, with the file and section that hold their detail:
   section Core and die size); release 2.2's ECO spares leave a gate up to
   188.6 um from a flop (`runs/r20-release.rst`).
 - Repeatability: the flow repeats at 8 threads (r25-repeat, r27-repeat,
-  r28-rebuild, r29-release; r33-release's placement and tree stage
-  databases equal trial tD2's, run in another folder) and at 5
+  r28-rebuild, r29-release; r34-release's placement and tree stage
+  databases equal trial tG1's, run in another folder) and at 5
   (r19-release); the global route's database differs by sha1 from run to
   run with equal figures. Other thread counts were not tried
   (`runs/r25-repeat.rst`).
@@ -189,7 +168,8 @@ Known weaknesses, with the file and section that hold their detail:
 
 | Release | Run | Commit | What changed | Rebuild |
 |---|---|---|---|---|
-| 3.5 | r33-release | bad1aad (flow), 036fa5d and a4ac18c (routed repair, sign-off), dfc6de3 (GDS own checks) | an antenna diode in front of every SRAM input, the core ring's rings 5 um apart, a `func` and a `shift` pass with an SRAM clock pin brought forward; SIGNOFF OPEN on the `tool:` row only, core power 35.053 mW; own check of the clock skew failed (0.635 ns) | `make signoff SIGNOFF_ARGS="--record -j 12"` at dfc6de3 or later (not yet run as one command; see Known weaknesses) |
+| 3.6 | r34-release | 7c99b38 | each clock gate copied for every cluster of its registers that no macro separates; SIGNOFF OPEN on the `tool:` row only, core power 35.104 mW; every own check passes (clock skew 0.498 ns) | `make signoff SIGNOFF_ARGS="--record -j 12"` at 7c99b38 or later (run as one command from a clean checkout) |
+| 3.5 | r33-release | bad1aad (flow), 036fa5d and a4ac18c (routed repair, sign-off), dfc6de3 (GDS own checks) | an antenna diode in front of every SRAM input, the core ring's rings 5 um apart, a `func` and a `shift` pass with an SRAM clock pin brought forward; SIGNOFF OPEN on the `tool:` row only, core power 35.053 mW; own check of the clock skew failed (0.635 ns) | not run as one command (`runs/r33-release.rst`, section Run) |
 | 3.4 | r32-release | 0705f32 on r31-release's flow results | the link clock's 32 `buf_16` leaf buffers made `buf_8` in the routed repair stage; SIGNOFF OPEN on the `tool:` row only, core power 35.027 mW | `make signoff SIGNOFF_ARGS="--record -j 12"` at 0705f32 or later (not yet run from a clean checkout; see Known weaknesses) |
 | 3.3 | r31-release | c424f81, b226ae8 | the receive and self-test fixes of the RTL; the payload FIFO's channel 140 um; the routed repair stage's `shift` pass; SIGNOFF FAIL on the core power goal (35.300 against 35.2 mW) | `make signoff SIGNOFF_ARGS="--record -j 12"` at b226ae8 or later (not yet run as one command; see Known weaknesses) |
 | not released | r30-release | 8e9b37b | the same RTL with the FIFO's 100 um channel; setup -2.828 ns on the flow's database, routed repair not finished | `git checkout 772c7c9; make signoff SIGNOFF_ARGS="--record -j 12"` |
@@ -202,7 +182,7 @@ Known weaknesses, with the file and section that hold their detail:
 | 1.0 | r09-release | fa2be5f, 17a32b8 | first full chip; setup -0.198 ns | `make signoff` at 17a32b8 (the flow did not yet repeat) |
 
 `runs/runs.rst` lists every run, and `runs/signoff.csv` holds the recorded
-figures of release 3.5 (`sanetsch`) and release 2.2 (`sanetsch_eco`).
+figures of release 3.6 (`sanetsch`) and release 2.2 (`sanetsch_eco`).
 
 ## Using it
 
@@ -216,7 +196,7 @@ kit in `$PDK_ROOT`. `make model` also installs `rumur` from Debian.
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: the model's self-check, the configuration register unit test, the receive discard window unit test, the RTL self-test with link resets at the hand-over, the routed repair agreement self-test, `signoff --only lock,design,bench,coverage,mutants`, the flow to detailed placement, the placed-design check, `signoff --early` and the floorplan and scan check. |
-| `make signoff` | Builds the layout of the checkout: the flow and the routed repair stage at 8 threads, the full sign-off of the stage's database (`SIGNOFF_ARGS="--record -j 12"` for a release), the own checks, the hand-off views and the power breakdown. For release 3.5 (r33-release) the flow took 126 minutes to GDS from an empty build folder (detailed route 82), the `func` pass about 60 and the `shift` pass about 25 minutes, sign-off 76 minutes (DRC 70), the own checks about 45 minutes with the strict antenna deck 27 of them; release 3.4's run on release 3.3's flow results took 116 minutes (r32-release). |
+| `make signoff` | Builds the layout of the checkout: the flow and the routed repair stage at 8 threads, the full sign-off of the stage's database (`SIGNOFF_ARGS="--record -j 12"` for a release), the own checks, the hand-off views and the power breakdown. For release 3.6 (r34-release, one command from a clean checkout) the flow took 46 minutes to the merged GDS (detailed route 24), the `func` pass 16 and the `shift` pass 13 minutes, sign-off 32 minutes (DRC 32, beside the other checks), the own checks 23 minutes with the strict antenna deck 14 of them, the whole command 132 minutes. |
 | `make signoff-2.2` | At commit 4aab374, builds release 2.2 at 5 threads: `make start`, the changed RTL's synthesis, `make metal-eco`, its sign-off, own checks, hand-off views and mask-change report. |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | Runs the flow to that stage in `build/flow/`. |
 | `make own-checks` | Utilization, clock insertion and skew, spares, decap, scan shift, four-state reset and self-test on the final database, and on its GDS the TopMetal2 space beside wide lines (TM2.bR) and the antenna ratios with each diode and driver counted from its own metal. |
