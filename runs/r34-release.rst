@@ -227,8 +227,16 @@ Open
   35.053 mW); combinational logic 6.10 against 6.06 mW, the clock
   network 9.75 against 9.74 mW.
 - The payload FIFO's write pointer synchronizer registers are the latest
-  core clock sinks (2.964 ns), 0.09 ns after the next latest; their
-  branch was not traced.
+  core clock sinks (2.964 ns), 0.09 ns after the next latest and 0.30 ns
+  after the registers' mean. Their clock comes from H-tree tap 1 through
+  the tree builder's buffers to a ``buf_4`` leaf
+  (``clkbuf_3_1__f_core_clk_tap_1_regs``), then a ``buf_2`` and an
+  ``sg13g2_dlygate4sd2_1`` (``clock_delay22168``, ``clock_delay22167``)
+  that the tree stage's balance put ahead of their ``buf_4`` head
+  (``clock_balance22166``) to bring them to the registers' mean on
+  placement estimates; on sign-off's extraction they overshoot it. Why
+  this leaf net overshoots by more than the other balanced ones was not
+  traced.
 - One core clock gate, the transform's ``g_lane[1].u_high_gate`` copy 16,
   stands 161 um from the middle of its 32 registers, which lie in one
   cluster along a channel; its registers are not among the ten latest.

@@ -121,8 +121,12 @@ Known weaknesses, with the file and section that hold their detail:
   `scan_out[1]` then follows in func mode (not split out output by
   output; `doc/integration.rst`, section Power).
 - The latest core clock sinks are the payload FIFO's write pointer
-  synchronizer registers at 2.964 ns, 0.09 ns after the next latest; that
-  branch was not traced (`runs/r34-release.rst`, section Own checks).
+  synchronizer registers at 2.964 ns, 0.09 ns after the next latest and
+  0.30 ns after the registers' mean. The tree stage's balance put a
+  `buf_2` and a 0.31 ns delay cell ahead of their leaf buffer to bring them
+  to the mean on placement estimates; on sign-off's extraction they
+  overshoot it. Why that leaf net overshoots by more than others was not
+  traced (`runs/r34-release.rst`, section Open).
 - One core clock gate stands more than 150 um from the middle of its
   registers: the transform's `g_lane[1].u_high_gate` copy 16, 161 um,
   whose 32 registers lie in one cluster along a channel.
