@@ -243,10 +243,27 @@ Open
 - Hold in ``shift`` mode: one of the ``shift`` pass's six hold cells was
   legalized 105.9 um from where repair put it; sign-off passes it.
 
+Repeat
+------
+
+r34-repeat: ``make signoff SIGNOFF_ARGS="-j 12"`` as one command in
+another clean clone, of b800a7d (7c99b38 with records and a comment
+changed), with an empty build folder, 8 threads, from 19:23 to 21:37
+(133 minutes), beside no other run but CI's flow through placement. The flow's
+global route, routed and final databases and the routed repair stage's
+final database equal r34-release's by sha1; the merged GDS differs by
+sha1 only in its records' timestamps: KLayout's ``strmcmp`` finds no
+object that differs (it reports the stage's changes between the flow's
+GDS and the stage's, so it does see a difference where there is one). Sign-off: SIGNOFF OPEN, 29 checks passed, its record
+check among them (25 of 25 figures equal to ``runs/signoff.csv`` as
+r34-release wrote it); of the 119 figures of its report only the RTL
+simulation's run time differs. Own checks 9 of 9 with the same
+figures (skew 0.498 ns, insertion 2.964 ns, 0 antenna gates at or over
+200, 0 TM2.bR markers), HANDOFF PASS, and the power breakdown equal line
+for line.
+
 Not run
 -------
 
 - ``make signoff-2.2``: release 2.2's layout keeps the ring's 3 um gap and
   has no SRAM input diodes.
-- A second ``make signoff`` of 7c99b38 to show that the release repeats
-  to the bit.

@@ -726,3 +726,12 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 router markers; DRC clean
      - 1,721 x 1,720
+   * - r34-repeat
+     - b800a7d
+     - ``make signoff SIGNOFF_ARGS="-j 12"`` as one command in another clean clone with an empty build folder, 8 threads, 133 minutes: flow, routed repair and final databases equal r34-release's by sha1, the merged GDS equal object for object (``strmcmp``; it differs by sha1 in its timestamps); sign-off SIGNOFF OPEN, 29 passed, its record check among them (25 of 25 figures equal to r34-release's); own checks 9 of 9, HANDOFF PASS (``runs/r34-release.rst``, section Repeat)
+     - +0.085 (sign-off, func, slow)
+     - 0
+     - +0.029 (shift, fast)
+     - 0
+     - 0 router markers; DRC clean
+     - 1,721 x 1,720

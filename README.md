@@ -159,11 +159,15 @@ Known weaknesses, with the file and section that hold their detail:
 - L, the transform's lanes per plane, is fixed at 2 in the RTL (plan,
   section Core and die size); release 2.2's ECO spares leave a gate up to
   188.6 um from a flop (`runs/r20-release.rst`).
-- Repeatability: the flow repeats at 8 threads (r25-repeat, r27-repeat,
-  r28-rebuild, r29-release; r34-release's placement and tree stage
-  databases equal trial tG1's, run in another folder) and at 5
-  (r19-release); the global route's database differs by sha1 from run to
-  run with equal figures. Other thread counts were not tried
+- Repeatability: `make signoff` repeats at 8 threads: r34-repeat, a
+  second run in another clean clone, reached the same flow and routed
+  repair databases by sha1, the same sign-off figures (its record check
+  passes against r34-release's `runs/signoff.csv`) and the same own
+  checks; the merged GDS differs only in its records' timestamps
+  (`runs/r34-release.rst`, section Repeat). Earlier runs repeated at 8
+  threads (r25-repeat, r27-repeat, r28-rebuild, r29-release) and at 5
+  (r19-release), some with a global route database that differed by sha1
+  and equal figures. Other thread counts were not tried
   (`runs/r25-repeat.rst`).
 - `make signoff-2.2` was not run again; release 2.2's layout keeps the
   core ring's 3 um gap, which breaks TM2.bR, and has no SRAM input diodes.
@@ -172,7 +176,7 @@ Known weaknesses, with the file and section that hold their detail:
 
 | Release | Run | Commit | What changed | Rebuild |
 |---|---|---|---|---|
-| 3.6 | r34-release | 7c99b38 | each clock gate copied for every cluster of its registers that no macro separates; SIGNOFF OPEN on the `tool:` row only, core power 35.104 mW; every own check passes (clock skew 0.498 ns) | `make signoff SIGNOFF_ARGS="--record -j 12"` at 7c99b38 or later (run as one command from a clean checkout) |
+| 3.6 | r34-release | 7c99b38 | each clock gate copied for every cluster of its registers that no macro separates; SIGNOFF OPEN on the `tool:` row only, core power 35.104 mW; every own check passes (clock skew 0.498 ns) | `make signoff SIGNOFF_ARGS="--record -j 12"` at 7c99b38 or later (run as one command from a clean checkout, and repeated in r34-repeat) |
 | 3.5 | r33-release | bad1aad (flow), 036fa5d and a4ac18c (routed repair, sign-off), dfc6de3 (GDS own checks) | an antenna diode in front of every SRAM input, the core ring's rings 5 um apart, a `func` and a `shift` pass with an SRAM clock pin brought forward; SIGNOFF OPEN on the `tool:` row only, core power 35.053 mW; own check of the clock skew failed (0.635 ns) | not run as one command (`runs/r33-release.rst`, section Run) |
 | 3.4 | r32-release | 0705f32 on r31-release's flow results | the link clock's 32 `buf_16` leaf buffers made `buf_8` in the routed repair stage; SIGNOFF OPEN on the `tool:` row only, core power 35.027 mW | `make signoff SIGNOFF_ARGS="--record -j 12"` at 0705f32 or later (not yet run from a clean checkout; see Known weaknesses) |
 | 3.3 | r31-release | c424f81, b226ae8 | the receive and self-test fixes of the RTL; the payload FIFO's channel 140 um; the routed repair stage's `shift` pass; SIGNOFF FAIL on the core power goal (35.300 against 35.2 mW) | `make signoff SIGNOFF_ARGS="--record -j 12"` at b226ae8 or later (not yet run as one command; see Known weaknesses) |
